@@ -1,0 +1,28 @@
+# Round tile partition: limits of the specification
+
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeram7_256x34 = 2.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.89286
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
