@@ -1,0 +1,179 @@
+========================
+Chital-LSH Design Review
+========================
+
+.. sectnum::
+   :suffix: .
+
+Review of the plan
+==================
+
+The architecture plan was reviewed before design work began, by reviewers who
+had no part in it and were given only the statement of work and the plan. Each
+reviewer looked for one kind of failure across the whole design (ordinary
+operation, limits with errors and mode changes, and the budgets), worked
+concrete cases through the plan and reported only faults shown by a failing
+case. The plan was then fixed, and the Chital-LSH Specification carries all the
+fixes.
+
+Tests are named by the run of the top-level testbench ``lsh_builder_tb``
+(``workload``, ``random``, ``cases``, ``config``, ``resets``,
+``random_start``, ``status``) or by the unit bench (``lsh_window_tb`` at 3, 4
+and 6 lanes, ``lsh_tile_tb``, ``lsh_merge_tb``, ``lsh_ring_tb``).
+
+The findings of the review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 1
+     - Merge key against tile order. At ``cfg_shift`` = 0, hit 0 of a 5-hit
+       line at d = 400, 900, 1600 and 2500 from hits 1 to 4 gets the list
+       (255,3), (255,1), (255,4), (255,2) from every tile. A merge that
+       assumes sorted inputs gives the IDs 3, 1, 3, 1, 3, 1, 3, 1 instead of
+       1, 2, 3, 4 and four empty entries. On random events such merges
+       repeated IDs in 2 to 90% of words, depending on the shift, and sorted
+       saturated real entries before empty ones.
+     - high
+     - The merge sorts all 16 entries with a full sorting network on the key
+       (empty, code, ID), an entry being empty when its ID is the hit's own.
+     - Run ``cases``: every ``cfg_shift`` from 0 to 15, the 5-hit line, and a
+       check that no word repeats an ID and that entries ascend by the key.
+       ``lsh_merge_tb`` with the 5-hit line.
+   * - 2
+     - Backpressure loses and duplicates words. ``adj_ready`` reaches the
+       merge's address register about three cycles late, with four reads and
+       the sort pipeline in flight. A one-entry skid at the output stage lost
+       word 4 and delivered word 5 twice for one stall of 4 cycles.
+     - high
+     - The merge issues reads against credits for an output queue that holds
+       every word in flight. Every valid/ready hop between registered ports is
+       credit-based or has skid entries for its whole round trip.
+     - Run ``random``: ``adj_ready`` low for 1, 2, 3 and 20 cycles from every
+       cycle of an event, and random backpressure, each event checked to
+       deliver IDs 0 to N-1 once and in order. ``lsh_merge_tb``.
+   * - 3
+     - Configuration copy overwritten during a search. With a copy per bank,
+       the first hit of event e+2 overwrote the shift that the search of event
+       e still used, which in steady 256-hit traffic affects the last 120 to 190
+       lists.
+     - medium
+     - An arrival copy taken at the first hit serves arrival and sort, and the
+       shift moves into the bank's search copy when the event's sort starts.
+     - Run ``config``: events of 256, 5 and 256 hits with a commit of a new
+       shift between the first hits of events 1 and 2, each event compared
+       with the model under its own configuration.
+   * - 4
+     - Successor candidate lost in the window. With the natural lane order,
+       hit p+1 meets p in the cycle in which the new-hit tree still writes p's
+       list. One write overwrites the other, and p loses what is often its
+       nearest neighbor.
+     - medium
+     - The lanes visit predecessors farthest first. The new hit's list is
+       complete before its successor's candidate arrives, or that candidate
+       is forwarded into the tree. The specification gives the schedule for
+       each allowed lane count.
+     - ``lsh_window_tb`` at 3, 4 and 6 lanes with p+1 as p's nearest neighbor
+       and random events. Run ``cases``.
+   * - 5
+     - Throughput at 6 lanes. The single-port arrival bank is busy for
+       arrival, prefix and sort, 576 cycles per event with a serial prefix. A
+       goal of cycles per event times lanes at most 3,200 needs 533 cycles at
+       6 lanes.
+     - medium
+     - A parallel prefix of at most 4 cycles, and the goal restated as cycles
+       per event minus 3,072/lanes at most 32, which is 800 cycles at 4 lanes.
+     - Run ``workload``, with ``FIGURE cycles_per_event`` and
+       ``FIGURE lanes``, at the lane count chosen.
+   * - 6
+     - One domain's reset makes or loses a commit. With a toggle crossing, a
+       ring reset after an odd number of commits flips the toggle and commits
+       cleared stations, and a core reset makes the core commit again after
+       it ends.
+     - high
+     - The configuration path (stations, core-side copies and the core side
+       of the crossing) is reset only by ``ring_rst_n``, synchronized into each
+       clock. The stations' reset values equal the core's defaults.
+     - Run ``resets``: one and two commits followed by a ring reset alone and
+       by a core reset alone, ``ring_update`` during a core reset, and each
+       reset asserted in each core cycle of the crossing. ``lsh_ring_tb``.
+   * - 7
+     - Status readback without a synchronizer into the ring. The ring's
+       capture register loaded core flops with an enable that no synchronizer
+       out of ``clk`` produced, and a core reset could tear a count.
+     - medium
+     - On the synchronized request the core copies the status into a hold
+       register and flips an acknowledge, which is synchronized into
+       ``ring_clk`` and enables the capture.
+     - The sign-off crossings check of ``lsh_builder``. Run ``status``:
+       readback while the merge streams, with a core reset in each cycle
+       around the capture.
+   * - 8
+     - Top IR drop with one feed point per bump. At 1.6 to 1.8 W/mm2 with
+       50 um bumps, one source point per bump gives about 2.7 to 3% at the
+       top against its 2% share. Each 256x64 macro's 5.7 mA enters through
+       one M4 strip, and the stock M5 pitch gives 2 to 3% inside a tile.
+     - medium
+     - Each bump is modelled as its 16 um pad footprint (about 1.5%
+       expected), and the macro grid's M5 straps stand about 2 um apart.
+     - The sign-off IR check of each level, which has not been run yet, and
+       the project's script that sums the levels' drops, which is not written
+       yet.
+
+The review recomputed these budgets and found them to close: the 433 by 173 um
+die at 2.5:1 with channels of about 6.5 um, the tile at 53% with 3,184 um2 of
+macros, the macro columns and the pin counts on M4, M5 and M7, the strip's
+demand of about 230 wires against about 700 tracks in 12 um, the 223/420/223
+ps split of a path between partitions, the SRAM read path at 240 ps, the far
+tile at about 140 um, the insertion loop, the I/O budgets, the read latency of
+4 cycles with 2 in reserve, and the SLVT share. It did not examine the clock
+tree figures between the levels, the strip's congestion once the top's cells
+are placed in it, or the late change's encoder path.
+
+Later cases
+===========
+
+Three further cases were found later by reading the plan. Each held against
+the plan as written, and the specification was fixed. They are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 9
+     - The next event's first hit replaced the only arrival copy of the
+       projection while the last two or three hits of sort e were still being
+       hashed, so those hits landed in wrong buckets.
+     - high
+     - A separate sort copy of the projection, loaded when the sort starts.
+     - Run ``config``: commits at every cycle of the boundary between
+       arrival and sort.
+   * - 10
+     - The status capture had no request at the ports, and a late load could
+       overwrite configuration bits being shifted.
+     - medium
+     - The capture request is ``ring_update`` with ``ring_shift`` in one
+       ``ring_clk`` cycle. The load comes within 6 ``ring_clk`` cycles of it,
+       and the host waits 6 cycles without shifting.
+     - Run ``status``. ``lsh_ring_tb``.
+   * - 11
+     - Bits shifted just after a ring reset were lost without notice, because
+       the stations were still in synchronous reset.
+     - medium
+     - The ring ignores its controls on the first 3 ``ring_clk`` edges after
+       ``ring_rst_n`` rises, and the host starts on the 4th. The Chital-LSH
+       Interface Specification states it.
+     - Run ``resets``: a full configuration loaded from the 4th edge, with
+       end bits that differ from the defaults.

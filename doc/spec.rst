@@ -1,0 +1,719 @@
+========================
+Chital-LSH Specification
+========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+The Chital-LSH graph builder turns the hits of one calorimeter event into a
+nearest-neighbor graph for the graph network beside it. The trigger ASIC holds
+four builders, one per detector quadrant. The builder is implemented in ASAP7
+at 1.12 GHz as a top level with two hardened partition types. The round tile is
+placed four times and runs one hash round per copy, each with a separate
+projection. The merge combines the four rounds' neighbor lists into one
+adjacency word per hit.
+
+The levels are listed in the following table with their planned sizes.
+
+=====  =================  ============================  ==================  ===========
+Level  Module             Instances                     Cells (estimate)    SRAM macros
+=====  =================  ============================  ==================  ===========
+top    ``lsh_builder``    1                             10,000 of its own   none
+tile   ``lsh_tile``       ``u_tile0`` to ``u_tile3``    24,000 each         5 each
+merge  ``lsh_merge``      ``u_merge``                   19,000              none
+total                                                   about 125,000       20
+=====  =================  ============================  ==================  ===========
+
+The sizing parameter is the lane count ``LANES`` of the window search, a
+parameter of ``lsh_tile``. It is planned at 4 and may be 3, 4 or 6, and it is
+fixed at the first synthesis to bring the tile nearest its estimate. Figures in
+this document are for 4 lanes unless another count is named.
+
+The ports, protocols and registers seen from outside the builder and between
+its levels are given in the Chital-LSH Interface Specification.
+
+Function
+========
+
+This section is the reference function. The model and the testbenches use it
+as written.
+
+Event format
+------------
+
+An event holds 1 to 256 hits. A hit is one 40-bit word with four signed 8-bit
+coordinates and an 8-bit hit ID. The hits of an event carry the IDs 0 to N-1,
+each once, in any order. ``hit_last`` marks the last hit, and the 256th hit
+ends the event when ``hit_last`` is not set.
+
+The word formats used by the builder are listed in the following table. Bit
+ranges are inclusive, and entry 0 is the nearest.
+
+==================  =====  =====================================================
+Word                Width  Layout
+==================  =====  =====================================================
+hit (``hit_data``)  40     ``x0`` [7:0], ``x1`` [15:8], ``x2`` [23:16],
+                           ``x3`` [31:24], ID [39:32]
+arrival bank        34     coordinates [31:0], [33:32] written as 0
+sorted bank         64     coordinates [31:0], ID [39:32], [63:40] written as 0
+result bank         64     entry k (0 to 3) in [16k+15:16k] as {code, ID}
+adjacency           136    own ID [7:0], entry k (0 to 7) in [16k+23:16k+8] as
+(``adj_data``)             {code, ID}
+projection          48     weight of hyperplane k (0 to 5) on coordinate c
+(``cfg_proj``)             (0 to 3) in [8k+2c+1:8k+2c]
+==================  =====  =====================================================
+
+An empty entry, in a tile's list and in an adjacency word alike, has code
+``8'hFF`` and the ID of the hit that owns the list.
+
+Tile phases
+-----------
+
+Each tile takes an event through four phases.
+
+1. Arrival. The hash unit computes each hit's bucket code and one of 64
+   counters counts it. The coordinates are written to the arrival bank at the
+   address given by the hit ID.
+2. Prefix. The 64 counts become the buckets' start offsets, in at most 4
+   cycles.
+3. Sort. The tile reads the arrival bank for IDs 0 to N-1, hashes each hit
+   again and writes its coordinates and ID into the free sorted bank at its
+   bucket's next offset.
+4. Search. The window search walks the sorted bank, builds each hit's list of
+   four nearest neighbors and writes the encoded list to the free result bank
+   at the hit's ID.
+
+Hashing
+-------
+
+A projection holds six hyperplanes with one 2-bit weight per coordinate. The
+weight codes ``01`` and ``11`` stand for +1 and -1, and ``00`` and ``10`` both
+stand for 0. Hash bit k is 1 when the weighted sum of the coordinates over
+hyperplane k is negative. The sum is signed and exact, with a range of -512 to
++512. The bucket code is the 6-bit hash, bit k being hash bit k.
+
+Counting sort
+-------------
+
+The prefix gives bucket b the start offset equal to the number of hits in
+buckets 0 to b-1. The sort reads the hits in ascending ID order and writes each
+at the next free offset of its bucket. The sorted order s[0] to s[N-1] is
+therefore ascending bucket code, and ascending ID within a bucket.
+
+Neighbor lists
+--------------
+
+The candidates of s[i] are the hits s[j] with 1 <= \|i - j\| <= 12. The
+squared distance d between two hits is the sum of the four squared coordinate
+differences, an unsigned 18-bit value of at most 260,100. Each hit keeps the
+four candidates with the smallest key (d, neighbor ID), so a tie goes to the
+lower ID and the result does not depend on lane order. The list is kept in key
+order. A hit with fewer than four candidates fills the rest of its list with
+empty entries.
+
+Distance code
+-------------
+
+The code written to the result bank is min(d >> S, 255), where S is the 4-bit
+distance shift ``cfg_shift``. All four tiles use the same shift, because the
+merge compares codes across tiles. A real entry can saturate at 255, so an
+empty entry is recognized by its ID and not by its code. After encoding, a
+list is in code order, but within one code its IDs can stand in descending
+order.
+
+Merge rule
+----------
+
+For hit h the merge takes the 16 entries of the four tiles' lists. An entry is
+empty when its ID equals h. The entries are sorted by the key (empty, code,
+ID), an entry equal to its predecessor is dropped, and empty entries are
+dropped. The first eight remaining entries form the adjacency word, nearest
+first, and missing places are filled with empty entries {``8'hFF``, h}.
+Duplicates are adjacent after the sort because all tiles compute the same
+distance for the same pair and encode it with the same shift.
+
+The builder sends one word per hit, for h = 0 to N-1 in ID order, and the
+events follow each other in the order they arrived.
+
+Protocol errors
+---------------
+
+An event whose IDs are not a permutation of 0 to N-1 (an ID of N or more, or a
+repeated ID) is a protocol error. The builder still sends N words with own
+IDs 0 to N-1 and stays in step with the stream, but the lists in those words
+are undefined. The error sets the sticky flag of the status word.
+
+.. include:: search_schedule.rst
+
+Pipeline and event schedule
+===========================
+
+Phases and banks
+----------------
+
+The phases of successive events overlap, and each tile's banks alternate with
+the event number e. The resources of each phase and its length for a 256-hit
+event are given in the following table.
+
+==========  ============================  ==========================  ==========
+Phase       Reads                         Writes                      Cycles
+==========  ============================  ==========================  ==========
+arrival     hit broadcast                 arrival bank, counters      256
+prefix      counters                      offsets                     at most 4
+sort        arrival bank                  sorted bank e mod 2         256
+search      sorted bank e mod 2           result bank e mod 2         3072/LANES
+merge read  result bank e mod 2 of all    adjacency stream            256
+            four tiles
+==========  ============================  ==========================  ==========
+
+The search and the merge read each add a few cycles of pipeline fill. Three
+rules order the phases.
+
+1. The arrival bank has one port, so arrival of event e+1 waits until the sort
+   of event e has read it. The tile holds ``bc_ready`` low meanwhile, and
+   ``hit_ready`` falls once the hits in flight are absorbed.
+2. Sort of event e+2 starts only after the search of event e has written its
+   last list, which frees sorted bank e mod 2.
+3. Search of event e+2 starts only after the merge has issued the last read of
+   event e, which frees result bank e mod 2.
+
+The top's event sequencer and the tiles enforce these rules from the
+partitions' done signals, not from cycle counts. All four tiles run in
+lockstep because their control never depends on data. They receive the same
+hits in the same cycles and report each phase in the same cycle.
+
+Configuration per event
+-----------------------
+
+An event is processed with one configuration from its first hit to its last
+adjacency word. A tile holds three copies of its configuration.
+
+* The arrival copy of the projection and shift is taken from the core-side
+  copy in the cycle in which the tile's arrival of the event starts, which is
+  the cycle in which the event's first hit enters the arrival. It serves the
+  arrival's hashing.
+* The sort copy of the projection is loaded from the arrival copy when the
+  event's sort starts. Arrival of the next event may then reload the arrival
+  copy while the sort's last hits are still being hashed.
+* The search copy of the shift belongs to the event's banks. The shift moves
+  into it when the event's sort starts, and the search two events earlier has
+  released it by then.
+
+The four tiles take the core-side copy in the same cycle because they run in
+lockstep, and the four core-side copies change in the same cycle on a commit,
+so the tiles of one event always agree on the configuration.
+
+Throughput
+----------
+
+The search costs 12/``LANES`` cycles per hit, or 3072/``LANES`` cycles for a
+256-hit event, and it bounds the rate at all three allowed lane counts. The
+goal for back-to-back 256-hit events is
+
+   cycles_per_event - 3072/LANES <= 32
+
+which is 800 cycles per event at 4 lanes. The testbench reports the steady
+rate as ``FIGURE cycles_per_event`` and the lane count as ``FIGURE lanes``.
+The goal at each lane count is given in the following table.
+
+The arrival bank is busy for 256 + 4 + 256 = 516 cycles of each event, and the
+last column gives what the goal leaves for its turnaround between a sort and
+the next arrival.
+
+=====  =============  =============  ===================
+Lanes  Search cycles  Goal (cycles)  Turnaround (cycles)
+=====  =============  =============  ===================
+3      1,024          1,056          540
+4      768            800            284
+6      512            544            28
+=====  =============  =============  ===================
+
+The 32 cycles of overhead allow no pause in the search, so the search must run
+on from event to event, and arrival, prefix, sort and merge must hide behind
+it. At 6 lanes the arrival must also restart within a few cycles of the sort's
+last read.
+
+Memories
+========
+
+Each tile's memories are the kit's single-port macros behind the wrappers
+``lsh_sram_256x34`` and ``lsh_sram_256x64``. They are listed in the following
+table.
+
+============  ===================  ========  ================  ==================
+Bank          Macro                Per tile  Written by        Read by
+============  ===================  ========  ================  ==================
+arrival       ``fakeram7_256x34``  1         arrival, at ID    sort, in ID order
+sorted 0, 1   ``fakeram_256x64``   2         sort              search, in order
+result 0, 1   ``fakeram_256x64``   2         search, at ID     merge, in ID order
+============  ===================  ========  ================  ==================
+
+A ``fakeram_256x64`` measures 16.72 x 42.0 um and a ``fakeram7_256x34``
+8.93 x 42.0 um, so each tile carries 4 x 702.2 + 375.1 = 3,184 um2 of macros.
+All supply and signal pins are on M4 along the macro's left edge.
+
+A macro takes one access per cycle. Read data is valid after the clock edge
+that took the address (clock to output 218 ps in the view) and is undefined
+when ``ce_in`` was low, so each reader registers it at the next edge. Setup
+and hold are 50 ps on all inputs. The tile multiplexes each macro between its
+writer and its reader by bank.
+
+The macro views are typical-only. Sign-off therefore derates them by 10%, and
+the figures that rest on them (timing into and out of a macro, macro power)
+are estimates. The kit's Verilog model ORs a write into the old word, so
+simulation uses the project's own behavioural models, which write the word and
+return X after a read with ``ce_in`` low.
+
+Clocks
+======
+
+The builder has two clocks, listed in the following table.
+
+============  ===================  ==========  ==============================
+Clock         Functional period    Shift       Drives
+============  ===================  ==========  ==============================
+``clk``       892.857 ps           10 ns       partitions, top core logic
+``ring_clk``  20 ns, asynchronous  10 ns       ring stations
+============  ===================  ==========  ==============================
+
+The core clock runs at 1.12 GHz, 28 times the bunch-crossing clock. Both clocks
+carry 27 ps setup and 8 ps hold uncertainty in both modes, and cells and nets
+carry 5% OCV derates. Setup is signed off at SS (0.63 V, 100 C), hold at SS and
+FF, and power and IR drop at TT.
+
+Every crossing between the two clocks passes a two-stage synchronizer
+(``lsh_sync``, or ``lsh_reset_sync`` for a reset), and data crossing with a
+toggle is qualified by the synchronized toggle. The crossings
+are listed in the following table.
+
+==================================  ===========================  ====================
+From                                To                           Scheme
+==================================  ===========================  ====================
+``rst_n`` pin                       ``clk``                      reset synchronizer
+``ring_rst_n`` pin                  ``ring_clk`` and ``clk``     reset synchronizer
+commit toggle and update register   core-side copies             qualified by toggle
+capture request toggle              status hold register         synchronizer
+status hold register                ring bits R[231:192]         qualified by
+                                                                 acknowledge toggle
+==================================  ===========================  ====================
+
+Resets
+======
+
+Structure
+---------
+
+``rst_n`` resets the core and ``ring_rst_n`` the configuration ring. Both are
+active low and may be asserted asynchronously at the pin. Each is synchronized
+by ``lsh_reset_sync`` (two stages, both edges synchronous) into each clock it
+reaches, and inside the builder all resets are synchronous, because the kit's
+scan flops have no asynchronous reset. The top sends the core reset to each
+partition through two register stages, and each partition registers it once
+more at its port. The ring's reset passes one register stage after its
+synchronizer, which sets the number of ignored edges after a ring reset. In shift mode the synchronizers are bypassed so that the
+tester controls both resets.
+
+The reach of each reset is given in the following table.
+
+==============  ======================  ========================================
+Reset           Synchronized into       Resets
+==============  ======================  ========================================
+``rst_n``       ``clk``                 hit input stage, broadcast, adjacency
+                                        output stage, event sequencer, status
+                                        counters and flag, the control state of
+                                        the tiles and the merge
+``ring_rst_n``  ``ring_clk``, ``clk``   ring stations, update register, commit
+                                        toggle and its core side, core-side
+                                        copies, both sides of the status
+                                        capture handshake
+==============  ======================  ========================================
+
+The configuration path belongs to the ring reset on both sides of the
+crossing. The status capture handshake does too, so that a core reset can
+neither lose a capture request nor answer one twice.
+
+Core reset alone
+----------------
+
+A core reset drops all events in flight and returns the banks, the sequencer
+and the status counters to idle. ``hit_ready`` and ``adj_valid`` are low from
+the first clk edge with ``rst_n`` low until the reset has passed through all
+levels. The configuration is kept. The ring stations, the update register, the
+core-side copies and a commit in flight are untouched, and a commit or a
+status capture made during the core reset completes normally.
+
+Ring reset alone
+----------------
+
+A ring reset returns the ring bits, the update register and the core-side
+copies to the defaults (projection 0, shift 0). The stations reset to the same
+values as the core-side copies, so a commit seen during the ring reset can only
+load the defaults. Events already latched in a tile keep their copies.
+Hits, events and status counts are untouched.
+
+Minimum lengths
+---------------
+
+Each minimum covers the synchronizer, the reset pipeline behind it and the
+transfers in flight that the reset must clear. The stages are counted in the
+following table.
+
+==============  ===============================================  ======  ============
+Reset           Stage                                            Cycles  Clock
+==============  ===============================================  ======  ============
+``rst_n``       pin sampled (asynchronous arrival)               1       ``clk``
+\               synchronizer                                     2       ``clk``
+\               top reset stages                                 2       ``clk``
+\               partition port register                          1       ``clk``
+\               partition outputs from before the reset reach    2       ``clk``
+                the top's input registers
+``ring_rst_n``  pin sampled and synchronizer                     1 + 2   ``ring_clk``
+\               ring reset register                              1       ``ring_clk``
+\               pin sampled and synchronizer                     1 + 2   ``clk``
+\               commit toggle synchronizer and edge detector     2 + 1   ``clk``
+                settle while held in reset
+==============  ===============================================  ======  ============
+
+The top's logic enters reset 3 cycles after ``rst_n`` falls and the
+partitions' logic after 6. Outputs that the partitions launched before their
+reset reach the top's input registers 2 cycles later, at cycle 8, and the top
+must still be in reset then. It leaves reset 3 cycles after the pin rises, so
+the pin must stay low for at least 6 cycles. The specification's minimum is 16
+clk cycles, which keeps 10 cycles in reserve for the reset path.
+
+On the ring side the stations, the update register and the commit toggle are
+in reset from the fourth ``ring_clk`` edge after the pin falls. The pin must
+stay low until then, so that the ring side is cleared before the core side
+leaves reset 3 clk cycles after the pin rises. That gives 4 ``ring_clk``
+cycles. On the core side the reset arrives after 3 cycles, and the commit
+crossing needs 3 more to settle on the cleared toggle while it is held, which
+gives 6 clk cycles. The specification's minimum for ``ring_rst_n`` is
+therefore at least 4 ``ring_clk`` cycles and at least 16 clk cycles, with the
+same reserve as the core reset. At the functional clocks the 4 ``ring_clk`` cycles (80 ns, about
+90 clk cycles) are the longer bound.
+
+Recovery
+--------
+
+After ``rst_n`` rises the partitions leave reset 6 cycles later, and their
+``bc_ready`` passes the tile's port register, the top's copy and the
+``hit_ready`` register in 3 more. ``hit_ready`` therefore rises within 16 clk
+cycles once the design is idle, and the first hit may be offered in the first
+cycle in which ``hit_ready`` is high.
+
+After ``ring_rst_n`` rises the ring ignores ``ring_shift`` and ``ring_update``
+on the first 3 rising ``ring_clk`` edges, which load the two synchronizer
+stages and the ring reset register. The host may use them from the 4th rising
+edge. The count holds when ``ring_rst_n`` rises within the ring input budget,
+and a release at another phase can add one ignored edge.
+
+Modes
+=====
+
+The builder has two modes, listed in the following table. Both are signed off.
+
+==========  ==============  ===========  =========================
+Mode        ``scan_mode``   ``scan_en``  Use
+==========  ==============  ===========  =========================
+``func``    0               0            normal operation
+``shift``   1               1            scan shift
+==========  ==============  ===========  =========================
+
+In shift mode the reset synchronizers pass the raw pins, the clock gates are
+held open by ``scan_en`` and the scan chains shift.
+
+Floorplan
+=========
+
+Partition sizes
+---------------
+
+The outlines follow from the cell estimates at the starting utilizations,
+with an average placed cell of about 0.16 um2 and the utilization taken over
+the whole partition, macros included. The derivation is given in the following
+table.
+
+=======  ============  ==========  ===========  ============  ============
+Level    Cells (um2)   Macros      Utilization  Area (um2)    Outline (um)
+=======  ============  ==========  ===========  ============  ============
+tile     3,840         3,184       53%          13,250        88 x 150
+merge    3,040         none        50%          6,080         42 x 150
+=======  ============  ==========  ===========  ============  ============
+
+The merge is given 42 um rather than 41 um, which puts it at 48% on this
+estimate and leaves a little room for its wire-bound sort. The exact outlines
+are set at the first synthesis from the measured cell areas and become locked
+goals at RTL freeze.
+
+Die and partition row
+---------------------
+
+The die is a 2.5:1 rectangle, fixed by the quadrant's slot. The partitions
+stand in one row along the south edge, from west to east ``u_tile0``,
+``u_tile1``, ``u_merge``, ``u_tile2`` and ``u_tile3``, so that the merge is
+nearest the farthest tile. A strip along the north edge holds the top's logic
+and every east-west bus. Plain channels of about 6.5 um separate the
+partitions from each other and from the die edges, within the 12 um limit.
+
+The die width is 4 x 88 + 42 + 6 x 6.5 = 433 um. The height is the partition
+height of 150 um, the south channel of 6.5 um and a strip of 16.5 um, which is
+173 um. That gives 433 / 173 = 2.50.
+
+North strip
+-----------
+
+Partitions route on M1 to M6 and the top on M1 to M7. Over a partition the top
+can use only M7, which runs vertically, so the east-west buses (broadcast, read
+address, read data, ring) run in the strip on M2, M4 and M6. The busiest
+cross-section, between ``u_tile1`` and ``u_merge``, carries about 230 wires.
+The table below counts them.
+
+==================================================  =======
+Signals                                             Wires
+==================================================  =======
+broadcast (``bc_valid``, ``bc_last``, ``bc_data``)  42
+``bc_ready`` of two tiles                           2
+read address (``rd_en``, ``rd_bank``, ``rd_addr``)  10
+read data of two tiles                              128
+search done and last of two tiles, result free      19
+scan chains of two tiles                            8
+ring, shift, commit and reset wires                 about 20
+total                                               about 230
+==================================================  =======
+
+A 12 um strip offers about 700 horizontal tracks on M2, M4 and M6 after the
+power straps, so 16.5 um leaves room for the top's cells as well. The strip's
+height is confirmed from the first global route's congestion map.
+
+Tile
+----
+
+All pins of a tile are on its north edge, in one group at the end nearer the
+merge. ``u_tile2`` and ``u_tile3`` are mirrored about the vertical axis, so
+that the pin group of each tile faces the merge. The five macros stand in two
+columns against the west and east edges. Their pin edges face the central
+logic, so the macros of one column are mirrored relative to the other. The
+result banks stand at the north end of the column nearer the pin group,
+because they drive the read port. The arrival bank and the two sorted banks
+form the other column.
+
+The distance encoder and spare cells stand beside the result banks' write pins
+in a region held at low density for the late change.
+
+Merge
+-----
+
+The merge's ``adj_`` pins, read address pins and sequencing pins are on its
+north edge. The read data of ``u_tile0`` and ``u_tile1`` enters on the upper
+part of the west edge, and that of ``u_tile2`` and ``u_tile3`` on the upper
+part of the east edge, so that the north edge does not carry all 421 pins. The
+sort network sits beside these pins.
+
+Top pins
+--------
+
+The hit and adjacency pins form one group on the north edge, centred over the
+merge, in the graph engine's frozen order given in the Chital-LSH Interface
+Specification, section 1. ``clk`` and ``rst_n`` enter just west of that group.
+The ring and scan pins are on the west edge.
+
+Clocking
+========
+
+``clk`` enters at the centre of the north edge, so the top's clock tree starts
+above the merge. Each partition has a tree built in the partition, whose
+insertion delay is read from its abstract. The top tree reaches each
+partition's clock pin earlier than its own registers by that partition's
+insertion delay, so that the registers of all levels see one mean arrival.
+The partition port budgets are counted from this mean arrival.
+
+``ring_clk`` enters on the west edge and drives only the ring stations and the
+ring side of the two crossings in the strip. It is asynchronous to ``clk`` and
+is not balanced against it.
+
+The configuration copies inside the tiles are loaded once per event and are
+clocked through ``lsh_clock_gate``, the wrapper of the kit's ICG cell. Flat timing across the
+levels with extracted parasitics is the check that the top tree matches the
+partitions' insertion delay.
+
+Power
+=====
+
+The grids of each level are given in the following table.
+
+=========  ==================================================================
+Level      Grid
+=========  ==================================================================
+partition  M1 rails, M5 and M6 straps, supply pins on the M6 straps. A macro
+           grid of M5 straps about 2 um apart over each SRAM's M4 supply pins.
+top        M7 straps over the die, joined to the partitions' M6 pins, and an
+           M8 and M9 mesh that carries only power.
+=========  ==================================================================
+
+The chip feeds the builder from bumps on a 50 um pitch for each rail. Each bump
+is modelled as its pad footprint of about 16 um square, so the top's sources are
+the points where the M9 straps cross under each pad. A single source point per
+bump would read about twice the drop of the pad.
+
+The static IR drop limit is 3% per rail, and the drops of the levels add. It is
+split into 1% inside each partition and 2% in the top. Power and IR are computed
+at TT with the activity of the sustained workload run and with 4 mW for each
+``fakeram_256x64`` and 2.5 mW for each ``fakeram7_256x34``, which is 18.5 mW per
+tile and 74 mW for the builder. Each 256x64 macro draws about 5.7 mA (4 mW at
+0.7 V) through its M4 supply strips, which is why the macro grid's straps
+stand about 2 um apart rather than at the stock pitch. Figures that rest on
+these macro powers are estimates.
+
+Timing budgets
+==============
+
+Paths between partitions
+------------------------
+
+The period of 892.857 ps leaves 866 ps after the 27 ps setup uncertainty.
+Every partition port is registered inside the partition next to its pin, so a
+path between partitions has a launching register, the top's wires and a
+capturing register. Each partition keeps 25% of the period (223 ps) between its
+register and its pin, and the top's wire gets the rest.
+
+=========================================  ==================================
+Share                                      Budget
+=========================================  ==================================
+launching partition, register to pin       223 ps
+top wire, pin to pin                       866 - 2 x 223 = 420 ps
+capturing partition, pin to register       223 ps
+=========================================  ==================================
+
+One set of tile constraints covers all four placed contexts because the
+budget is set by the farthest tile, about 140 um of wire from the merge.
+
+Port constraints
+----------------
+
+The budgets enter each level's constraints as external delays counted from the
+mean clock arrival. They are given in the following table.
+
+==========================  ==========  ==============  ==============
+Ports                       Mode        Input delay     Output delay
+==========================  ==========  ==============  ==============
+partition ports (``clk``)   func        670 ps          670 ps
+``hit_*``, ``adj_ready``    func        400 ps
+``hit_ready``, ``adj_*``    func                        450 ps
+``ring_*`` (``ring_clk``)   func        9 ns            9 ns
+all ports                   shift       4 ns            4 ns
+==========================  ==========  ==============  ==============
+
+The partition figure is 892.857 - 223 = 670 ps. Sign-off of a partition alone
+applies the 27 ps uncertainty on top, so it is slightly stricter than the flat
+split.
+Each top port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+
+Result read latency
+-------------------
+
+The read latency counts from the merge's address register to the four lists
+registered in the merge. The stations are given in the following table.
+
+=====  ============================================================
+Cycle  Register
+=====  ============================================================
+0      merge address register drives ``rd_en``, ``rd_bank``, ``rd_addr``
+1      tile port register
+2      SRAM takes the address
+3      tile output register holds the selected bank's word
+4      merge input register
+=====  ============================================================
+
+The latency is 4 cycles against the specification's limit of 6. One extra
+register station per direction, in the top, is kept in reserve in case the far
+tile's wires cannot meet the period, and the latency would then be 6.
+
+SRAM paths
+----------
+
+The macro's clock to output of 218 ps becomes 240 ps with the 10% derate. The
+read data then has 866 - 240 = 626 ps for the bank select and the wire to the
+tile's output register, including its setup. The address and write data from
+the tile's registers must meet 55 ps of derated setup and hold at the macro.
+Hold at the macro inputs must be met at all corners, so the inputs need hold
+buffering close to their crowded pin edge.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT and LVT, and SLVT is used only where timing needs it.
+SLVT stays at or below 25% of the cells at each level, for the crate's
+cooling budget.
+
+Test
+====
+
+Every flop is a scan flop. Each partition carries its chains, and the top adds
+two more, giving K = 20 chains on the west-edge scan pins. The chains are
+assigned as given in the following table.
+
+=========================  ============  =================
+Scan bits                  Owner         Clock
+=========================  ============  =================
+[3:0]                      ``u_tile0``   ``clk``
+[7:4]                      ``u_tile1``   ``clk``
+[11:8]                     ``u_tile2``   ``clk``
+[15:12]                    ``u_tile3``   ``clk``
+[17:16]                    ``u_merge``   ``clk``
+[18]                       top           ``clk``
+[19]                       top           ``ring_clk``
+=========================  ============  =================
+
+A chain holds at most about 1,500 flops, and no chain mixes ``clk`` and
+``ring_clk``. The kit's scan flop has only an inverted output, so the chains
+invert. A bit that passes an odd number of flops leaves the chain inverted,
+and the scan test allows for it. Clock gates take their test enable from
+``scan_en``. Scan flops are swapped in after the floorplan, and the chains are
+stitched by location after the first global placement, so in the RTL a
+partition's ``scan_out`` is tied to 0 and its ``scan_in`` is unread.
+
+Late change
+===========
+
+After sign-off the distance code changes from the saturating 8-bit linear
+code to a monotonic code with a 4-bit exponent and a 4-bit mantissa. It is
+taken as an ECO on the signed-off tile, and all four copies
+carry it under the same limits. The encoder is its own module
+(``lsh_dist_encode``) on the path from the list registers to the result banks'
+write data, placed beside the result banks with spare cells and free area
+from the first floorplan.
+
+The ECO keeps the tile's outline and pins, and the frozen design's RTL and
+scripts stay as they are. The merge and the top are unaffected, because the
+merge needs only that a code does not decrease with distance and that equal
+distances give equal codes in all tiles.
+
+Sign-off
+========
+
+The sign-off levels are listed in the following table. Each has its sign-off
+configuration with locked limits, and the late change later adds one of its own.
+
+===============  ==============================  ===================
+Level            Modes                           Clocks
+===============  ==============================  ===================
+``lsh_tile``     ``func``, ``shift``             ``clk``
+``lsh_merge``    ``func``, ``shift``             ``clk``
+``lsh_builder``  ``func``, ``shift``             ``clk``, ``ring_clk``
+===============  ==============================  ===================
+
+The project's own scripts measure what the sign-off command does not:
+
+* flat timing across the levels with extracted parasitics,
+* the utilization of each partition, channel widths, pin sides and order,
+  macro orientation and routing layers,
+* a scan shift simulation through every chain,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the SLVT share,
+* the result read latency,
+* the sum of the levels' IR drops,
+* the throughput goal, from the workload run's figures.
