@@ -1,0 +1,86 @@
+// ============================================================================
+// lsh_window_entry.v
+// One window slot with its insertion list
+// ============================================================================
+
+module lsh_window_entry (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          hit_load,
+  input  wire          hit_real,
+  input  wire [39:0]   hit_data,
+  input  wire          hit_bank,
+  input  wire [3:0]    hit_shift,
+  input  wire          hit_last,
+  input  wire          retire,
+  input  wire          list_load,
+  input  wire [103:0]  list_data,
+  input  wire          insert,
+  input  wire [25:0]   candidate,
+  output reg           live,
+  output reg  [39:0]   data,
+  output reg           bank,
+  output reg  [3:0]    shift,
+  output reg           last,
+  output reg  [103:0]  list
+);
+
+  // ---------------------------------------------------------------------------
+  // Hit and event fields
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      live <= 1'b0;
+    end else if (hit_load) begin
+      live <= hit_real;
+    end else if (retire) begin
+      live <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (hit_load) begin
+      data <= hit_data;
+      bank <= hit_bank;
+      shift <= hit_shift;
+      last <= hit_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Insertion loop
+  // ---------------------------------------------------------------------------
+
+  // The tree's list bypasses the register, because at six lanes the first
+  // successor candidate arrives in the same cycle as the tree's list.
+  wire [103:0] base = list_load ? list_data : list;
+
+  wire [3:0] ahead;
+
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : place
+      assign ahead[k] = candidate < base[k*26 +: 26];
+    end
+  endgenerate
+
+  wire [103:0] inserted;
+
+  assign inserted[25:0] = ahead[0] ? candidate : base[25:0];
+
+  generate
+    for (k = 1; k < 4; k = k + 1) begin : shifted
+      assign inserted[k*26 +: 26] = ahead[k-1] ? base[(k-1)*26 +: 26] : (ahead[k] ? candidate : base[k*26 +: 26]);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (insert) begin
+      list <= inserted;
+    end else if (list_load) begin
+      list <= list_data;
+    end
+  end
+
+endmodule
