@@ -1,0 +1,56 @@
+// ============================================================================
+// lsh_bucket_table.v
+// Bucket counts, then start offsets, of one event
+// ============================================================================
+
+module lsh_bucket_table (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         count_valid,
+  input  wire [5:0]   count_bucket,
+  input  wire         take_valid,
+  input  wire [5:0]   take_bucket,
+  output wire [7:0]   take_offset,
+  input  wire         load_valid,
+  input  wire [1:0]   load_group,
+  input  wire [127:0] load_offsets,
+  input  wire         clear,
+  output wire [511:0] values
+);
+
+  // Arrival counts hits per bucket, the prefix overwrites the counts with
+  // start offsets, and the sort takes each bucket's next offset. Arrival and
+  // sort never step the table in the same cycle, so they share one increment.
+  // Counts wrap at 256, which only happens when one bucket holds the whole
+  // event, and every offset is still right modulo 256.
+  reg  [7:0] value [0:63];
+
+  wire       step_valid  = count_valid | take_valid;
+  wire [5:0] step_bucket = count_valid ? count_bucket : take_bucket;
+  wire [7:0] step_value  = value[step_bucket];
+  wire [7:0] incremented = step_value + 8'd1;
+
+  assign take_offset = step_value;
+
+  genvar g;
+  genvar j;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : group
+      for (j = 0; j < 16; j = j + 1) begin : bucket
+        always @(posedge clk) begin
+          if (!rst_n || clear) begin
+            value[16*g+j] <= 8'd0;
+          end else if (load_valid && load_group == g) begin
+            value[16*g+j] <= load_offsets[8*j +: 8];
+          end else if (step_valid && step_bucket == 16*g+j) begin
+            value[16*g+j] <= incremented;
+          end
+        end
+
+        assign values[8*(16*g+j) +: 8] = value[16*g+j];
+      end
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,51 @@
+// ============================================================================
+// lsh_read_port.v
+// Registered result read port toward the merge
+// ============================================================================
+
+module lsh_read_port (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        rd_en,
+  input  wire        rd_bank,
+  input  wire [7:0]  rd_addr,
+  output reg  [63:0] rd_data,
+  output reg         read_valid,
+  output reg         read_bank,
+  output reg  [7:0]  read_addr,
+  input  wire [63:0] bank0_data,
+  input  wire [63:0] bank1_data
+);
+
+  reg data_valid;
+  reg data_bank;
+
+  // Port registers
+  always @(posedge clk) begin
+    read_valid <= rd_en;
+    read_bank <= rd_bank;
+    read_addr <= rd_addr;
+  end
+
+  // Bank selection after the macro read
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= read_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    data_bank <= read_bank;
+  end
+
+  // Output register holds its word between reads, so undefined macro data
+  // never reaches the pin.
+  always @(posedge clk) begin
+    if (data_valid) begin
+      rd_data <= data_bank ? bank1_data : bank0_data;
+    end
+  end
+
+endmodule

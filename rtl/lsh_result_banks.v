@@ -1,0 +1,60 @@
+// ============================================================================
+// lsh_result_banks.v
+// Result banks written by search, read by merge
+// ============================================================================
+
+module lsh_result_banks (
+  input  wire         clk,
+  input  wire         lst_valid,
+  input  wire         lst_bank,
+  input  wire [7:0]   lst_id,
+  input  wire [3:0]   lst_shift,
+  input  wire [103:0] lst_entries,
+  input  wire         read_valid,
+  input  wire         read_bank,
+  input  wire [7:0]   read_addr,
+  output wire [63:0]  bank0_data,
+  output wire [63:0]  bank1_data
+);
+
+  // ---------------------------------------------------------------------------
+  // List encoding
+  // ---------------------------------------------------------------------------
+
+  wire [63:0] word;
+
+  lsh_dist_encode u_encode (
+    .shift   (lst_shift),
+    .own_id  (lst_id),
+    .entries (lst_entries),
+    .word    (word)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+
+  wire [63:0] bank_data [0:1];
+
+  genvar b;
+
+  generate
+    for (b = 0; b < 2; b = b + 1) begin : bank
+      wire read  = read_valid & (read_bank == b);
+      wire write = lst_valid & (lst_bank == b) & ~read;
+
+      lsh_sram_256x64 u_sram (
+        .clk     (clk),
+        .ce_in   (read | write),
+        .we_in   (write),
+        .addr_in (read ? read_addr : lst_id),
+        .wd_in   (word),
+        .rd_out  (bank_data[b])
+      );
+    end
+  endgenerate
+
+  assign bank0_data = bank_data[0];
+  assign bank1_data = bank_data[1];
+
+endmodule

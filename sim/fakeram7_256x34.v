@@ -1,0 +1,33 @@
+// ============================================================================
+// fakeram7_256x34.v
+// Behavioural model of the 256x34 macro
+// ============================================================================
+
+module fakeram7_256x34 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [33:0] wd_in,
+  output reg  [33:0] rd_out
+);
+
+  reg [33:0] memory [0:255];
+
+  // A write replaces the word, unlike the kit's model, which ORs it in
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read data is unknown after a cycle without ce_in, so readers must not use it
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {34{1'bx}};
+    end
+  end
+
+endmodule
