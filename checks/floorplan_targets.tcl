@@ -1,0 +1,817 @@
+# ============================================================================
+# floorplan_targets.tcl
+# Floorplan and scan targets of a placed level
+# ============================================================================
+# openroad -exit -no_init checks/floorplan_targets.tcl, with DESIGN set and
+# optionally DEF, BLOCK_DIR, FLOW_DIR and CHECKS (a subset of the groups).
+
+set design   $::env(DESIGN)
+set def_file build/$design/3_place.def
+if {[info exists ::env(DEF)]} { set def_file $::env(DEF) }
+set flow_dir flow
+if {[info exists ::env(FLOW_DIR)]} { set flow_dir $::env(FLOW_DIR) }
+set block_dir build
+if {[info exists ::env(BLOCK_DIR)]} { set block_dir $::env(BLOCK_DIR) }
+
+# ----------------------------------------------------------------------------
+# Reporting
+# ----------------------------------------------------------------------------
+set failures 0
+set results  0
+
+proc report {name ok figure limit} {
+    global failures results
+    incr results
+    set status [expr {$ok ? "PASS" : "FAIL"}]
+    if {!$ok} { incr failures }
+    puts [format "%-4s  %-22s  %-34s  %s" $status $name $figure $limit]
+}
+
+proc note {name figure} {
+    puts [format "%-4s  %-22s  %s" INFO $name $figure]
+}
+
+proc finish {} {
+    global failures results design
+    puts [format "%s: %d checks, %d failed" $design $results $failures]
+    exit [expr {($failures > 0 || $results == 0) ? 1 : 0}]
+}
+
+# A group that stops on an error is reported as failed.
+proc run_group {name body} {
+    global groups
+    if {$name ni $groups} return
+    if {[catch {uplevel #0 $body} message] == 1} {
+        report $name 0 "could not run" [lindex [split $message \n] 0]
+    }
+}
+
+set all_groups {read utilization outline keepouts pins macros scan layers}
+set groups $all_groups
+if {[info exists ::env(CHECKS)]} { set groups [concat read $::env(CHECKS)] }
+foreach group $groups {
+    if {$group ni $all_groups} {
+        report checks 0 "unknown group $group" [join $all_groups ", "]
+        finish
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Level targets
+# ----------------------------------------------------------------------------
+switch $design {
+    lsh_tile {
+        set start_pct   53.0
+        set plan_size   {88.0 150.0}
+        set pin_count   190
+        set macro_count 5
+        set scan_chains {clk {0 1 2 3}}
+    }
+    lsh_merge {
+        set start_pct   50.0
+        set plan_size   {42.0 150.0}
+        set pin_count   421
+        set macro_count 0
+        set scan_chains {clk {0 1}}
+    }
+    lsh_builder {
+        set start_pct   {}
+        set plan_size   {}
+        set pin_count   231
+        set macro_count 5
+        set scan_chains {clk {18} ring_clk {19}}
+    }
+    default {
+        report level 0 $design "lsh_tile, lsh_merge or lsh_builder"
+        finish
+    }
+}
+
+# Utilization counts cells and macros over the core, without taps or fill.
+# The outline is sized at the starting target, so the floorplan must lie
+# within 3 points of it. Scan flops, repair buffers and the clock tree add
+# area later, and beyond 10 more points the halos and the low-density strip
+# lose their room, so a placed level is held below the target plus 10.
+set floorplan_band 3.0
+set placed_margin  10.0
+set size_band      0.10
+set top_aspect     2.5
+set aspect_band    0.01
+set channel_max    12.0
+set halo_um        2.0
+set strip_reach    12.0
+set chain_max      1500
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+proc box {rect} {
+    list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+}
+
+proc bloat {rect distance} {
+    lassign $rect x0 y0 x1 y1
+    list [expr {$x0 - $distance}] [expr {$y0 - $distance}] [expr {$x1 + $distance}] [expr {$y1 + $distance}]
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set x0 [expr {max($ax0, $bx0)}]
+    set y0 [expr {max($ay0, $by0)}]
+    set x1 [expr {min($ax1, $bx1)}]
+    set y1 [expr {min($ay1, $by1)}]
+    if {$x0 >= $x1 || $y0 >= $y1} { return {} }
+    list $x0 $y0 $x1 $y1
+}
+
+proc area {rect} {
+    lassign $rect x0 y0 x1 y1
+    expr {double($x1 - $x0) * ($y1 - $y0)}
+}
+
+proc inside {inner outer} {
+    lassign $inner ix0 iy0 ix1 iy1
+    lassign $outer ox0 oy0 ox1 oy1
+    expr {$ix0 >= $ox0 && $iy0 >= $oy0 && $ix1 <= $ox1 && $iy1 <= $oy1}
+}
+
+proc center {rect} {
+    lassign $rect x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}
+
+# Die edge that a pin touches, or "inside".
+proc pin_edge {rect} {
+    global die
+    lassign $rect x0 y0 x1 y1
+    lassign $die dx0 dy0 dx1 dy1
+    if {$y1 >= $dy1} { return north }
+    if {$y0 <= $dy0} { return south }
+    if {$x0 <= $dx0} { return west }
+    if {$x1 >= $dx1} { return east }
+    return inside
+}
+
+# Edge of an instance nearest the centroid of its signal pins.
+proc signal_pin_edge {inst} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        lassign [center [box [$iterm getBBox]]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} { return none }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [box [$inst getBBox]] x0 y0 x1 y1
+    set distances [list west [expr {$x - $x0}] east [expr {$x1 - $x}] \
+                        south [expr {$y - $y0}] north [expr {$y1 - $y}]]
+    lindex [lsort -real -stride 2 -index 1 $distances] 0
+}
+
+proc bus_bits {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+
+# ----------------------------------------------------------------------------
+# Views and layout
+# ----------------------------------------------------------------------------
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lef_files $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x34.lef
+if {$design eq "lsh_builder"} {
+    foreach partition {lsh_tile lsh_merge} {
+        lappend lef_files $block_dir/$partition/$partition.lef
+    }
+}
+
+foreach file [concat $lef_files [list $def_file]] {
+    if {![file readable $file]} {
+        report read 0 "missing $file" "every view and the layout"
+        finish
+    }
+}
+if {[catch {
+    foreach file $lef_files { read_lef $file }
+    read_def $def_file
+} message]} {
+    report read 0 "error reading $def_file" [lindex [split $message \n] 0]
+    finish
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set die   [box [$block getDieArea]]
+set core  [box [$block getCoreArea]]
+
+# The database must hold every component, pin and net that the DEF declares.
+set channel [open $def_file]
+set text [read $channel]
+close $channel
+set read_ok 1
+set counts {}
+foreach {section loaded} [list COMPONENTS [llength [$block getInsts]] \
+                               PINS [llength [$block getBTerms]] \
+                               NETS [llength [lmap net [$block getNets] { if {[$net isSpecial]} continue; set net }]]] {
+    if {![regexp -line "^\\s*$section\\s+(\\d+)\\s*;" $text -> declared]} { set declared 0 }
+    lappend counts "$loaded/$declared"
+    if {$loaded != $declared} { set read_ok 0 }
+}
+unset text
+report read $read_ok "[join $counts { }] read" "components, pins, nets as declared"
+if {!$read_ok} finish
+
+# ----------------------------------------------------------------------------
+# Cell classes
+# ----------------------------------------------------------------------------
+set macros     {}
+set cells      {}
+set cell_area  0.0
+set macro_area 0.0
+set placed     0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $size}]
+    } elseif {![regexp {WELLTAP|SPACER|ENDCAP|ANTENNA} [$master getType]]} {
+        lappend cells $inst
+        set cell_area [expr {$cell_area + $size}]
+        if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}} { incr placed }
+    }
+}
+set signal_pins [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set bterm
+}]
+
+set stage floorplan
+if {$placed > 0} { set stage placed }
+set core_area [area $core]
+lassign [center $core] core_x core_y
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+run_group utilization {
+    set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    if {$placed > 0 && $placed < [llength $cells]} {
+        report placement 0 "$placed of [llength $cells] cells placed" "all or none"
+    }
+    if {$start_pct eq ""} {
+        note utilization [format "%.1f%% at the %s stage, no target at this level" $used $stage]
+    } elseif {$stage eq "floorplan"} {
+        # The starting target is set on the synthesized netlist, so scan
+        # flops count at the size of their plain twins here.
+        set start_area [expr {$cell_area + $macro_area}]
+        foreach inst $cells {
+            set master [$inst getMaster]
+            if {![regexp {^SDF([HL])(x[0-9]+_ASAP7_75t_[A-Z]+)$} [$master getName] -> edge tail]} continue
+            set plain [[ord::get_db] findMaster DFF${edge}QN$tail]
+            if {$plain eq "NULL"} continue
+            set start_area [expr {$start_area - double([$master getWidth] - [$plain getWidth]) * [$master getHeight]}]
+        }
+        set start_used [expr {100.0 * $start_area / $core_area}]
+        set low  [expr {$start_pct - $floorplan_band}]
+        set high [expr {$start_pct + $floorplan_band}]
+        report utilization [expr {$start_used >= $low && $start_used <= $high}] \
+            [format "%.1f%% before scan, %.1f%% with it" $start_used $used] [format "%.1f to %.1f%%" $low $high]
+    } else {
+        set high [expr {$start_pct + $placed_margin}]
+        report utilization [expr {$used <= $high}] \
+            [format "%.1f%% placed" $used] [format "at most %.1f%%" $high]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+run_group outline {
+    lassign $die x0 y0 x1 y1
+    set width  [um [expr {$x1 - $x0}]]
+    set height [um [expr {$y1 - $y0}]]
+
+    if {$design ne "lsh_builder"} {
+        lassign $plan_size plan_width plan_height
+        set ok [expr {abs($width / $plan_width - 1.0) <= $size_band && abs($height / $plan_height - 1.0) <= $size_band}]
+        report outline $ok [format "%.3f x %.3f um" $width $height] \
+            [format "plan %.0f x %.0f um within %.0f%%" $plan_width $plan_height [expr {100 * $size_band}]]
+    } else {
+        set aspect [expr {$width / $height}]
+        report aspect [expr {abs($aspect / $top_aspect - 1.0) <= $aspect_band}] \
+            [format "%.3f x %.3f um, %.3f:1" $width $height $aspect] \
+            [format "%.1f:1 within %.0f%%" $top_aspect [expr {100 * $aspect_band}]]
+
+        # Partitions in one row along the south edge, west to east.
+        set row {}
+        foreach inst $macros { lappend row [list [lindex [box [$inst getBBox]] 0] $inst] }
+        set row [lmap item [lsort -integer -index 0 $row] { lindex $item 1 }]
+        set order [lmap inst $row { $inst getName }]
+        set expected {u_tile0 u_tile1 u_merge u_tile2 u_tile3}
+        report "partition row" [expr {$order eq $expected}] [join $order " "] [join $expected " "]
+
+        set gaps [list [um [expr {[lindex [box [[lindex $row 0] getBBox]] 0] - $x0}]]]
+        foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+            lappend gaps [um [expr {[lindex [box [$east getBBox]] 0] - [lindex [box [$west getBBox]] 2]}]]
+        }
+        lappend gaps [um [expr {$x1 - [lindex [box [[lindex $row end] getBBox]] 2]}]]
+        foreach inst $row { lappend gaps [um [expr {[lindex [box [$inst getBBox]] 1] - $y0}]] }
+        set widest [tcl::mathfunc::max {*}$gaps]
+        set narrowest [tcl::mathfunc::min {*}$gaps]
+        report channels [expr {$narrowest > 0 && $widest <= $channel_max}] \
+            [format "%.2f to %.2f um" $narrowest $widest] [format "above 0, at most %.1f um" $channel_max]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+run_group keepouts {
+    set hard {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} { lappend hard [box [$blockage getBBox]] }
+    }
+
+    # Rows within the halo are cut, or a hard blockage covers them, and no
+    # cell stands in it.
+    set halo [expr {round($halo_um * $dbu)}]
+    set row_hits 0
+    set cell_hits 0
+    foreach inst $macros {
+        set zone [bloat [box [$inst getBBox]] $halo]
+        foreach row [$block getRows] {
+            set common [overlap [box [$row getBBox]] $zone]
+            if {$common eq ""} continue
+            set covered 0
+            foreach rect $hard { if {[inside $common $rect]} { set covered 1 } }
+            if {!$covered} { incr row_hits }
+        }
+        foreach cell $cells {
+            if {[$cell getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
+            if {[overlap [box [$cell getBBox]] $zone] ne ""} { incr cell_hits }
+        }
+    }
+    if {[llength $macros] == 0} {
+        note halos "no macros at this level"
+    } else {
+        report halos [expr {$row_hits == 0 && $cell_hits == 0}] \
+            "[llength $macros] macros, $row_hits rows, $cell_hits cells in halo" \
+            "none within $halo_um um"
+    }
+
+    # Low-density strip beside the result banks' pin edges.
+    if {$design eq "lsh_tile"} {
+        set reach [expr {round($strip_reach * $dbu)}]
+        set rows_area 0.0
+        foreach row [$block getRows] { set rows_area [expr {$rows_area + [area [box [$row getBBox]]]}] }
+        set banks 0
+        set banks_with_strip 0
+        set strip_cells 0.0
+        set strip_area 0.0
+        foreach inst $macros {
+            if {![string match *result* [$inst getName]]} continue
+            incr banks
+            lassign [box [$inst getBBox]] x0 y0 x1 y1
+            switch [signal_pin_edge $inst] {
+                west    { set zone [list [expr {$x0 - $reach}] $y0 $x0 $y1] }
+                east    { set zone [list $x1 $y0 [expr {$x1 + $reach}] $y1] }
+                default { set zone {} }
+            }
+            set strip {}
+            foreach blockage [$block getBlockages] {
+                if {!([$blockage isSoft] || [$blockage getMaxDensity] > 0)} continue
+                set rect [box [$blockage getBBox]]
+                if {$zone ne "" && [inside $rect $zone]} { lappend strip $rect }
+            }
+            if {[llength $strip] == 0} continue
+            incr banks_with_strip
+            set extent [list [tcl::mathfunc::min {*}[lmap r $strip { lindex $r 0 }]] \
+                             [tcl::mathfunc::min {*}[lmap r $strip { lindex $r 1 }]] \
+                             [tcl::mathfunc::max {*}[lmap r $strip { lindex $r 2 }]] \
+                             [tcl::mathfunc::max {*}[lmap r $strip { lindex $r 3 }]]]
+            set strip_area [expr {$strip_area + [area $extent]}]
+            foreach cell $cells {
+                set common [overlap [box [$cell getBBox]] $extent]
+                if {$common ne ""} { set strip_cells [expr {$strip_cells + [area $common]}] }
+            }
+        }
+        report "low-density strip" [expr {$banks == 2 && $banks_with_strip == $banks}] \
+            "$banks_with_strip of $banks result banks" "blockages within $strip_reach um of each pin edge"
+        if {$stage eq "placed" && $strip_area > 0} {
+            set strip_density [expr {100.0 * $strip_cells / $strip_area}]
+            set average [expr {100.0 * $cell_area / $rows_area}]
+            report "strip density" [expr {$strip_density < $average}] \
+                [format "%.1f%% in the strip" $strip_density] [format "below the rows' %.1f%%" $average]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Pins off their edge or their half of it.
+proc misplaced {names edge {half {}}} {
+    global edges block die
+    lassign [center $die] die_x die_y
+    set wrong {}
+    foreach name $names {
+        if {![dict exists $edges $name] || [dict get $edges $name] ne $edge} {
+            lappend wrong $name
+            continue
+        }
+        lassign [center [box [[$block findBTerm $name] getBBox]]] x y
+        if {($half eq "east" && $x <= $die_x) || ($half eq "upper" && $y <= $die_y)} { lappend wrong $name }
+    }
+    return $wrong
+}
+
+proc first_few {names} {
+    set shown [join [lrange $names 0 2] " "]
+    if {[llength $names] > 3} { append shown " .." }
+    expr {[llength $names] ? "off: $shown" : "all on it"}
+}
+
+run_group pins {
+    set edges {}
+    set unplaced {}
+    foreach bterm $signal_pins {
+        set name [$bterm getName]
+        if {[llength [$bterm getBPins]] == 0 || [$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+            lappend unplaced $name
+            continue
+        }
+        dict set edges $name [pin_edge [box [$bterm getBBox]]]
+    }
+    set total [llength $signal_pins]
+    report "pin count" [expr {$total == $pin_count && [llength $unplaced] == 0}] \
+        "$total pins, [llength $unplaced] unplaced" "$pin_count, all placed"
+
+    switch $design {
+        lsh_tile {
+            set wrong [misplaced [dict keys $edges] north east]
+            report "pins north" [expr {[llength $wrong] == 0}] [first_few $wrong] "north edge, east half"
+        }
+        lsh_merge {
+            set west_data [bus_bits rd_data 128]
+            set east_data [lrange [bus_bits rd_data 256] 128 end]
+            set north [lmap name [dict keys $edges] { if {[string match rd_data* $name]} continue; set name }]
+            set wrong [misplaced $north north]
+            report "pins north" [expr {[llength $wrong] == 0}] [first_few $wrong] "all but rd_data on north"
+            set wrong [misplaced $west_data west upper]
+            report "rd_data west" [expr {[llength $wrong] == 0}] [first_few $wrong] "rd_data\[127:0\] upper west edge"
+            set wrong [misplaced $east_data east upper]
+            report "rd_data east" [expr {[llength $wrong] == 0}] [first_few $wrong] "rd_data\[255:128\] upper east edge"
+        }
+        lsh_builder {
+            set frozen [concat hit_valid hit_last [bus_bits hit_data 40] adj_ready \
+                               hit_ready adj_valid [bus_bits adj_data 136]]
+            set wrong [misplaced [concat clk rst_n $frozen] north]
+            report "stream pins north" [expr {[llength $wrong] == 0}] [first_few $wrong] "clk, rst_n and streams north"
+
+            set west_pins [concat ring_clk ring_rst_n ring_in ring_shift ring_update ring_out \
+                                  scan_mode scan_en [bus_bits scan_in 20] [bus_bits scan_out 20]]
+            set wrong [misplaced $west_pins west]
+            report "ring and scan west" [expr {[llength $wrong] == 0}] [first_few $wrong] "west edge"
+
+            # Frozen order, west to east, with clk and rst_n west of it.
+            set positions {}
+            foreach name [concat clk rst_n $frozen] {
+                set bterm [$block findBTerm $name]
+                if {$bterm eq "NULL"} { lappend positions {} ; continue }
+                lappend positions [lindex [center [box [$bterm getBBox]]] 0]
+            }
+            set breaks {}
+            set previous {}
+            foreach name $frozen x [lrange $positions 2 end] {
+                if {$x eq "" || ($previous ne "" && $x <= $previous)} { lappend breaks $name }
+                set previous $x
+            }
+            set group_west [lindex $positions 2]
+            foreach name {clk rst_n} x [lrange $positions 0 1] {
+                if {$x eq "" || $group_west eq "" || $x >= $group_west} { lappend breaks $name }
+            }
+            report "frozen pin order" [expr {[llength $breaks] == 0}] \
+                [expr {[llength $breaks] ? "out of order: [join [lrange $breaks 0 2] { }]" : "[llength $frozen] pins in order"}] \
+                "hit_valid .. adj_data\[135\] west to east"
+
+            set merge [$block findInst u_merge]
+            set group_x [expr {([lindex $positions 2] + [lindex $positions end]) / 2.0}]
+            set ok 0
+            if {$merge ne "NULL"} {
+                lassign [box [$merge getBBox]] mx0 my0 mx1 my1
+                set ok [expr {$group_x >= $mx0 && $group_x <= $mx1}]
+            }
+            report "stream group" $ok [format "centre at %.1f um" [um $group_x]] "over u_merge"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macro orientation
+# ----------------------------------------------------------------------------
+run_group macros {
+    set masters [lsort [lmap inst $macros { [$inst getMaster] getName }]]
+    if {$design eq "lsh_tile"} {
+        set expected {fakeram7_256x34 fakeram_256x64 fakeram_256x64 fakeram_256x64 fakeram_256x64}
+        report "macro count" [expr {$masters eq $expected}] "[llength $macros] macros" "4 fakeram_256x64, 1 fakeram7_256x34"
+
+        # The pin edge of every macro looks toward the core centre.
+        set wrong {}
+        foreach inst $macros {
+            lassign [center [box [$inst getBBox]]] x y
+            switch [signal_pin_edge $inst] {
+                west    { set ok [expr {$core_x < $x}] }
+                east    { set ok [expr {$core_x > $x}] }
+                south   { set ok [expr {$core_y < $y}] }
+                north   { set ok [expr {$core_y > $y}] }
+                default { set ok 0 }
+            }
+            if {!$ok} { lappend wrong "[$inst getName] [$inst getOrient]" }
+        }
+        report "macro pin edges" [expr {[llength $wrong] == 0}] \
+            [expr {[llength $wrong] ? "away: [lindex $wrong 0]" : "all face the core centre"}] "toward the core centre"
+
+        # Result banks at the north end of the column nearer the pin group.
+        set pin_x 0.0
+        foreach bterm $signal_pins { set pin_x [expr {$pin_x + [lindex [center [box [$bterm getBBox]]] 0]}] }
+        set pin_x [expr {$pin_x / max(1, [llength $signal_pins])}]
+        set ok 1
+        set results_found 0
+        foreach bank $macros {
+            if {![string match *result* [$bank getName]]} continue
+            incr results_found
+            lassign [box [$bank getBBox]] bx0 by0 bx1 by1
+            lassign [center [list $bx0 $by0 $bx1 $by1]] x y
+            if {($x - $core_x) * ($pin_x - $core_x) <= 0} { set ok 0 }
+            foreach other $macros {
+                if {[string match *result* [$other getName]]} continue
+                lassign [box [$other getBBox]] ox0 oy0 ox1 oy1
+                if {$ox0 < $bx1 && $ox1 > $bx0 && $oy1 > $by0} { set ok 0 }
+            }
+        }
+        set side [expr {$pin_x > $core_x ? "east" : "west"}]
+        report "result banks" [expr {$ok && $results_found == 2}] "$results_found banks, pin group $side" \
+            "north end of the column by the pins"
+    } elseif {$design eq "lsh_merge"} {
+        report "macro count" [expr {[llength $macros] == 0}] "[llength $macros] macros" "none"
+    } else {
+        report "partition count" [expr {[llength $macros] == $macro_count}] "[llength $macros] partitions" "4 tiles and 1 merge"
+
+        # Each tile turns its pin group toward the merge.
+        set merge [$block findInst u_merge]
+        set wrong {}
+        foreach inst $macros {
+            if {![string match u_tile* [$inst getName]]} continue
+            lassign [center [box [$inst getBBox]]] x y
+            set pins_x 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set pins_x [expr {$pins_x + [lindex [center [box [$iterm getBBox]]] 0]}]
+                incr count
+            }
+            if {$merge eq "NULL" || $count == 0} { lappend wrong [$inst getName]; continue }
+            set merge_x [lindex [center [box [$merge getBBox]]] 0]
+            if {($pins_x / $count - $x) * ($merge_x - $x) <= 0} { lappend wrong "[$inst getName] [$inst getOrient]" }
+        }
+        report "tile pin groups" [expr {[llength $wrong] == 0}] \
+            [expr {[llength $wrong] ? "away: [lindex $wrong 0]" : "all face u_merge"}] "toward u_merge"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+proc is_path_cell {master} {
+    regexp {^(BUF|INV|CKINV|HB)} $master
+}
+
+# Next scan inputs (SI pins, partition scan_in pins) or scan_out ports
+# reached from a net, through buffers and inverters.
+proc scan_loads {net} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+                lappend found [list partition "[$inst getName]/$pin"]
+            } elseif {[is_path_cell $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Port or pin at the root of a clock net, through buffers and clock gates.
+proc clock_root {net} {
+    global root_of
+    set start $net
+    if {[info exists root_of($start)]} { return $root_of($start) }
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [set root_of($start) [$bterm getName]] }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return [set root_of($start) undriven] }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set input  {}
+        if {[is_path_cell $master]} {
+            set input A
+        } elseif {[string match ICG* $master]} {
+            set input CLK
+        } else {
+            return [set root_of($start) "[$inst getName]/[[$driver getMTerm] getName]"]
+        }
+        set net [[$inst findITerm $input] getNet]
+        if {$net eq "NULL"} { return [set root_of($start) undriven] }
+    }
+    return [set root_of($start) loop]
+}
+
+run_group scan {
+    set storage {}
+    set scan_flops 0
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            incr scan_flops
+        } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+            lappend storage [$inst getName]
+        }
+    }
+    report "scan flops" [expr {[llength $storage] == 0}] \
+        "$scan_flops scan, [llength $storage] plain" "every flop an SDF cell"
+
+    if {$stage eq "floorplan"} {
+        note "scan chains" "stitched after the first global placement, not yet"
+        return
+    }
+
+    set chained 0
+    set chain_count 0
+    set expected_count 0
+    dict for {clock indexes} $scan_chains {
+        foreach index $indexes {
+            incr expected_count
+            set bterm [$block findBTerm "scan_in\[$index\]"]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                report "scan chain $index" 0 "no scan_in\[$index\] net" "scan_in to scan_out"
+                continue
+            }
+            set net [$bterm getNet]
+            set length 0
+            set clocks {}
+            set end "open"
+            set seen {}
+            while 1 {
+                set loads [scan_loads $net]
+                if {[llength $loads] != 1} {
+                    if {[llength $loads] > 1} { set end "fork after $length flops" }
+                    break
+                }
+                lassign [lindex $loads 0] kind target
+                if {$kind ne "flop"} { set end $target; break }
+                if {[dict exists $seen $target]} { set end "loop"; break }
+                dict set seen $target 1
+                incr length
+                set clock_net [[$target findITerm CLK] getNet]
+                set root [expr {$clock_net eq "NULL" ? "unclocked" : [clock_root $clock_net]}]
+                if {$root ni $clocks} { lappend clocks $root }
+                set net [[$target findITerm QN] getNet]
+                if {$net eq "NULL"} { set end "QN open"; break }
+            }
+            incr chained $length
+            if {$length > 0 || [string match *scan_in* $end]} { incr chain_count }
+
+            # An own chain must not run into a partition.
+            if {[string match *scan_in* $end]} {
+                report "scan chain $index" 0 "enters $end" "own flops only"
+                continue
+            }
+            set ok [expr {$end eq "scan_out\[$index\]" && $clocks eq [list $clock] && $length > 0 && $length <= $chain_max}]
+            report "scan chain $index" $ok \
+                "$length flops, [join $clocks ,], to $end" "$clock only, 1 to $chain_max flops, to scan_out\[$index\]"
+        }
+    }
+
+    # Partition chains pass straight from the top's ports to the partition.
+    if {$design eq "lsh_builder"} {
+        set owners {u_tile0 0 u_tile1 4 u_tile2 8 u_tile3 12 u_merge 16}
+        set wrong {}
+        dict for {owner first} $owners {
+            set width [expr {$owner eq "u_merge" ? 2 : 4}]
+            for {set k 0} {$k < $width} {incr k} {
+                set index [expr {$first + $k}]
+                set bterm [$block findBTerm "scan_in\[$index\]"]
+                set loads [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [scan_loads [$bterm getNet]]}]
+                if {$loads ne [list [list partition "$owner/scan_in\[$k\]"]]} { lappend wrong "scan_in\[$index\]" }
+                set iterm [[$block findInst $owner] findITerm "scan_out\[$k\]"]
+                set loads [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? {} : [scan_loads [$iterm getNet]]}]
+                if {$loads ne [list [list port "scan_out\[$index\]"]]} { lappend wrong "scan_out\[$index\]" }
+            }
+        }
+        report "partition scan ports" [expr {[llength $wrong] == 0}] \
+            [expr {[llength $wrong] ? "wrong: [join [lrange $wrong 0 2] { }]" : "36 ports wired to their partitions"}] \
+            "scan ports 0 to 17 to the partitions"
+    }
+
+    report "scan chain count" [expr {$chain_count == $expected_count}] "$chain_count chains" "$expected_count"
+    report "chained flops" [expr {$chained == $scan_flops}] "$chained of $scan_flops" "every scan flop on a chain"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# The level's top layer is the specification's, from its locked limits.
+# Routed wires are left to sign-off, which holds them to the same layer.
+run_group layers {
+    set limits [open signoff/$design.limits.toml]
+    set text [read $limits]
+    close $limits
+    if {![regexp -line {^\s*top_layer\s*=\s*"(\w+)"} $text -> top_layer]} { error "no top_layer in signoff/$design.limits.toml" }
+    set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+    set high {}
+    foreach bterm $signal_pins {
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                set layer [$shape getTechLayer]
+                if {[$layer getRoutingLevel] > $top_level} { lappend high "[$bterm getName] [$layer getName]" }
+            }
+        }
+    }
+    report "pin layers" [expr {[llength $high] == 0}] \
+        [expr {[llength $high] ? "above: [lindex $high 0]" : "none above $top_layer"}] "$top_layer and below"
+
+    # The router's layer range, as the flow's own scripts set it.
+    set flow [interp create]
+    $flow eval {proc unknown args {}}
+    $flow eval [list set ::env(DESIGN) $design]
+    $flow eval [list set ::env(BUILD_DIR) build/$design]
+    $flow eval {unset -nocomplain ::env(PNR_HOOKS)}
+    $flow eval [list source $flow_dir/setup.tcl]
+    $flow eval {proc set_routing_layers args { lappend ::ranges $args }}
+    foreach file [lsort [glob $flow_dir/*.tcl]] {
+        set channel [open $file]
+        set script [read $channel]
+        close $channel
+        foreach line [regexp -all -inline -line {^\s*set_routing_layers\s.*$} $script] { $flow eval $line }
+    }
+    set ranges [expr {[$flow eval {info exists ::ranges}] ? [$flow eval {set ::ranges}] : {}}]
+    interp delete $flow
+
+    set highest {}
+    set highest_level 0
+    foreach arguments $ranges {
+        foreach {option range} $arguments {
+            if {$option ni {-signal -clock}} continue
+            set layer [$tech findLayer [lindex [split $range -] end]]
+            if {$layer eq "NULL"} { error "unknown layer in set_routing_layers $arguments" }
+            if {[$layer getRoutingLevel] > $highest_level} {
+                set highest_level [$layer getRoutingLevel]
+                set highest [$layer getName]
+            }
+        }
+    }
+    report "router layers" [expr {[llength $ranges] > 0 && $highest_level > 0 && $highest_level <= $top_level}] \
+        [expr {[llength $ranges] ? "up to $highest in [llength $ranges] settings" : "no setting found"}] "$top_layer and below"
+}
+
+finish

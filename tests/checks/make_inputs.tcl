@@ -1,0 +1,185 @@
+# ============================================================================
+# make_inputs.tcl
+# Small tile layouts for the layout check tests
+# ============================================================================
+# openroad -exit -no_init tests/checks/make_inputs.tcl, from the project root.
+# Writes tile_good.def and one faulty copy per check into tests/checks/.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set output   tests/checks
+set scratch  build/checks
+file mkdir $scratch
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x34.lef
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# The tile's ports, its five macros and two scan flops on each of four chains.
+set ports {
+    input  clk 1          input  rst_n 1           input  scan_en 1
+    input  scan_in 4      output scan_out 4        input  bc_valid 1
+    input  bc_last 1      input  bc_data 40        output bc_ready 1
+    input  cfg_proj 48    input  cfg_shift 4       input  rd_en 1
+    input  rd_bank 1      input  rd_addr 8         output rd_data 64
+    output seq_search_done 1  output seq_search_last 8  input seq_result_free 1
+}
+set macros {
+    {u_result.bank[0].u_sram.u_macro} fakeram_256x64
+    {u_result.bank[1].u_sram.u_macro} fakeram_256x64
+    {u_arrival.u_bank.u_macro}        fakeram7_256x34
+    {u_sorted.bank[0].u_sram.u_macro} fakeram_256x64
+    {u_sorted.bank[1].u_sram.u_macro} fakeram_256x64
+}
+
+set names {}
+set lines {}
+foreach {direction name width} $ports {
+    lappend names $name
+    set range [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}]
+    lappend lines "  $direction $range$name;"
+}
+foreach {name master} $macros {
+    lappend lines "  $master \\$name ();"
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+    lappend lines "  wire link_$chain;"
+    lappend lines "  SDFHx1_ASAP7_75t_R flop_${chain}_0 (.CLK(clk), .SE(scan_en), .D(bc_valid), .SI(scan_in\[$chain\]), .QN(link_$chain));"
+    lappend lines "  SDFHx1_ASAP7_75t_R flop_${chain}_1 (.CLK(clk), .SE(scan_en), .D(bc_last), .SI(link_$chain), .QN(scan_out\[$chain\]));"
+}
+set netlist $scratch/tile_small.v
+set channel [open $netlist w]
+puts $channel "module lsh_tile ([join $names {, }]);"
+puts $channel [join $lines \n]
+puts $channel "endmodule"
+close $channel
+
+read_verilog $netlist
+link_design lsh_tile
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Floorplan as the flow draws the tile
+# ----------------------------------------------------------------------------
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  {0 0 93.288 157.14} \
+    -core_area {1.08 1.08 92.178 156.06}
+source $platform/openRoad/make_tracks.tcl
+
+proc macro {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq $name} { return $inst }
+    }
+    error "no macro $name"
+}
+
+proc put_macro {name x y orientation} {
+    place_macro -macro_name [[macro $name] getName] -location [list $x $y] -orientation $orientation
+}
+
+put_macro {u_result.bank[0].u_sram.u_macro} 75.438 105.84 R0
+put_macro {u_result.bank[1].u_sram.u_macro} 75.438  63.84 R0
+put_macro {u_arrival.u_bank.u_macro}        83.214  21.84 R0
+put_macro {u_sorted.bank[0].u_sram.u_macro}  1.08  105.84 MY
+put_macro {u_sorted.bank[1].u_sram.u_macro}  1.08   63.84 MY
+
+# Rows stop 2 um short of the macros. To keep the files small only a band
+# for the flops is kept, with the first and last rows, which set the core.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+foreach row [$block getRows] {
+    set y [expr {double([[$row getBBox] yMin]) / $dbu}]
+    if {$y > 1.1 && $y < 155.7 && ($y < 10.0 || $y > 15.0)} { odb::dbRow_destroy $row }
+}
+
+foreach y {105.84 63.84} {
+    for {set i 0} {$i < 5} {incr i} {
+        set x [expr {62.938 + 2.0 * $i}]
+        create_blockage -soft -region [list $x [expr {$y + 19.0}] [expr {$x + 1.0}] [expr {$y + 37.5}]]
+    }
+}
+
+set_io_pin_constraint -pin_names [get_ports *] -region top:62.288-92.288
+place_pins -hor_layers M4 -ver_layers M5
+
+set index 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set x [expr {round((30.0 + 2.16 * $index) * $dbu)}]
+    $inst setLocation $x [expr {round(10.8 * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Good layout and one fault per check
+# ----------------------------------------------------------------------------
+proc write_input {name} {
+    global output
+    set file $output/$name.def
+    write_def $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set channel [open $file w]
+    puts -nonewline $channel "# Written by tests/checks/make_inputs.tcl\n$text"
+    close $channel
+}
+
+proc cells {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set inst
+    }
+}
+
+write_input tile_good
+
+# Cells left unplaced fill 23% of the core, far below the starting target.
+foreach inst [cells] { $inst setPlacementStatus NONE }
+write_input tile_sparse
+foreach inst [cells] { $inst setPlacementStatus PLACED }
+
+$block setDieArea [odb::new_Rect 0 0 120000 157140]
+write_input tile_wide
+$block setDieArea [odb::new_Rect 0 0 93288 157140]
+
+set flop [$block findInst flop_0_0]
+set location [$flop getLocation]
+$flop setLocation 74000 110000
+write_input tile_halo
+$flop setLocation {*}$location
+
+set sorted [macro {u_sorted.bank[0].u_sram.u_macro}]
+$sorted setPlacementStatus PLACED
+$sorted setOrient R0
+$sorted setLocation 1080 105840
+write_input tile_turned
+$sorted setOrient MY
+$sorted setLocation 1080 105840
+
+set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] plain_flop]
+[$plain findITerm CLK] connect [$block findNet clk]
+$plain setLocation 50000 10800
+$plain setPlacementStatus PLACED
+write_input tile_unscanned
+odb::dbInst_destroy $plain
+
+# Pin moves come last, since they are not undone.
+place_pin -pin_name bc_ready -layer M4 -location {0 120.0} -pin_size {0.2 0.024}
+write_input tile_pin_west
+place_pin -pin_name bc_ready -layer M5 -location {62.5 157.14} -pin_size {0.024 0.2}
+place_pin -pin_name rd_en -layer M7 -location {70.0 157.14} -pin_size {0.032 0.2}
+write_input tile_pin_m7
+
+# A component dropped from the file while its count still stands.
+set channel [open $output/tile_good.def]
+set text [read $channel]
+close $channel
+regsub -line {^\s*- flop_3_1 .*$\n} $text {} text
+set channel [open $output/tile_truncated.def w]
+puts -nonewline $channel $text
+close $channel

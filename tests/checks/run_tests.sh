@@ -1,0 +1,62 @@
+#!/bin/sh
+# ============================================================================
+# run_tests.sh
+# Each layout check fails on its faulty input
+# ============================================================================
+# tests/checks/run_tests.sh, with FLOW_HOME set. Regenerate the DEF inputs
+# with tests/checks/make_inputs.tcl after changing it.
+
+cd "$(dirname "$0")/../.." || exit 1
+: "${FLOW_HOME:?FLOW_HOME must name the flow scripts folder}"
+OPENROAD=${OPENROAD:-openroad}
+inputs=tests/checks
+logs=build/checks/tests
+mkdir -p "$logs"
+failures=0
+
+# case NAME SCRIPT EXPECTED [VARIABLE=VALUE ..]
+# EXPECTED is "pass" or the name of the one check that must fail.
+case_run() {
+    name=$1 script=$2 expected=$3
+    shift 3
+    log=$logs/$name.log
+    env DESIGN=lsh_tile "$@" "$OPENROAD" -exit -no_init checks/$script.tcl > "$log" 2>&1
+    status=$?
+    failed=$(sed -n 's/^FAIL  \(.\{22\}\).*/\1/p' "$log" | sed 's/ *$//' | sort -u | tr '\n' ',' | sed 's/,$//')
+    if [ "$expected" = pass ]; then
+        [ $status -eq 0 ] && [ -z "$failed" ] && grep -q "checks, 0 failed" "$log"
+    else
+        [ $status -ne 0 ] && [ "$failed" = "$expected" ]
+    fi
+    if [ $? -eq 0 ]; then
+        printf "ok    %-16s %s\n" "$name" "${failed:-passes}"
+    else
+        printf "FAIL  %-16s exit %s, failed [%s], expected %s (%s)\n" "$name" $status "$failed" "$expected" "$log"
+        failures=$((failures + 1))
+    fi
+}
+
+# Floorplan and scan targets
+case_run good         floorplan_targets pass              DEF=$inputs/tile_good.def
+case_run sparse       floorplan_targets utilization       DEF=$inputs/tile_sparse.def
+case_run wide         floorplan_targets outline           DEF=$inputs/tile_wide.def
+case_run halo         floorplan_targets halos             DEF=$inputs/tile_halo.def
+case_run pin_west     floorplan_targets "pins north"      DEF=$inputs/tile_pin_west.def
+case_run turned       floorplan_targets "macro pin edges" DEF=$inputs/tile_turned.def
+case_run unscanned    floorplan_targets "scan flops"      DEF=$inputs/tile_unscanned.def
+case_run pin_m7       floorplan_targets "pin layers"      DEF=$inputs/tile_pin_m7.def
+case_run router_m7    floorplan_targets "router layers"   DEF=$inputs/tile_good.def FLOW_DIR=$inputs/router_m7
+case_run truncated    floorplan_targets read              DEF=$inputs/tile_truncated.def
+case_run missing      floorplan_targets read              DEF=$inputs/no_such.def
+
+# Top level, with small partition abstracts
+case_run top_good     floorplan_targets pass               DESIGN=lsh_builder BLOCK_DIR=$inputs/blocks DEF=$inputs/top_good.def
+case_run top_order    floorplan_targets "frozen pin order" DESIGN=lsh_builder BLOCK_DIR=$inputs/blocks DEF=$inputs/top_order.def
+
+# SLVT share
+case_run slvt_good    slvt_share        pass              NETLIST=$inputs/slvt_good.v
+case_run slvt_bad     slvt_share        "slvt share"      NETLIST=$inputs/slvt_bad.v
+case_run slvt_missing slvt_share        "slvt share"      NETLIST=$inputs/no_such.v
+
+echo "$failures of 16 cases failed"
+[ $failures -eq 0 ]
