@@ -4,7 +4,7 @@
 // ============================================================================
 
 module lsh_tile #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input  wire        clk,
   input  wire        rst_n,
