@@ -1,0 +1,39 @@
+# ============================================================================
+# pdn_partition.tcl
+# Partition power grid with SRAM straps
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+# The M6 straps are the partition's supply pins, which the top joins from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# Each 256x64 macro draws about 5.7 mA through its M4 supply strips, so M5
+# straps cross it 2.16 um apart rather than at the core pitch.
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend srams [[$inst getMaster] getName] }
+}
+if {[llength $srams]} {
+    define_pdn_grid -name sram -voltage_domains CORE -macro \
+        -cells [lsort -unique $srams] -halo {0.5 0.5 0.5 0.5}
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+    add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M6}
+}

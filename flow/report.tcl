@@ -1,0 +1,57 @@
+# ============================================================================
+# report.tcl
+# Timing, area and utilization of a placed stage
+# ============================================================================
+
+set reports $build/reports
+file mkdir $reports
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/place_setup_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 \
+    > $reports/place_setup_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/place_electrical.rpt
+
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set counts  [dict create cells 0 flops 0 slvt 0 taps 0 macros 0]
+set area    [dict create cells 0.0 macros 0.0 taps 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    set size   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        dict incr counts macros
+        dict set area macros [expr {[dict get $area macros] + $size}]
+    } elseif {[string match TAPCELL* $name]} {
+        dict incr counts taps
+        dict set area taps [expr {[dict get $area taps] + $size}]
+    } else {
+        dict incr counts cells
+        dict set area cells [expr {[dict get $area cells] + $size}]
+        if {[string match SDF* $name]} { dict incr counts flops }
+        if {[string match *_SL $name]} { dict incr counts slvt }
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set used [expr {[dict get $area cells] + [dict get $area macros] + [dict get $area taps]}]
+
+set summary [open $reports/place_summary.rpt w]
+puts $summary [format "%-24s %s" design $design]
+puts $summary [format "%-24s %d" cells [dict get $counts cells]]
+puts $summary [format "%-24s %d" scan_flops [dict get $counts flops]]
+puts $summary [format "%-24s %.1f" slvt_share_pct [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+puts $summary [format "%-24s %d" macros [dict get $counts macros]]
+puts $summary [format "%-24s %.1f" cell_area_um2 [dict get $area cells]]
+puts $summary [format "%-24s %.1f" macro_area_um2 [dict get $area macros]]
+puts $summary [format "%-24s %.1f" core_area_um2 $core_area]
+puts $summary [format "%-24s %.1f" utilization_pct [expr {100.0 * $used / $core_area}]]
+puts $summary [format "%-24s %.1f" setup_wns_ps $wns]
+puts $summary [format "%-24s %.1f" setup_tns_ps $tns]
+close $summary
+puts [exec cat $reports/place_summary.rpt]
