@@ -1,0 +1,169 @@
+// ============================================================================
+// lsh_adj_output.v
+// Adjacency output skid FIFO and pin registers
+// ============================================================================
+
+module lsh_adj_output (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  input  wire         merge_valid,
+  input  wire [135:0] merge_data,
+  output reg          merge_ready,
+
+  output wire         adj_valid,
+  output wire [135:0] adj_data,
+  input  wire         adj_ready,
+
+  input  wire         event_push,
+  input  wire [7:0]   event_last,
+  output wire         event_room,
+
+  output reg          word_done,
+  output reg          event_done
+);
+
+  localparam DEPTH        = 8;
+  localparam EVENT_DEPTH  = 4;
+
+  // ---------------------------------------------------------------------------
+  // Merge input register
+  // ---------------------------------------------------------------------------
+
+  reg         in_valid;
+  reg [135:0] in_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= merge_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    in_data <= merge_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Skid FIFO
+  // ---------------------------------------------------------------------------
+
+  reg  [135:0] entry [0:DEPTH-1];
+  reg  [2:0]   write_pointer;
+  reg  [2:0]   read_pointer;
+  reg  [3:0]   count;
+  reg          out_valid;
+  reg  [135:0] out_data;
+  wire         transfer;
+  wire         pop;
+
+  assign transfer = out_valid & adj_ready;
+  assign pop      = (count != 4'd0) & (~out_valid | adj_ready);
+
+  always @(posedge clk) begin
+    if (in_valid) begin
+      entry[write_pointer] <= in_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      count         <= 4'd0;
+    end else begin
+      if (in_valid) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      count <= count + {3'b000, in_valid} - {3'b000, pop};
+    end
+  end
+
+  // The merge sees this ready three cycles late and may have four words on
+  // their way (its port flop, its output flop and this input register), so
+  // ready falls while the FIFO still has room for all of them.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      merge_ready <= 1'b0;
+    end else begin
+      merge_ready <= (count + {3'b000, in_valid}) <= (DEPTH - 4);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (~out_valid | adj_ready) begin
+      out_valid <= (count != 4'd0);
+    end
+  end
+
+  // Loading an empty FIFO head is harmless and keeps the count out of the
+  // enable, which adj_ready drives late in the cycle.
+  always @(posedge clk) begin
+    if (~out_valid | adj_ready) begin
+      out_data <= entry[read_pointer];
+    end
+  end
+
+  assign adj_valid = out_valid & rst_n;
+  assign adj_data  = out_data;
+
+  // ---------------------------------------------------------------------------
+  // Event ends
+  // ---------------------------------------------------------------------------
+
+  reg [7:0] event_entry [0:EVENT_DEPTH-1];
+  reg [1:0] event_write;
+  reg [1:0] event_read;
+  reg [2:0] event_count;
+  wire      event_end;
+
+  assign event_end  = transfer & (event_count != 3'd0) & (out_data[7:0] == event_entry[event_read]);
+  assign event_room = (event_count + {2'b00, event_push}) < EVENT_DEPTH;
+
+  always @(posedge clk) begin
+    if (event_push) begin
+      event_entry[event_write] <= event_last;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      event_write <= 2'd0;
+      event_read  <= 2'd0;
+      event_count <= 3'd0;
+    end else begin
+      if (event_push) begin
+        event_write <= event_write + 2'd1;
+      end
+      if (event_end) begin
+        event_read <= event_read + 2'd1;
+      end
+      event_count <= event_count + {2'b00, event_push} - {2'b00, event_end};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status pulses
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      word_done  <= 1'b0;
+      event_done <= 1'b0;
+    end else begin
+      word_done  <= transfer;
+      event_done <= event_end;
+    end
+  end
+
+endmodule
