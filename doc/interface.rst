@@ -203,8 +203,11 @@ The resets, their minimum lengths and their reach are given in the Chital-LSH
 Specification, section "Resets". The minimum is 16 ``clk`` cycles for
 ``rst_n``, and 4 ``ring_clk`` cycles and 16 ``clk`` cycles for
 ``ring_rst_n``. No port accepts a transfer while the logic behind it is in
-reset. ``hit_ready`` and ``adj_valid`` are low from the first rising ``clk``
-edge at which ``rst_n`` is low until the reset has passed through all levels.
+reset. ``rst_n`` acts through a two-stage synchronizer, so the core reset is
+asserted from the second rising ``clk`` edge at which the pin is low.
+``hit_ready`` and ``adj_valid`` are low from that edge until the reset has
+passed through all levels. Transfers at the first two edges with ``rst_n`` low
+can still take place.
 
 The state after each reset is given in the following table.
 
@@ -423,11 +426,12 @@ address or resource, with the outcome or a statement that the order is free.
    * - Backpressure in any cycle, on either stream
      - No hit or word is lost or repeated, and the order is kept.
    * - Core reset against a hit transfer
-     - An event that has not delivered its last word by the first edge with
-       ``rst_n`` low is dropped, including a hit taken at that edge. The first
-       hit taken after the reset starts a new event.
+     - An event that has not delivered its last word by the second edge with
+       ``rst_n`` low is dropped, including a hit taken at the first or second
+       edge. The first hit taken after the reset starts a new event.
    * - Core reset against a word transfer
-     - A word taken at the first edge with ``rst_n`` low stays delivered. No
+     - A word taken at the first or second edge with ``rst_n`` low stays
+       delivered. No
        further word of a dropped event appears, and the first word after the
        reset is own ID 0 of the first event whose hits followed the reset.
    * - Ring reset against a shift

@@ -79,20 +79,21 @@ issue   X            the slot is chosen (real, empty or none), and the read
 A       X+1          ``srd_en`` is high, and the bank takes the address
 B       X+2          read data are valid and registered at the end of the
                      cycle, and the lane selects are registered
-L0      X+3+f        the lanes select their predecessors and form absolute
+L0      X+3+f        the lanes select their predecessors and form the signed
                      differences, and in phase 0 the new hit is written into
                      its slot
-L1      X+4+f        the lanes form the four squares
-L2      X+5+f        the lanes add the squares into the 18-bit distance
-K       X+6+f        each predecessor inserts the new hit as a candidate, and
+L1      X+4+f        the lanes form the partial squares of each difference
+L2      X+5+f        the lanes reduce the twelve partial squares to two rows
+L3      X+6+f        the lanes add the two rows into the 18-bit distance
+K       X+7+f        each predecessor inserts the new hit as a candidate, and
                      the lane group's candidates are ranked and sorted
-M       X+7+f        the sorted group is merged into the new hit's running
+M       X+8+f        the sorted group is merged into the new hit's running
                      list, and in phase 0 the slot 12 places back is read out
-W       X+C+7        the new hit's finished list is loaded into its slot
+W       X+C+8        the new hit's finished list is loaded into its slot
 ======  ===========  ==========================================================
 
-The list output registers carry the read-out slot in cycle X+8, so
-``lst_valid`` for position m is high 12·C + 8 cycles after the issue of m.
+The list output registers carry the read-out slot in cycle X+9, so
+``lst_valid`` for position m is high 12·C + 9 cycles after the issue of m.
 ``evt_done`` is high in the cycle after the event's last ``lst_valid``.
 
 Insertion and the new hit's list
@@ -101,15 +102,18 @@ Insertion and the new hit's list
 A predecessor's list takes at most one candidate per cycle. The candidate
 is compared with the four keys in parallel, and the list shifts behind the
 first key that is larger. This is a one-cycle loop and the slowest path of
-the window. A key equal to one in the list is placed behind it.
+the window. A key equal to one in the list is placed behind it. Every key
+comparison of the window is built as a five-level tree of bit-pair decisions
+rather than a chain through the 26 bits.
 
 The new hit receives ``LANES`` candidates per cycle. Its list is built in
 two feed-forward stages and is never inserted into. The sort stage ranks
 the lane group by all pairwise comparisons and keeps the four smallest
 keys, filling with empty entries at three lanes. The merge stage places each
-key of the running list and of the sorted group by counting the keys of the
-other list ahead of it, using only the ten pairs that can decide one of the
-four front places. Phase 0 restarts the running list. Equal keys are
+key of the running list and of the sorted group from the number of keys of
+the other list ahead of it, using only the ten pairs that can decide one of
+the four front places. Both lists are sorted, so that number is read from
+two neighbouring comparisons and is never counted. Phase 0 restarts the running list. Equal keys are
 ranked by input order, so ties never leave a place unfilled.
 
 The following table gives, relative to the issue X of hit p, the cycles at
@@ -117,22 +121,24 @@ whose end p's slot is written.
 
 ========  ====================  ==========================  ======================
 LANES     list loaded           first candidate, from p+1   last candidate, from
-          (X+C+7)               (X+2C+5)                    p+12 (X+12C+6)
+          (X+C+8)               (X+2C+6)                    p+12 (X+12C+7)
 ========  ====================  ==========================  ======================
-3         X+11                  X+13                        X+54
-4         X+10                  X+11                        X+42
-6         X+9                   X+9                         X+30
+3         X+12                  X+14                        X+55
+4         X+11                  X+12                        X+43
+6         X+10                  X+10                        X+31
 ========  ====================  ==========================  ======================
 
 The margin is C - 2 cycles. At six lanes the load and the first candidate
 meet in one cycle. The slot then inserts the candidate into the loaded list
 instead of its own register, which has the same effect as forwarding the
 candidate into the last merge. The same path is present at every lane count.
+The candidate is compared with the loaded list once per lane, outside the
+slots, so the load select only picks the comparison results.
 
 Slot reuse
 ----------
 
-Position m is read out at X(m+12)+7 and its live flag is cleared. Its slot
+Position m is read out at X(m+12)+8 and its live flag is cleared. Its slot
 is next written by position m + S at X(m+S)+3, at least 12 cycles after
 X(m+12), and its coordinates are last read at X(m+12)+3. No slot is written
 by two sources in one cycle, except for the load and insertion of the case
@@ -150,7 +156,7 @@ Sustained events of N hits therefore take N·C cycles each.
 
 After the last real hit, the window issues up to 12 empty slots until a new
 event arrives. The last list of an event that no other event follows is
-therefore written 12·C + 8 cycles after the issue of its last hit. A
+therefore written 12·C + 9 cycles after the issue of its last hit. A
 protocol-error event (repeated IDs) is searched like any other, with the
 same number of lists, and leaves the window in step.
 

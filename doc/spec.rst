@@ -339,9 +339,11 @@ Core reset alone
 ----------------
 
 A core reset drops all events in flight and returns the banks, the sequencer
-and the status counters to idle. ``hit_ready`` and ``adj_valid`` are low from
-the first clk edge with ``rst_n`` low until the reset has passed through all
-levels. The configuration is kept. The ring stations, the update register, the
+and the status counters to idle. The reset acts from the second clk edge with
+``rst_n`` low, after its synchronizer, and ``hit_ready`` and ``adj_valid`` are
+low from that edge until the reset has passed through all levels. Both are
+gated by the synchronized reset and never by the pin itself, because the pin
+is asynchronous. The configuration is kept. The ring stations, the update register, the
 core-side copies and a commit in flight are untouched, and a commit or a
 status capture made during the core reset completes normally.
 

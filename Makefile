@@ -1,0 +1,102 @@
+# ============================================================================
+# Makefile
+# Chital-LSH graph builder: simulation, layout and sign-off
+# ============================================================================
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+
+VERILATOR ?= verilator
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+
+BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/lsh_builder.json'))['bench']['plusargs']))")
+
+# ----------------------------------------------------------------------------
+# Help
+# ----------------------------------------------------------------------------
+.PHONY: help
+help:
+	@echo "make ci          the checks of continuous integration"
+	@echo "make model-test  reference model against its second formulation"
+	@echo "make bench       top-level testbench, every run"
+	@echo "make unit        unit testbenches"
+	@echo "make synth       synthesis of every level"
+	@echo "make place       layout through detailed placement"
+	@echo "make signoff     every level to GDS, then the sign-off command"
+
+# ----------------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------------
+.PHONY: model-test cases
+model-test:
+	$(PYTHON) model/test_lsh_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# ----------------------------------------------------------------------------
+# Top-level testbench
+# ----------------------------------------------------------------------------
+BENCH_DIR := $(BUILD)/bench_rtl
+BENCH_SRC := tb/lsh_builder_tb.sv $(wildcard tb/*.svh) $(RTL_FILES) $(wildcard sim/*.v)
+
+$(BENCH_DIR)/lsh_builder_tb: $(BENCH_SRC)
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb \
+	    --top-module lsh_builder_tb -Mdir $(BENCH_DIR) -o lsh_builder_tb -j 4 \
+	    tb/lsh_builder_tb.sv $(RTL_FILES) $(wildcard sim/*.v) > $(BENCH_DIR)/build.log 2>&1
+
+.PHONY: bench
+bench: $(BENCH_DIR)/lsh_builder_tb
+	@pass=0; fail=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    if $(BENCH_DIR)/lsh_builder_tb $$args +period_ns=0.89286 > $(BENCH_DIR)/$$run.log 2>&1 \
+	       && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+	        pass=$$((pass + 1)); echo "pass  $$run"; \
+	    else \
+	        fail=$$((fail + 1)); echo "FAIL  $$run (see $(BENCH_DIR)/$$run.log)"; \
+	    fi; \
+	done; \
+	echo "bench: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# ----------------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------------
+UNIT_DIR := $(BUILD)/unit
+UNIT_WINDOW_LANES := 3 4 6
+
+$(UNIT_DIR)/window_%/lsh_window_tb: tb/unit/lsh_window_tb.sv $(wildcard rtl/lsh_window*.v)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -GLANES=$* --top-module lsh_window_tb -Mdir $(@D) \
+	    -o lsh_window_tb tb/unit/lsh_window_tb.sv $(wildcard rtl/lsh_window*.v) > $(@D)/build.log 2>&1
+
+define unit_bench
+$$(UNIT_DIR)/$(1)/$(1)_tb: tb/unit/$(1)_tb.sv $$(RTL_FILES) $$(wildcard sim/*.v)
+	mkdir -p $$(@D)
+	$$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(1)_tb -Mdir $$(@D) \
+	    -o $(1)_tb tb/unit/$(1)_tb.sv $$(RTL_FILES) $$(wildcard sim/*.v) > $$(@D)/build.log 2>&1
+endef
+$(foreach u,lsh_tile lsh_merge lsh_ring,$(eval $(call unit_bench,$(u))))
+
+UNIT_BINARIES := $(foreach l,$(UNIT_WINDOW_LANES),$(UNIT_DIR)/window_$(l)/lsh_window_tb) \
+                 $(UNIT_DIR)/lsh_tile/lsh_tile_tb $(UNIT_DIR)/lsh_merge/lsh_merge_tb \
+                 $(UNIT_DIR)/lsh_ring/lsh_ring_tb
+
+.PHONY: unit
+unit: $(UNIT_BINARIES)
+	@pass=0; fail=0; \
+	for binary in $(UNIT_BINARIES); do \
+	    for seed in 1 2 3; do \
+	        log=$$(dirname $$binary)/seed$$seed.log; \
+	        if $$binary +seed=$$seed > $$log 2>&1 && grep -Eq "^(BENCH )?PASS" $$log && ! grep -q "FAIL" $$log; then \
+	            pass=$$((pass + 1)); \
+	        else \
+	            fail=$$((fail + 1)); echo "FAIL  $$binary +seed=$$seed (see $$log)"; \
+	        fi; \
+	    done; \
+	done; \
+	echo "unit: $$pass passed, $$fail failed"; test $$fail -eq 0

@@ -1,0 +1,114 @@
+{
+  "top": "lsh_builder",
+  "files": [
+    "rtl/lsh_builder.v",
+    "rtl/lsh_reset_sync.v",
+    "rtl/lsh_reset_pipe.v",
+    "rtl/lsh_sync.v",
+    "rtl/lsh_hit_input.v",
+    "rtl/lsh_hit_broadcast.v",
+    "rtl/lsh_adj_output.v",
+    "rtl/lsh_event_sequencer.v",
+    "rtl/lsh_ring_control.v",
+    "rtl/lsh_ring_global.v",
+    "rtl/lsh_ring_station.v",
+    "rtl/lsh_config_commit.v",
+    "rtl/lsh_config_copy.v",
+    "rtl/lsh_status.v",
+    "rtl/lsh_tile.v",
+    "rtl/lsh_tile_input.v",
+    "rtl/lsh_tile_arrival.v",
+    "rtl/lsh_tile_control.v",
+    "rtl/lsh_hash.v",
+    "rtl/lsh_bucket_table.v",
+    "rtl/lsh_prefix.v",
+    "rtl/lsh_sort.v",
+    "rtl/lsh_sort_banks.v",
+    "rtl/lsh_window.v",
+    "rtl/lsh_window_lane.v",
+    "rtl/lsh_window_sort.v",
+    "rtl/lsh_window_merge.v",
+    "rtl/lsh_window_entry.v",
+    "rtl/lsh_result_banks.v",
+    "rtl/lsh_dist_encode.v",
+    "rtl/lsh_read_port.v",
+    "rtl/lsh_sram_256x34.v",
+    "rtl/lsh_sram_256x64.v",
+    "rtl/lsh_clock_gate.v",
+    "rtl/lsh_merge.v",
+    "rtl/lsh_merge_issue.v",
+    "rtl/lsh_merge_keys.v",
+    "rtl/lsh_sort16.v",
+    "rtl/lsh_merge_compact.v",
+    "rtl/lsh_merge_fifo.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.89286,
+      "target_ns": 0.89286
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lsh_builder_tb",
+    "files": [
+      "tb/lsh_builder_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=cases",
+      "+test=config",
+      "+test=resets",
+      "+test=random_start +seed=3",
+      "+test=status"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/lsh_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/lsh_builder.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

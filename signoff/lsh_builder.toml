@@ -1,0 +1,61 @@
+# ============================================================================
+# lsh_builder.toml
+# Sign-off configuration of the graph builder top level
+# ============================================================================
+include = "signoff/lsh_builder.limits.toml"
+design = "designs/lsh_builder.json"
+
+[files]
+synth = "build/lsh_builder/1_synth.v"
+def   = "build/lsh_builder/6_final.def"
+gds   = "build/lsh_builder/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lsh_builder.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lsh_builder.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# Scan inputs are timed in func mode too, with the shift-mode budget.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Hardened partitions and macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "lsh_tile"
+lef  = "build/lsh_tile/lsh_tile.lef"
+gds  = "build/lsh_tile/6_final.gds"
+lib  = { slow = "build/lsh_tile/lsh_tile_SS.lib", typical = "build/lsh_tile/lsh_tile_TT.lib", fast = "build/lsh_tile/lsh_tile_FF.lib" }
+
+[[macro]]
+name = "lsh_merge"
+lef  = "build/lsh_merge/lsh_merge.lef"
+gds  = "build/lsh_merge/6_final.gds"
+lib  = { slow = "build/lsh_merge/lsh_merge_SS.lib", typical = "build/lsh_merge/lsh_merge_TT.lib", fast = "build/lsh_merge/lsh_merge_FF.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
