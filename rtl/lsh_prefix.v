@@ -47,8 +47,11 @@ module lsh_prefix (
   // Sklansky prefix over the running total and fifteen counts
   // ---------------------------------------------------------------------------
 
+  // The first two levels run in the cycle that selects the group and the last
+  // two in the next, so the table loads each group one cycle after it is read.
   wire [127:0] selected = counts[128*group +: 128];
   wire [639:0] level;
+  reg  [127:0] partial;
 
   assign level[127:0] = {selected[119:0], running};
 
@@ -57,18 +60,33 @@ module lsh_prefix (
 
   generate
     for (l = 0; l < 4; l = l + 1) begin : stage
+      wire [127:0] source;
+
+      if (l == 2) begin : cut
+        assign source = partial;
+      end else begin : through
+        assign source = level[128*l +: 128];
+      end
+
       for (j = 0; j < 16; j = j + 1) begin : element
         if (((j >> l) % 2) == 1) begin : add
-          assign level[128*(l+1) + 8*j +: 8] = level[128*l + 8*j +: 8] + level[128*l + 8*(((j >> l) << l) - 1) +: 8];
+          assign level[128*(l+1) + 8*j +: 8] = source[8*j +: 8] + source[8*(((j >> l) << l) - 1) +: 8];
         end else begin : pass
-          assign level[128*(l+1) + 8*j +: 8] = level[128*l + 8*j +: 8];
+          assign level[128*(l+1) + 8*j +: 8] = source[8*j +: 8];
         end
       end
     end
   endgenerate
 
-  assign load_valid = active;
-  assign load_group = group;
+  always @(posedge clk) begin
+    partial <= level[383:256];
+  end
+
+  reg       load_active;
+  reg [1:0] load_index;
+
+  assign load_valid = load_active;
+  assign load_group = load_index;
   assign load_offsets = level[639:512];
 
   // ---------------------------------------------------------------------------
@@ -79,9 +97,13 @@ module lsh_prefix (
     if (!rst_n) begin
       active <= 1'b0;
       group <= 2'd0;
+      load_active <= 1'b0;
+      load_index <= 2'd0;
       done <= 1'b0;
     end else begin
-      done <= active && (group == 2'd3);
+      load_active <= active;
+      load_index <= group;
+      done <= load_active && (load_index == 2'd3);
       if (start) begin
         active <= 1'b1;
         group <= 2'd0;

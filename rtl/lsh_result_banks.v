@@ -5,6 +5,7 @@
 
 module lsh_result_banks (
   input  wire         clk,
+  input  wire         rst_n,
   input  wire         lst_valid,
   input  wire         lst_bank,
   input  wire [7:0]   lst_id,
@@ -21,14 +22,36 @@ module lsh_result_banks (
   // List encoding
   // ---------------------------------------------------------------------------
 
-  wire [63:0] word;
+  wire [63:0] code_word;
 
   lsh_dist_encode u_encode (
     .shift   (lst_shift),
     .own_id  (lst_id),
     .entries (lst_entries),
-    .word    (word)
+    .word    (code_word)
   );
+
+  // The encoded list is registered before the write. The last write of an
+  // event then falls in the cycle of evt_done, still well ahead of any read
+  // of the bank.
+  reg        write_valid;
+  reg        write_bank;
+  reg [7:0]  write_addr;
+  reg [63:0] word;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= lst_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_bank <= lst_bank;
+    write_addr <= lst_id;
+    word <= code_word;
+  end
 
   // ---------------------------------------------------------------------------
   // Banks
@@ -41,13 +64,13 @@ module lsh_result_banks (
   generate
     for (b = 0; b < 2; b = b + 1) begin : bank
       wire read  = read_valid & (read_bank == b);
-      wire write = lst_valid & (lst_bank == b) & ~read;
+      wire write = write_valid & (write_bank == b) & ~read;
 
       lsh_sram_256x64 u_sram (
         .clk     (clk),
         .ce_in   (read | write),
         .we_in   (write),
-        .addr_in (read ? read_addr : lst_id),
+        .addr_in (read ? read_addr : write_addr),
         .wd_in   (word),
         .rd_out  (bank_data[b])
       );

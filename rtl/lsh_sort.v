@@ -57,6 +57,7 @@ module lsh_sort (
   reg [7:0] addr;
   reg [7:0] last;
 
+  reg        near_end;
   wire [7:0] remaining = last - addr;
 
   assign read_valid = active;
@@ -64,7 +65,16 @@ module lsh_sort (
 
   // Ready rises a few cycles before arrival may restart, about as early as
   // the next event's first hit needs to reach the head of the skid buffer.
-  assign event_released = active & ~released & (remaining <= 8'd5);
+  // The test on the remaining hits is made a cycle ahead, one hit early.
+  assign event_released = active & ~released & near_end;
+
+  always @(posedge clk) begin
+    if (start) begin
+      near_end <= (start_last <= 8'd5);
+    end else begin
+      near_end <= (remaining <= 8'd6);
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -137,10 +147,13 @@ module lsh_sort (
   // count must wait for this event's last offset to be taken.
   assign bank_free = hash_valid & hash_end;
 
+  // The hash takes the macro output in the access stage and gives the code
+  // in this one.
   wire [5:0] code;
 
   lsh_hash u_hash (
-    .coords (hash_coords),
+    .clk    (clk),
+    .coords (read_data[31:0]),
     .proj   (sort_proj),
     .code   (code)
   );

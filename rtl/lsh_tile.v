@@ -272,6 +272,7 @@ module lsh_tile #(
 
   lsh_result_banks u_result (
     .clk         (clk),
+    .rst_n       (reset_n),
     .lst_valid   (lst_valid),
     .lst_bank    (lst_bank),
     .lst_id      (lst_id),

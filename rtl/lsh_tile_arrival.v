@@ -110,13 +110,33 @@ module lsh_tile_arrival (
   wire [5:0] code;
 
   lsh_hash u_hash (
+    .clk    (clk),
     .coords (write_hit[31:0]),
     .proj   (event_proj),
     .code   (code)
   );
 
   // ---------------------------------------------------------------------------
-  // Stage 2: bucket count
+  // Stage 2: hash sign
+  // ---------------------------------------------------------------------------
+
+  reg hash_valid;
+  reg hash_end;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hash_valid <= 1'b0;
+    end else begin
+      hash_valid <= write_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    hash_end <= write_end;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: bucket count
   // ---------------------------------------------------------------------------
 
   reg       bucket_valid;
@@ -127,12 +147,12 @@ module lsh_tile_arrival (
     if (!rst_n) begin
       bucket_valid <= 1'b0;
     end else begin
-      bucket_valid <= write_valid;
+      bucket_valid <= hash_valid;
     end
   end
 
   always @(posedge clk) begin
-    bucket_end <= write_end;
+    bucket_end <= hash_end;
     bucket <= code;
   end
 

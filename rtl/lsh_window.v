@@ -42,6 +42,32 @@ module lsh_window #(
   localparam [2:0]  LAST_COL = COL_COUNT[2:0];
   localparam [3:0]  WRAP = ROWS[3:0];
 
+  // Key order as a tree of bit-pair decisions, five levels deep, because the
+  // plain compare is built as a chain through all 26 bits.
+  function less;
+    input [25:0] left;
+    input [25:0] right;
+    reg   [31:0] lower;
+    reg   [31:0] same;
+    integer width;
+    integer place;
+    begin
+      lower = 32'd0;
+      same = {32{1'b1}};
+      for (place = 0; place < 26; place = place + 1) begin
+        lower[place] = ~left[place] & right[place];
+        same[place] = ~(left[place] ^ right[place]);
+      end
+      for (width = 1; width < 32; width = width * 2) begin
+        for (place = 0; place + width < 32; place = place + 2 * width) begin
+          lower[place] = lower[place+width] | (same[place+width] & lower[place]);
+          same[place] = same[place+width] & same[place];
+        end
+      end
+      less = lower[0];
+    end
+  endfunction
+
   // ===========================================================================
   // Event fetch
   // ===========================================================================
@@ -258,12 +284,20 @@ module lsh_window #(
     for (l = 0; l < LANES; l = l + 1) begin : lane_select
       localparam [2:0] COL = l[2:0];
 
-      wire       left = COL < b_col;
-      wire [2:0] offset = left ? (COL + LAST_COL + 3'd1 - b_col) : (COL - b_col);
-      wire [3:0] row_sum = {1'b0, b_row} + {2'b00, b_phase} + (left ? 4'd2 : 4'd1);
-      wire [3:0] row_index = (row_sum >= WRAP) ? (row_sum - WRAP) : row_sum;
-      wire [7:0] phase_span = {6'd0, b_phase} * LANES[7:0];
-      wire [7:0] distance = DEPTH - phase_span - {5'd0, offset};
+      // Row and distance are worked out from stage A and registered
+      // beside stage B, where only the wrap and the index test remain.
+      wire       left = COL < a_col;
+      wire [2:0] offset = left ? (COL + LAST_COL + 3'd1 - a_col) : (COL - a_col);
+      wire [7:0] phase_span = {6'd0, a_phase} * LANES[7:0];
+
+      reg  [3:0] row_sum;
+      reg  [7:0] distance;
+
+      always @(posedge clk) begin
+        row_sum <= {1'b0, a_row} + {2'b00, a_phase} + (left ? 4'd2 : 4'd1);
+        distance <= DEPTH - phase_span - {5'd0, offset};
+      end
+
       wire       valid = b_busy & b_real & (b_index >= distance);
 
       always @(posedge clk) begin
@@ -277,7 +311,7 @@ module lsh_window #(
       genvar r;
       for (r = 0; r < ROWS; r = r + 1) begin : row_decode
         always @(posedge clk) begin
-          select_row[l*ROWS + r] <= row_index == r;
+          select_row[l*ROWS + r] <= (row_sum == r) | (row_sum == r + WRAP);
         end
       end
     end
@@ -296,16 +330,17 @@ module lsh_window #(
 
   wire [SLOTS-1:0]     slot_insert;
   wire [SLOTS*26-1:0]  slot_candidate;
+  wire [SLOTS*4-1:0]   slot_tree_ahead;
   wire [SLOTS-1:0]     slot_retire;
   wire [SLOTS-1:0]     slot_list_load;
   wire [103:0]         tree_list;
 
-  reg        c4_busy;
-  reg  [1:0] c4_phase;
-  reg  [2:0] c4_row;
-  reg  [2:0] c4_col;
+  reg        c5_busy;
+  reg  [1:0] c5_phase;
+  reg  [2:0] c5_row;
+  reg  [2:0] c5_col;
 
-  wire tree_final = c4_busy & (c4_phase == LAST_PHASE);
+  wire tree_final = c5_busy & (c5_phase == LAST_PHASE);
 
   genvar s;
   generate
@@ -325,7 +360,7 @@ module lsh_window #(
         if (!rst_n) begin
           list_load <= 1'b0;
         end else begin
-          list_load <= tree_final & (c4_row == ROW) & (c4_col == COL);
+          list_load <= tree_final & (c5_row == ROW) & (c5_col == COL);
         end
       end
 
@@ -345,6 +380,7 @@ module lsh_window #(
         .list_data  (tree_list),
         .insert     (slot_insert[s]),
         .candidate  (slot_candidate[s*26 +: 26]),
+        .tree_ahead (slot_tree_ahead[s*4 +: 4]),
         .live       (slot_live[s]),
         .data       (slot_data[s*40 +: 40]),
         .bank       (slot_bank[s]),
@@ -374,16 +410,23 @@ module lsh_window #(
   reg  [2:0] c3_row;
   reg  [2:0] c3_col;
   reg  [7:0] c3_id;
+  reg        c4_busy;
+  reg  [1:0] c4_phase;
+  reg  [2:0] c4_row;
+  reg  [2:0] c4_col;
+  reg  [7:0] c4_id;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       c1_busy <= 1'b0;
       c2_busy <= 1'b0;
       c3_busy <= 1'b0;
+      c4_busy <= 1'b0;
     end else begin
       c1_busy <= l0_busy;
       c2_busy <= c1_busy;
       c3_busy <= c2_busy;
+      c4_busy <= c3_busy;
     end
   end
 
@@ -400,6 +443,10 @@ module lsh_window #(
     c3_row <= c2_row;
     c3_col <= c2_col;
     c3_id <= c2_id;
+    c4_phase <= c3_phase;
+    c4_row <= c3_row;
+    c4_col <= c3_col;
+    c4_id <= c3_id;
   end
 
   wire [LANES-1:0]      lane_valid;
@@ -407,7 +454,8 @@ module lsh_window #(
   wire [LANES*8-1:0]    lane_neighbor;
   wire [LANES*18-1:0]   lane_distance;
   wire [LANES*26-1:0]   lane_key;
-  wire [25:0]           empty_key = {EMPTY_DISTANCE, c3_id};
+  wire [LANES*4-1:0]    lane_tree_ahead;
+  wire [25:0]           empty_key = {EMPTY_DISTANCE, c4_id};
 
   generate
     for (l = 0; l < LANES; l = l + 1) begin : lane
@@ -435,10 +483,19 @@ module lsh_window #(
 
       assign lane_key[l*26 +: 26] = lane_valid[l] ? {lane_distance[l*18 +: 18], lane_neighbor[l*8 +: 8]} : empty_key;
 
+      // The candidate against the tree's list, once for the whole column
+      wire [25:0] candidate = {lane_distance[l*18 +: 18], c4_id};
+
+      genvar k;
+      for (k = 0; k < 4; k = k + 1) begin : tree_place
+        assign lane_tree_ahead[l*4 + k] = less(candidate, tree_list[k*26 +: 26]);
+      end
+
       // Each predecessor takes the new hit as one candidate
       for (r = 0; r < ROWS; r = r + 1) begin : target
         assign slot_insert[r*LANES + l] = lane_valid[l] & lane_row[l*ROWS + r];
-        assign slot_candidate[(r*LANES + l)*26 +: 26] = {lane_distance[l*18 +: 18], c3_id};
+        assign slot_candidate[(r*LANES + l)*26 +: 26] = candidate;
+        assign slot_tree_ahead[(r*LANES + l)*4 +: 4] = lane_tree_ahead[l*4 +: 4];
       end
     end
   endgenerate
@@ -460,20 +517,20 @@ module lsh_window #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      c4_busy <= 1'b0;
+      c5_busy <= 1'b0;
     end else begin
-      c4_busy <= c3_busy;
+      c5_busy <= c4_busy;
     end
   end
 
   always @(posedge clk) begin
-    c4_phase <= c3_phase;
-    c4_row <= c3_row;
-    c4_col <= c3_col;
+    c5_phase <= c4_phase;
+    c5_row <= c4_row;
+    c5_col <= c4_col;
   end
 
   always @(posedge clk) begin
-    if (c3_busy) begin
+    if (c4_busy) begin
       group_sorted <= group_next;
     end
   end
@@ -488,8 +545,8 @@ module lsh_window #(
   );
 
   always @(posedge clk) begin
-    if (c4_busy) begin
-      accumulated <= (c4_phase == 2'd0) ? group_sorted : merge_next;
+    if (c5_busy) begin
+      accumulated <= (c5_phase == 2'd0) ? group_sorted : merge_next;
     end
   end
 
@@ -502,8 +559,8 @@ module lsh_window #(
   // The slot DEPTH places behind the new hit has taken its last candidate in
   // the cycle before, so it is read out and freed in the new hit's first
   // phase at this stage.
-  wire       retire_start = c4_busy & (c4_phase == 2'd0);
-  wire [2:0] retire_row = (c4_row == LAST_ROW) ? 3'd0 : c4_row + 3'd1;
+  wire       retire_start = c5_busy & (c5_phase == 2'd0);
+  wire [2:0] retire_row = (c5_row == LAST_ROW) ? 3'd0 : c5_row + 3'd1;
 
   wire [SLOTS-1:0] retire_select;
 
@@ -514,7 +571,7 @@ module lsh_window #(
       localparam [2:0] ROW = ROW_NUMBER[2:0];
       localparam [2:0] COL = COL_NUMBER[2:0];
 
-      assign retire_select[s] = retire_start & (retire_row == ROW) & (c4_col == COL);
+      assign retire_select[s] = retire_start & (retire_row == ROW) & (c5_col == COL);
       assign slot_retire[s] = retire_select[s] & slot_live[s];
     end
   endgenerate

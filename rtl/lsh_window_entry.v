@@ -17,6 +17,7 @@ module lsh_window_entry (
   input  wire [103:0]  list_data,
   input  wire          insert,
   input  wire [25:0]   candidate,
+  input  wire [3:0]    tree_ahead,
   output reg           live,
   output reg  [39:0]   data,
   output reg           bank,
@@ -24,6 +25,32 @@ module lsh_window_entry (
   output reg           last,
   output reg  [103:0]  list
 );
+
+  // Key order as a tree of bit-pair decisions, five levels deep, because the
+  // plain compare is built as a chain through all 26 bits.
+  function less;
+    input [25:0] left;
+    input [25:0] right;
+    reg   [31:0] lower;
+    reg   [31:0] same;
+    integer width;
+    integer place;
+    begin
+      lower = 32'd0;
+      same = {32{1'b1}};
+      for (place = 0; place < 26; place = place + 1) begin
+        lower[place] = ~left[place] & right[place];
+        same[place] = ~(left[place] ^ right[place]);
+      end
+      for (width = 1; width < 32; width = width * 2) begin
+        for (place = 0; place + width < 32; place = place + 2 * width) begin
+          lower[place] = lower[place+width] | (same[place+width] & lower[place]);
+          same[place] = same[place+width] & same[place];
+        end
+      end
+      less = lower[0];
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Hit and event fields
@@ -53,15 +80,18 @@ module lsh_window_entry (
   // ---------------------------------------------------------------------------
 
   // The tree's list bypasses the register, because at six lanes the first
-  // successor candidate arrives in the same cycle as the tree's list.
+  // successor candidate arrives in the same cycle as the tree's list. The
+  // candidate is compared with the tree's list outside, once per lane, so the
+  // bypass select stays off the compare path.
   wire [103:0] base = list_load ? list_data : list;
 
-  wire [3:0] ahead;
+  wire [3:0] list_ahead;
+  wire [3:0] ahead = list_load ? tree_ahead : list_ahead;
 
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : place
-      assign ahead[k] = candidate < base[k*26 +: 26];
+      assign list_ahead[k] = less(candidate, list[k*26 +: 26]);
     end
   endgenerate
 

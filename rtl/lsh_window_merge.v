@@ -9,6 +9,32 @@ module lsh_window_merge (
   output reg  [103:0]  merged
 );
 
+  // Key order as a tree of bit-pair decisions, five levels deep, because the
+  // plain compare is built as a chain through all 26 bits.
+  function less;
+    input [25:0] left;
+    input [25:0] right;
+    reg   [31:0] lower;
+    reg   [31:0] same;
+    integer width;
+    integer place;
+    begin
+      lower = 32'd0;
+      same = {32{1'b1}};
+      for (place = 0; place < 26; place = place + 1) begin
+        lower[place] = ~left[place] & right[place];
+        same[place] = ~(left[place] ^ right[place]);
+      end
+      for (width = 1; width < 32; width = width * 2) begin
+        for (place = 0; place + width < 32; place = place + 2 * width) begin
+          lower[place] = lower[place+width] | (same[place+width] & lower[place]);
+          same[place] = same[place+width] & same[place];
+        end
+      end
+      less = lower[0];
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Pair comparisons
   // ---------------------------------------------------------------------------
@@ -24,7 +50,7 @@ module lsh_window_merge (
     for (i = 0; i < 4; i = i + 1) begin
       below[i] = 4'd0;
       for (j = 0; j + i < 4; j = j + 1) begin
-        below[i][j] = second[j*26 +: 26] < first[i*26 +: 26];
+        below[i][j] = less(second[j*26 +: 26], first[i*26 +: 26]);
       end
     end
   end
@@ -33,35 +59,28 @@ module lsh_window_merge (
   // Places in the merged list
   // ---------------------------------------------------------------------------
 
-  reg [2:0] place_first [0:3];
-  reg [2:0] place_second [0:3];
-
-  always @* begin
-    for (i = 0; i < 4; i = i + 1) begin
-      place_first[i] = i[2:0];
-      place_second[i] = i[2:0];
-    end
-    for (i = 0; i < 4; i = i + 1) begin
-      for (j = 0; j + i < 4; j = j + 1) begin
-        if (below[i][j]) begin
-          place_first[i] = place_first[i] + 3'd1;
-        end else begin
-          place_second[j] = place_second[j] + 3'd1;
-        end
-      end
-    end
-  end
-
+  // Both lists are sorted, so below[i][j] rises once along j and once along
+  // i. An entry lands on place k when exactly k - i (or k - j) entries of the
+  // other list go ahead of it, which one pair of neighbouring comparisons
+  // tells, and no count of the comparisons is needed.
   integer k;
+  reg     take_first;
+  reg     take_second;
 
   always @* begin
     merged = 104'd0;
     for (k = 0; k < 4; k = k + 1) begin
-      for (i = 0; i < 4; i = i + 1) begin
-        if (place_first[i] == k[2:0]) begin
+      for (i = 0; i <= k; i = i + 1) begin
+        take_first = !below[i][k-i];
+        take_second = below[k-i][i];
+        if (i < k) begin
+          take_first = take_first & below[i][k-i-1];
+          take_second = take_second & !below[k-i-1][i];
+        end
+        if (take_first) begin
           merged[k*26 +: 26] = merged[k*26 +: 26] | first[i*26 +: 26];
         end
-        if (place_second[i] == k[2:0]) begin
+        if (take_second) begin
           merged[k*26 +: 26] = merged[k*26 +: 26] | second[i*26 +: 26];
         end
       end

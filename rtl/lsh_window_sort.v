@@ -11,6 +11,32 @@ module lsh_window_sort #(
   output reg  [103:0]         sorted
 );
 
+  // Key order as a tree of bit-pair decisions, five levels deep, because the
+  // plain compare is built as a chain through all 26 bits.
+  function less;
+    input [25:0] left;
+    input [25:0] right;
+    reg   [31:0] lower;
+    reg   [31:0] same;
+    integer width;
+    integer place;
+    begin
+      lower = 32'd0;
+      same = {32{1'b1}};
+      for (place = 0; place < 26; place = place + 1) begin
+        lower[place] = ~left[place] & right[place];
+        same[place] = ~(left[place] ^ right[place]);
+      end
+      for (width = 1; width < 32; width = width * 2) begin
+        for (place = 0; place + width < 32; place = place + 2 * width) begin
+          lower[place] = lower[place+width] | (same[place+width] & lower[place]);
+          same[place] = same[place+width] & same[place];
+        end
+      end
+      less = lower[0];
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Ranks
   // ---------------------------------------------------------------------------
@@ -25,10 +51,10 @@ module lsh_window_sort #(
     for (i = 0; i < COUNT; i = i + 1) begin
       rank[i] = 3'd0;
       for (j = 0; j < COUNT; j = j + 1) begin
-        if (j < i && keys[j*26 +: 26] <= keys[i*26 +: 26]) begin
+        if (j < i && !less(keys[i*26 +: 26], keys[j*26 +: 26])) begin
           rank[i] = rank[i] + 3'd1;
         end
-        if (j > i && keys[j*26 +: 26] < keys[i*26 +: 26]) begin
+        if (j > i && less(keys[j*26 +: 26], keys[i*26 +: 26])) begin
           rank[i] = rank[i] + 3'd1;
         end
       end
