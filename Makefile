@@ -100,3 +100,57 @@ unit: $(UNIT_BINARIES)
 	    done; \
 	done; \
 	echo "unit: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# ----------------------------------------------------------------------------
+# Integration gate
+# ----------------------------------------------------------------------------
+# The tile through placement must leave no unconstrained endpoint, no
+# constraint that matches nothing, no illegal macro and no open supply.
+$(BUILD)/lsh_tile/reports/gate.log: $(BUILD)/lsh_tile/3_place.odb flow/gate.tcl
+	mkdir -p $(@D)
+	$(call pnr_stage,lsh_tile,flow/gate.tcl,reports/gate.log)
+	grep -qx "GATE PASS" $@ || { grep -E "^FAIL" $@; rm -f $@; false; }
+
+.PHONY: gate
+gate: $(BUILD)/lsh_tile/reports/gate.log
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+.PHONY: check-tests checks
+check-tests: $(BUILD)/lsh_tile/3_place.odb
+	tests/checks/run_tests.sh
+	PNR="$(PNR)" tests/gate/run_tests.sh
+
+checks: $(BUILD)/lsh_tile/3_place.odb
+	checks/run_checks.sh lsh_tile
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-ci signoff-early
+signoff-ci:
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/ci/$$level || exit 1; \
+	done
+
+signoff-early: $(BUILD)/lsh_tile/3_place.def $(BUILD)/lsh_merge/1_synth.v $(BUILD)/lsh_builder/1_synth.v
+	$(SIGNOFF) run signoff/lsh_tile.toml --early $(BUILD)/lsh_tile/3_place.def --out $(BUILD)/ci/lsh_tile.early
+	$(SIGNOFF) run signoff/lsh_merge.toml --early $(BUILD)/lsh_merge/1_synth.v --out $(BUILD)/ci/lsh_merge.early
+	$(SIGNOFF) run signoff/lsh_builder.toml --early $(BUILD)/lsh_builder/1_synth.v --out $(BUILD)/ci/lsh_builder.early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	$(MAKE) model-test
+	$(MAKE) signoff-ci
+	$(MAKE) place-lsh_tile synth-lsh_merge synth-lsh_builder
+	$(MAKE) gate
+	$(MAKE) equiv-lsh_tile
+	$(MAKE) signoff-early
+	$(MAKE) checks check-tests
+	@echo "ci: all steps passed"
