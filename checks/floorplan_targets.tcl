@@ -70,16 +70,16 @@ switch $design {
     lsh_merge {
         set start_pct   50.0
         set plan_size   {42.0 150.0}
-        set pin_count   421
+        set pin_count   425
         set macro_count 0
-        set scan_chains {clk {0 1}}
+        set scan_chains {clk {0 1 2 3}}
     }
     lsh_builder {
         set start_pct   {}
         set plan_size   {}
-        set pin_count   231
+        set pin_count   237
         set macro_count 5
-        set scan_chains {clk {18} ring_clk {19}}
+        set scan_chains {clk {20 21} ring_clk {22}}
     }
     default {
         report level 0 $design "lsh_tile, lsh_merge or lsh_builder"
@@ -486,7 +486,7 @@ run_group pins {
             report "stream pins north" [expr {[llength $wrong] == 0}] [first_few $wrong] "clk, rst_n and streams north"
 
             set west_pins [concat ring_clk ring_rst_n ring_in ring_shift ring_update ring_out \
-                                  scan_mode scan_en [bus_bits scan_in 20] [bus_bits scan_out 20]]
+                                  scan_mode scan_en [bus_bits scan_in 23] [bus_bits scan_out 23]]
             set wrong [misplaced $west_pins west]
             report "ring and scan west" [expr {[llength $wrong] == 0}] [first_few $wrong] "west edge"
 
@@ -736,8 +736,7 @@ run_group scan {
         set owners {u_tile0 0 u_tile1 4 u_tile2 8 u_tile3 12 u_merge 16}
         set wrong {}
         dict for {owner first} $owners {
-            set width [expr {$owner eq "u_merge" ? 2 : 4}]
-            for {set k 0} {$k < $width} {incr k} {
+            for {set k 0} {$k < 4} {incr k} {
                 set index [expr {$first + $k}]
                 set bterm [$block findBTerm "scan_in\[$index\]"]
                 set loads [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [scan_loads [$bterm getNet]]}]
@@ -748,8 +747,8 @@ run_group scan {
             }
         }
         report "partition scan ports" [expr {[llength $wrong] == 0}] \
-            [expr {[llength $wrong] ? "wrong: [join [lrange $wrong 0 2] { }]" : "36 ports wired to their partitions"}] \
-            "scan ports 0 to 17 to the partitions"
+            [expr {[llength $wrong] ? "wrong: [join [lrange $wrong 0 2] { }]" : "40 ports wired to their partitions"}] \
+            "scan ports 0 to 19 to the partitions"
     }
 
     report "scan chain count" [expr {$chain_count == $expected_count}] "$chain_count chains" "$expected_count"

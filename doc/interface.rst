@@ -40,8 +40,8 @@ Port              Dir  Width  Clock         Edge   Meaning
 ``ring_out``      out  1      ``ring_clk``  west   ring serial output, R[0]
 ``scan_mode``     in   1      static        west   1 in shift mode
 ``scan_en``       in   1      static        west   scan shift enable
-``scan_in``       in   20     see text      west   scan chain inputs
-``scan_out``      out  20     see text      west   scan chain outputs
+``scan_in``       in   23     see text      west   scan chain inputs
+``scan_out``      out  23     see text      west   scan chain outputs
 ================  ===  =====  ============  =====  ================================
 
 The stream pins form one group on the north edge in the graph engine's frozen
@@ -50,7 +50,7 @@ order, inputs first and each bus LSB first, from west to east:
 ``adj_ready``, ``hit_ready``, ``adj_valid``, ``adj_data[0]`` to
 ``adj_data[135]``. ``clk`` and ``rst_n`` stand just west of the group.
 
-Scan bit 19 belongs to ``ring_clk`` and bits 18 to 0 to ``clk``. Inputs are
+Scan bit 22 belongs to ``ring_clk`` and bits 21 to 0 to ``clk``. Inputs are
 sampled, and outputs change, on the rising edge of the port's clock. The
 budgets at the pins are given in the Chital-LSH Specification, section
 "Timing budgets".
@@ -284,8 +284,8 @@ Port                   Dir  Width  Meaning
 ``clk``                in   1      core clock
 ``rst_n``              in   1      core reset from the top's reset stages
 ``scan_en``            in   1      scan shift enable
-``scan_in``            in   2      scan chain inputs
-``scan_out``           out  2      scan chain outputs
+``scan_in``            in   4      scan chain inputs
+``scan_out``           out  4      scan chain outputs
 ``rd_en``              out  1      result read enable, to all tiles
 ``rd_bank``            out  1      result bank to read
 ``rd_addr``            out  8      hit ID to read

@@ -511,7 +511,7 @@ Merge
 The merge's ``adj_`` pins, read address pins and sequencing pins are on its
 north edge. The read data of ``u_tile0`` and ``u_tile1`` enters on the upper
 part of the west edge, and that of ``u_tile2`` and ``u_tile3`` on the upper
-part of the east edge, so that the north edge does not carry all 421 pins. The
+part of the east edge, so that the north edge does not carry all 425 pins. The
 sort network sits beside these pins.
 
 Top pins
@@ -654,7 +654,7 @@ Test
 ====
 
 Every flop is a scan flop. Each partition carries its chains, and the top adds
-two more, giving K = 20 chains on the west-edge scan pins. The chains are
+three more, giving K = 23 chains on the west-edge scan pins. The chains are
 assigned as given in the following table.
 
 =========================  ============  =================
@@ -664,9 +664,9 @@ Scan bits                  Owner         Clock
 [7:4]                      ``u_tile1``   ``clk``
 [11:8]                     ``u_tile2``   ``clk``
 [15:12]                    ``u_tile3``   ``clk``
-[17:16]                    ``u_merge``   ``clk``
-[18]                       top           ``clk``
-[19]                       top           ``ring_clk``
+[19:16]                    ``u_merge``   ``clk``
+[21:20]                    top           ``clk``
+[22]                       top           ``ring_clk``
 =========================  ============  =================
 
 A chain holds at most about 1,500 flops, and no chain mixes ``clk`` and

@@ -78,12 +78,12 @@ switch $design {
     lsh_merge {
         set top_layer     M6
         set place_density 0.60
-        set scan_chains   {clk {0 1}}
+        set scan_chains   {clk {0 1 2 3}}
     }
     lsh_builder {
         set top_layer     M7
         set place_density 0.60
-        set scan_chains   {clk {18} ring_clk {19}}
+        set scan_chains   {clk {20 21} ring_clk {22}}
     }
 }
 

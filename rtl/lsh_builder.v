@@ -25,8 +25,8 @@ module lsh_builder (
 
   input  wire         scan_mode,
   input  wire         scan_en,
-  input  wire [19:0]  scan_in,
-  output wire [19:0]  scan_out
+  input  wire [22:0]  scan_in,
+  output wire [22:0]  scan_out
 );
 
   // ---------------------------------------------------------------------------
@@ -464,8 +464,8 @@ module lsh_builder (
     .clk             (clk),
     .rst_n           (merge_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[17:16]),
-    .scan_out        (scan_out[17:16]),
+    .scan_in         (scan_in[19:16]),
+    .scan_out        (scan_out[19:16]),
     .rd_en           (rd_en),
     .rd_bank         (rd_bank),
     .rd_addr         (rd_addr),
@@ -479,6 +479,6 @@ module lsh_builder (
   );
 
   // Top chains are stitched in the layout
-  assign scan_out[19:18] = 2'b00;
+  assign scan_out[22:20] = 3'b000;
 
 endmodule

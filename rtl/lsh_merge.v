@@ -7,8 +7,8 @@ module lsh_merge (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
-  input  wire [1:0]   scan_in,
-  output wire [1:0]   scan_out,
+  input  wire [3:0]   scan_in,
+  output wire [3:0]   scan_out,
   output wire         rd_en,
   output wire         rd_bank,
   output wire [7:0]   rd_addr,
@@ -29,7 +29,7 @@ module lsh_merge (
   localparam PTR_WIDTH = 4;
 
   // Scan chains are stitched in the layout.
-  assign scan_out = 2'b00;
+  assign scan_out = 4'b0000;
 
   // ---------------------------------------------------------------------------
   // Port registers

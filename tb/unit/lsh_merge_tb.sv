@@ -37,13 +37,13 @@ module lsh_merge_tb;
   wire         seq_event_done;
   wire         adj_valid;
   wire [135:0] adj_data;
-  wire [1:0]   scan_out;
+  wire [3:0]   scan_out;
 
   lsh_merge dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
-    .scan_in         (2'b00),
+    .scan_in         (4'b0000),
     .scan_out        (scan_out),
     .rd_en           (rd_en),
     .rd_bank         (rd_bank),

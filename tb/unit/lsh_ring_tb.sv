@@ -30,7 +30,7 @@ module lsh_ring_tb;
   reg          ring_shift = 1'b0;
   reg          ring_update = 1'b0;
   wire         ring_out;
-  wire [19:0]  scan_out;
+  wire [22:0]  scan_out;
 
   always #CLK_HALF clk = ~clk;
 
@@ -57,7 +57,7 @@ module lsh_ring_tb;
     .ring_out    (ring_out),
     .scan_mode   (1'b0),
     .scan_en     (1'b0),
-    .scan_in     (20'd0),
+    .scan_in     (23'd0),
     .scan_out    (scan_out)
   );
 

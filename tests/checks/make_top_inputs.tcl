@@ -41,7 +41,7 @@ proc abstract {name width height pin_x chains} {
 }
 
 abstract lsh_tile  91.0 155.0 85.0 4
-abstract lsh_merge 38.9 155.0 18.0 2
+abstract lsh_merge 38.9 155.0 18.0 4
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -57,8 +57,8 @@ set ports {
     output hit_ready 1    output adj_valid 1    output adj_data 136
     input  ring_clk 1     input  ring_rst_n 1   input  ring_in 1
     input  ring_shift 1   input  ring_update 1  output ring_out 1
-    input  scan_mode 1    input  scan_en 1      input  scan_in 20
-    output scan_out 20
+    input  scan_mode 1    input  scan_en 1      input  scan_in 23
+    output scan_out 23
 }
 
 set names {}
@@ -72,8 +72,8 @@ foreach {instance first} {u_tile0 0 u_tile1 4 u_tile2 8 u_tile3 12} {
     set last [expr {$first + 3}]
     lappend lines "  lsh_tile $instance (.clk(clk), .scan_in(scan_in\[$last:$first\]), .scan_out(scan_out\[$last:$first\]));"
 }
-lappend lines "  lsh_merge u_merge (.clk(clk), .scan_in(scan_in\[17:16\]), .scan_out(scan_out\[17:16\]));"
-foreach {chain clock} {18 clk 19 ring_clk} {
+lappend lines "  lsh_merge u_merge (.clk(clk), .scan_in(scan_in\[19:16\]), .scan_out(scan_out\[19:16\]));"
+foreach {chain clock} {20 clk 21 clk 22 ring_clk} {
     lappend lines "  wire link_$chain;"
     lappend lines "  SDFHx1_ASAP7_75t_R flop_${chain}_0 (.CLK($clock), .SE(scan_en), .D(ring_in), .SI(scan_in\[$chain\]), .QN(link_$chain));"
     lappend lines "  SDFHx1_ASAP7_75t_R flop_${chain}_1 (.CLK($clock), .SE(scan_en), .D(ring_in), .SI(link_$chain), .QN(scan_out\[$chain\]));"
@@ -119,7 +119,7 @@ foreach {bus width} {hit_data 40 adj_ready 1 hit_ready 1 adj_valid 1 adj_data 13
 
 set y 20.0
 foreach {bus width} {ring_clk 1 ring_rst_n 1 ring_in 1 ring_shift 1 ring_update 1 ring_out 1
-                     scan_mode 1 scan_en 1 scan_in 20 scan_out 20} {
+                     scan_mode 1 scan_en 1 scan_in 23 scan_out 23} {
     for {set i 0} {$i < $width} {incr i} {
         set name [expr {$width > 1 ? "$bus\[$i\]" : $bus}]
         place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.2 0.024}

@@ -46,5 +46,37 @@ MACRO lsh_merge
         RECT 19.728 154.916 19.752 155.000 ;
     END
   END scan_out[1]
+  PIN scan_in[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 20.160 154.916 20.184 155.000 ;
+    END
+  END scan_in[2]
+  PIN scan_out[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 20.592 154.916 20.616 155.000 ;
+    END
+  END scan_out[2]
+  PIN scan_in[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 21.024 154.916 21.048 155.000 ;
+    END
+  END scan_in[3]
+  PIN scan_out[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 21.456 154.916 21.480 155.000 ;
+    END
+  END scan_out[3]
 END lsh_merge
 END LIBRARY
