@@ -29,8 +29,10 @@ total                                                   about 125,000       20
 
 The sizing parameter is the lane count ``LANES`` of the window search, a
 parameter of ``lsh_tile``. It is planned at 4 and may be 3, 4 or 6, and it is
-fixed at the first synthesis to bring the tile nearest its estimate. Figures in
-this document are for 4 lanes unless another count is named.
+fixed at the first synthesis to bring the tile nearest its estimate. That
+synthesis gave 25,480, 27,404 and 31,279 cells at 3, 4 and 6 lanes, so
+``LANES`` is 3. Figures in this document are for 3 lanes unless another count
+is named.
 
 The ports, protocols and registers seen from outside the builder and between
 its levels are given in the Chital-LSH Interface Specification.
@@ -215,7 +217,8 @@ goal for back-to-back 256-hit events is
 
    cycles_per_event - 3072/LANES <= 32
 
-which is 800 cycles per event at 4 lanes. The testbench reports the steady
+which is 1,056 cycles per event at 3 lanes and 800 at 4. The testbench
+reports the steady
 rate as ``FIGURE cycles_per_event`` and the lane count as ``FIGURE lanes``.
 The goal at each lane count is given in the following table.
 

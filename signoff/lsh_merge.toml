@@ -39,6 +39,15 @@ sdc  = ["constraints/lsh_merge.sdc"]
 name = "shift"
 sdc  = ["constraints/lsh_merge.sdc"]
 
+# The tiles' SRAMs stand in the testbench, which simulates the whole builder.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
