@@ -103,3 +103,27 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/equiv/report.json
 comma := ,
 space := $(subst ,, )
 
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+# The top-level testbench in four states: unknowns from reset or from the
+# macros' unwritten words show up here and not in the two-state runs.
+SIM_RUNS ?= +test=resets +test=status +test=cases
+SIM_DIR  := $(BUILD)/bench_4state
+
+.PHONY: bench-4state
+bench-4state:
+	mkdir -p $(SIM_DIR)
+	@pass=0; fail=0; \
+	for run in $(SIM_RUNS); do \
+	    log=$(SIM_DIR)/$${run#+test=}.log; \
+	    if $(SIM) sim -Itb --top lsh_builder_tb tb/lsh_builder_tb.sv $(RTL_FILES) $(wildcard sim/*.v) \
+	           $$run +seed=1 +period_ns=0.89286 > $$log 2>&1 \
+	       && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        pass=$$((pass + 1)); echo "pass  $$run"; \
+	    else \
+	        fail=$$((fail + 1)); echo "FAIL  $$run (see $$log)"; \
+	    fi; \
+	done; \
+	echo "bench-4state: $$pass passed, $$fail failed"; test $$fail -eq 0
