@@ -22,10 +22,14 @@ if {$design eq "lsh_builder"} {
 }
 read_def $build/$stage.def
 
-# The supply straps would hide the cells, so this session drops them.
+# The supply straps and their pins would hide the cells, so this session
+# drops them.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        }
     }
 }
 save_image -resolution 0.1 $build/$stage.png

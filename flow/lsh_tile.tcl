@@ -38,6 +38,8 @@ set wide_width   16.72
 set narrow_width 8.93
 set top_gap      [expr {30 * $row_height}]
 
+# Stacked banks stand one row apart. Abutted, the lowest M4 pin of one bank
+# lies 48 nm from the next bank's obstruction, where the rule asks 72 nm.
 set column_top [expr {$core_uy - $top_gap}]
 set east_x     [on_grid [expr {$core_ux - $wide_width - $core_lx}] $site_width]
 set east_x     [expr {$core_lx + $east_x}]
@@ -49,17 +51,17 @@ set result_y {}
 foreach bank $result_banks {
     place_macro -macro_name $bank -location [list $east_x $y] -orientation R0
     lappend result_y $y
-    set y [expr {$y - $macro_height}]
+    set y [expr {$y - $macro_height - $row_height}]
 }
 foreach bank $arrival_banks {
     place_macro -macro_name $bank -location [list $arrival_x $y] -orientation R0
-    set y [expr {$y - $macro_height}]
+    set y [expr {$y - $macro_height - $row_height}]
 }
 
 set y [expr {$core_ly + [on_grid [expr {$column_top - $macro_height - $core_ly}] $row_height]}]
 foreach bank $sorted_banks {
     place_macro -macro_name $bank -location [list $west_x $y] -orientation MY
-    set y [expr {$y - $macro_height}]
+    set y [expr {$y - $macro_height - $row_height}]
 }
 
 # ----------------------------------------------------------------------------

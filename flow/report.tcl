@@ -1,20 +1,38 @@
 # ============================================================================
 # report.tcl
-# Timing, area and utilization of a placed stage
+# Timing, area and utilization of a stage
 # ============================================================================
+# A stage sets report_stage, and may add stage_figures, before it sources
+# this file. Where the stage has loaded both modes at both corners, setup is
+# read at the slow corner and hold at both.
 
 set reports $build/reports
 file mkdir $reports
+if {![info exists report_stage]} { set report_stage place }
+set scenes [lmap scene [get_scenes] { get_name $scene }]
+set all_scenes [expr {"func_SS" in $scenes}]
 
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/place_setup_paths.rpt
-report_checks -path_delay max -group_path_count 200 -format end -digits 1 \
-    > $reports/place_setup_ends.rpt
+# ----------------------------------------------------------------------------
+# Paths and limits
+# ----------------------------------------------------------------------------
+set setup_scene {}
+if {$all_scenes} { set setup_scene {-scenes func_SS} }
+report_checks -path_delay max {*}$setup_scene -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/${report_stage}_setup_paths.rpt
+report_checks -path_delay max {*}$setup_scene -group_path_count 200 -format end -digits 1 \
+    > $reports/${report_stage}_setup_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $reports/place_electrical.rpt
+    > $reports/${report_stage}_electrical.rpt
 
-set wns [worst_slack -max]
-set tns [total_negative_slack -max]
+if {$all_scenes} {
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $reports/${report_stage}_hold_paths.rpt
+    set wns [worst_slack -max -scene func_SS]
+    set tns [total_negative_slack -max -scene func_SS]
+} else {
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+}
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -27,6 +45,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         dict incr counts macros
         dict set area macros [expr {[dict get $area macros] + $size}]
+    } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+        continue
     } elseif {[string match TAPCELL* $name]} {
         dict incr counts taps
         dict set area taps [expr {[dict get $area taps] + $size}]
@@ -41,7 +61,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set used [expr {[dict get $area cells] + [dict get $area macros] + [dict get $area taps]}]
 
-set summary [open $reports/place_summary.rpt w]
+set summary [open $reports/${report_stage}_summary.rpt w]
 puts $summary [format "%-24s %s" design $design]
 puts $summary [format "%-24s %d" cells [dict get $counts cells]]
 puts $summary [format "%-24s %d" scan_flops [dict get $counts flops]]
@@ -53,5 +73,19 @@ puts $summary [format "%-24s %.1f" core_area_um2 $core_area]
 puts $summary [format "%-24s %.1f" utilization_pct [expr {100.0 * $used / $core_area}]]
 puts $summary [format "%-24s %.1f" setup_wns_ps $wns]
 puts $summary [format "%-24s %.1f" setup_tns_ps $tns]
+if {$all_scenes} {
+    puts $summary [format "%-24s %.1f" setup_wns_shift_SS_ps [worst_slack -max -scene shift_SS]]
+    foreach scene {func_SS func_FF shift_SS shift_FF} {
+        puts $summary [format "%-24s %.1f" hold_wns_${scene}_ps [worst_slack -min -scene $scene]]
+    }
+    foreach scene {func_SS func_FF shift_SS shift_FF} {
+        puts $summary [format "%-24s %.1f" hold_tns_${scene}_ps [total_negative_slack -min -scene $scene]]
+    }
+}
+if {[info exists stage_figures]} {
+    dict for {name value} $stage_figures {
+        puts $summary [format "%-24s %s" $name $value]
+    }
+}
 close $summary
-puts [exec cat $reports/place_summary.rpt]
+puts [exec cat $reports/${report_stage}_summary.rpt]
