@@ -93,6 +93,8 @@
   "spec": "doc/spec.rst",
   "model": "model/lsh_model.py",
   "macros": [
+    "lsh_tile",
+    "lsh_merge",
     "fakeram_256x64",
     "fakeram7_256x34"
   ],

@@ -6,6 +6,7 @@
 module lsh_adj_output (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         port_rst_n,
 
   input  wire         merge_valid,
   input  wire [135:0] merge_data,
@@ -114,7 +115,7 @@ module lsh_adj_output (
     end
   end
 
-  assign adj_valid = out_valid & rst_n;
+  assign adj_valid = out_valid & port_rst_n;
   assign adj_data  = out_data;
 
   // ---------------------------------------------------------------------------

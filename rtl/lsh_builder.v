@@ -34,31 +34,37 @@ module lsh_builder (
   // ---------------------------------------------------------------------------
 
   wire       core_rst_n;
+  wire       core_port_rst_n;
   wire       config_rst_n;
   wire       ring_sync_rst_n;
   wire       ring_logic_rst_n;
   wire [3:0] tile_rst_n;
   wire       merge_rst_n;
 
+  // The stream ports are gated by the synchronizer's own output, which never
+  // passes the asynchronous pin, so no path runs from rst_n to an output.
   lsh_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .bypass    (scan_mode),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .bypass     (scan_mode),
+    .rst_n_in   (rst_n),
+    .rst_n_out  (core_rst_n),
+    .rst_n_sync (core_port_rst_n)
   );
 
   lsh_reset_sync u_config_reset_sync (
-    .clk       (clk),
-    .bypass    (scan_mode),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (config_rst_n)
+    .clk        (clk),
+    .bypass     (scan_mode),
+    .rst_n_in   (ring_rst_n),
+    .rst_n_out  (config_rst_n),
+    .rst_n_sync ()
   );
 
   lsh_reset_sync u_ring_reset_sync (
-    .clk       (ring_clk),
-    .bypass    (scan_mode),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_sync_rst_n)
+    .clk        (ring_clk),
+    .bypass     (scan_mode),
+    .rst_n_in   (ring_rst_n),
+    .rst_n_out  (ring_sync_rst_n),
+    .rst_n_sync ()
   );
 
   // One more stage in the ring clock so that the ring ignores its commands
@@ -128,6 +134,7 @@ module lsh_builder (
   lsh_hit_input u_hit_input (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (core_port_rst_n),
     .hit_valid   (hit_valid),
     .hit_last    (hit_last),
     .hit_data    (hit_data),
@@ -189,6 +196,7 @@ module lsh_builder (
   lsh_adj_output u_adj_output (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (core_port_rst_n),
     .merge_valid (merge_adj_valid),
     .merge_data  (merge_adj_data),
     .merge_ready (merge_adj_ready),

@@ -6,6 +6,7 @@
 module lsh_hit_input (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        port_rst_n,
 
   input  wire        hit_valid,
   input  wire        hit_last,
@@ -62,7 +63,7 @@ module lsh_hit_input (
 
   // The synchronized reset also gates the pin, so that no hit is taken in the
   // cycle in which the reset is asserted and the slice has not yet cleared.
-  assign hit_ready = ready_q & rst_n;
+  assign hit_ready = ready_q & port_rst_n;
 
   // ---------------------------------------------------------------------------
   // Hit position and event end

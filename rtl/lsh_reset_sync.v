@@ -7,7 +7,8 @@ module lsh_reset_sync (
   input  wire clk,
   input  wire bypass,
   input  wire rst_n_in,
-  output wire rst_n_out
+  output wire rst_n_out,
+  output wire rst_n_sync
 );
 
   reg stage1;
@@ -20,6 +21,7 @@ module lsh_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_n_out = bypass ? rst_n_in : stage2;
+  assign rst_n_out  = bypass ? rst_n_in : stage2;
+  assign rst_n_sync = stage2;
 
 endmodule
