@@ -7,10 +7,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include $(wildcard checks/*.mk)
 
 VERILATOR ?= verilator
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
+
+# Unchanged sources keep the dates they had when last built
+CONTENT_DATES := $(shell $(PYTHON) flow/content_dates.py $(BUILD)/.content_dates.json)
 
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/lsh_builder.json'))['bench']['plusargs']))")
 
