@@ -127,3 +127,11 @@ bench-4state:
 	    fi; \
 	done; \
 	echo "bench-4state: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# ----------------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------------
+# $(call sim_netlist,FILE_LIST,TOP) compiles and runs a gate-level testbench
+# in four states, with the cells' timing off.
+SIM_THREADS ?= 4
+sim_netlist = $(SIM) sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2)
