@@ -135,3 +135,6 @@ bench-4state:
 # in four states, with the cells' timing off.
 SIM_THREADS ?= 4
 sim_netlist = $(SIM) sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2)
+
+# $(sim_top) TOP FILES.. compiles and runs an RTL testbench in four states.
+sim_top = $(SIM) sim --top
