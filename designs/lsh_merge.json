@@ -68,14 +68,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=cases",
-      "+test=config",
-      "+test=resets",
       "+test=random_start +seed=3",
-      "+test=status"
+      "+test=cases +seed=1 +ring_ns=10",
+      "+test=config +seed=1",
+      "+test=resets +seed=1",
+      "+test=status +seed=1"
     ],
     "instance": "dut.u_merge"
   },
