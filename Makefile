@@ -84,11 +84,11 @@ $$(UNIT_DIR)/$(1)/$(1)_tb: tb/unit/$(1)_tb.sv $$(RTL_FILES) $$(wildcard sim/*.v)
 	$$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(1)_tb -Mdir $$(@D) \
 	    -o $(1)_tb tb/unit/$(1)_tb.sv $$(RTL_FILES) $$(wildcard sim/*.v) > $$(@D)/build.log 2>&1
 endef
-$(foreach u,lsh_tile lsh_merge lsh_ring,$(eval $(call unit_bench,$(u))))
+$(foreach u,lsh_tile lsh_merge lsh_ring lsh_read_latency,$(eval $(call unit_bench,$(u))))
 
 UNIT_BINARIES := $(foreach l,$(UNIT_WINDOW_LANES),$(UNIT_DIR)/window_$(l)/lsh_window_tb) \
                  $(UNIT_DIR)/lsh_tile/lsh_tile_tb $(UNIT_DIR)/lsh_merge/lsh_merge_tb \
-                 $(UNIT_DIR)/lsh_ring/lsh_ring_tb
+                 $(UNIT_DIR)/lsh_ring/lsh_ring_tb $(UNIT_DIR)/lsh_read_latency/lsh_read_latency_tb
 
 .PHONY: unit
 unit: $(UNIT_BINARIES)
@@ -125,6 +125,7 @@ gate: $(BUILD)/lsh_tile/reports/gate.log
 check-tests: $(BUILD)/lsh_tile/3_place.odb
 	tests/checks/run_tests.sh
 	PNR="$(PNR)" tests/gate/run_tests.sh
+	$(MAKE) read-latency-tests
 
 checks: $(BUILD)/lsh_tile/3_place.odb
 	checks/run_checks.sh lsh_tile
