@@ -2,7 +2,7 @@
 # make_bad.tcl
 # Faulty copies of the placed tile for the gate's tests
 # ============================================================================
-# laypnr -exit tests/gate/make_bad.tcl, with DESIGN, BUILD_DIR, OUT and KIND
+# Run by the layout tool (PNR -exit tests/gate/make_bad.tcl) with DESIGN, BUILD_DIR, OUT and KIND
 # (macro_overlap or supply_open) set.
 
 source flow/setup.tcl

@@ -6,7 +6,7 @@
 # Needs build/lsh_tile/3_2_global.odb. PNR names the layout command.
 set -u
 cd "$(dirname "$0")/../.."
-PNR="${PNR:-laypnr}"
+: "${PNR:?PNR must name the layout command}"
 out=build/gate_tests
 mkdir -p $out
 export DESIGN=lsh_tile BUILD_DIR=build/lsh_tile THREADS=2
