@@ -2,7 +2,7 @@
 # lsh_builder.toml
 # Sign-off configuration of the graph builder top level
 # ============================================================================
-include = "signoff/lsh_builder.limits.toml"
+include = ["signoff/lsh_builder.limits.toml", "signoff/lsh_builder.power.toml"]
 design = "designs/lsh_builder.json"
 
 [files]
