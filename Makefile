@@ -133,7 +133,7 @@ checks: $(BUILD)/lsh_tile/3_place.odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-ci signoff-early
 signoff-ci:
