@@ -159,3 +159,29 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) checks check-tests
 	@echo "ci: all steps passed"
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Every level to GDS, each level's whole sign-off run (partitions first, one
+# run at a time) and the project's own checks. Runs outside CI.
+.PHONY: signoff signoff-runs project-checks
+signoff:
+	$(MAKE) gds final-images
+	$(MAKE) signoff-runs
+	$(MAKE) project-checks
+
+signoff-runs:
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	done; \
+	exit $$status
+
+project-checks:
+	status=0; \
+	for target in flat-timing scan-shift read-latency bench-4state ir-sum; do \
+	    $(MAKE) $$target || { status=1; echo "project check $$target failed"; }; \
+	done; \
+	checks/run_checks.sh $(LEVELS) || status=1; \
+	exit $$status

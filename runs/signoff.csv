@@ -1,0 +1,35 @@
+name,figure,value
+lsh_merge,bench_cycles,14578
+lsh_merge,bench_cycles_per_event,1024
+lsh_merge,bench_lanes,3
+lsh_merge,bench_traffic_end_ns,12999
+lsh_merge,bench_traffic_start_ns,4905
+lsh_merge,cell_area_um2,3387.14
+lsh_merge,core_area_um2,5606.43
+lsh_merge,die_area_um2,6020.03
+lsh_merge,excepted_endpoints,8
+lsh_merge,exceptions,4
+lsh_merge,hold_slack_ns,0.009488
+lsh_merge,period_ns,0.892857
+lsh_merge,power_mw,9.7377
+lsh_merge,setup_slack_ns,0.030106
+lsh_merge,synth_cells,18943
+lsh_merge,timed_endpoints,20728
+lsh_merge,wire_length_um,119872
+lsh_tile,bench_cycles,14578
+lsh_tile,bench_cycles_per_event,1024
+lsh_tile,bench_lanes,3
+lsh_tile,bench_traffic_end_ns,12999
+lsh_tile,bench_traffic_start_ns,4905
+lsh_tile,cell_area_um2,4661.3
+lsh_tile,core_area_um2,13560.5
+lsh_tile,die_area_um2,14086.2
+lsh_tile,excepted_endpoints,8
+lsh_tile,exceptions,4
+lsh_tile,hold_slack_ns,0.003092
+lsh_tile,period_ns,0.892857
+lsh_tile,power_mw,47.1493
+lsh_tile,setup_slack_ns,0.0057
+lsh_tile,synth_cells,26772
+lsh_tile,timed_endpoints,23544
+lsh_tile,wire_length_um,205663
