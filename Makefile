@@ -127,8 +127,8 @@ check-tests: $(BUILD)/lsh_tile/3_place.odb
 	PNR="$(PNR)" tests/gate/run_tests.sh
 	$(MAKE) read-latency-tests
 
-checks: $(BUILD)/lsh_tile/3_place.odb
-	checks/run_checks.sh lsh_tile
+checks: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.odb)
+	checks/run_checks.sh $(LEVELS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -141,10 +141,13 @@ signoff-ci:
 	    $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/ci/$$level || exit 1; \
 	done
 
-signoff-early: $(BUILD)/lsh_tile/3_place.def $(BUILD)/lsh_merge/1_synth.v $(BUILD)/lsh_builder/1_synth.v
-	$(SIGNOFF) run signoff/lsh_tile.toml --early $(BUILD)/lsh_tile/3_place.def --out $(BUILD)/ci/lsh_tile.early
-	$(SIGNOFF) run signoff/lsh_merge.toml --early $(BUILD)/lsh_merge/1_synth.v --out $(BUILD)/ci/lsh_merge.early
-	$(SIGNOFF) run signoff/lsh_builder.toml --early $(BUILD)/lsh_builder/1_synth.v --out $(BUILD)/ci/lsh_builder.early
+# Each level is judged on its placed layout, where the scan chains are
+# stitched and the scan ports' exceptions match real paths.
+signoff-early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.odb)
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/3_place.def \
+	        --out $(BUILD)/ci/$$level.early || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -153,7 +156,7 @@ signoff-early: $(BUILD)/lsh_tile/3_place.def $(BUILD)/lsh_merge/1_synth.v $(BUIL
 ci:
 	$(MAKE) model-test
 	$(MAKE) signoff-ci
-	$(MAKE) place-lsh_tile synth-lsh_merge synth-lsh_builder
+	$(MAKE) place-lsh_builder
 	$(MAKE) gate
 	$(MAKE) equiv-lsh_tile
 	$(MAKE) signoff-early
