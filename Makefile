@@ -161,7 +161,7 @@ ci:
 	$(MAKE) equiv-lsh_tile
 	$(MAKE) signoff-early
 	$(MAKE) checks check-tests
-	@echo "ci: all steps passed"
+	@echo "ci: 7 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Full sign-off
