@@ -59,9 +59,8 @@ set pad_size   16.0
 set half_pitch [expr {$bump_pitch / 2}]
 set pad_half   [expr {$pad_size / 2}]
 
-# The columns start on the first VDD strap. The VSS straps stand 2.6 um
-# beside the VDD straps, so every pad of either rail covers one strap of
-# its own rail.
+# The columns start on the first VDD strap. The VSS straps stand beside the
+# VDD straps, so every pad of either rail covers straps of its own rail.
 set first_strap [lindex $rail_straps(VDD) 0]
 set first_x [expr {([lindex $first_strap 0] + [lindex $first_strap 2]) / 2}]
 set columns [expr {int(floor(($die_right - $first_x) / $half_pitch)) + 1}]

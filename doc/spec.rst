@@ -561,7 +561,7 @@ top        M7 straps over the die, joined to the partitions' M6 pins, and an
 The chip feeds the builder from bumps on a 50 um pitch for each rail. The VSS
 bumps lie on the VDD bumps' grid shifted by 25 um in x and y, a checkerboard
 turned by 45 degrees with 35 um between neighbouring bumps. The columns are
-aligned so that every pad covers one M9 strap of its own rail. Each bump is
+aligned so that every pad covers two or three M9 straps of its own rail. Each bump is
 modelled as its pad footprint of about 16 um square, so the top's sources are
 the points where the M9 straps cross under each pad. A single source point per
 bump would read about twice the drop of the pad.
