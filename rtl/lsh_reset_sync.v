@@ -21,7 +21,19 @@ module lsh_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_n_out  = bypass ? rst_n_in : stage2;
+  // A cell of the kit forms the bypass. A mapped multiplexer can keep a
+  // consensus term of the raw pin that no select cuts, so the asynchronous
+  // pin would reach the core logic in func mode.
+  wire bypass_n = ~bypass;
+
+  OA22x2_ASAP7_75t_R u_bypass (
+    .A1 (rst_n_in),
+    .A2 (bypass_n),
+    .B1 (stage2),
+    .B2 (bypass),
+    .Y  (rst_n_out)
+  );
+
   assign rst_n_sync = stage2;
 
 endmodule

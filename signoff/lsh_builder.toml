@@ -29,6 +29,32 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "reset pins, asserted asynchronously; each reaches only the first stage of its two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_control.commit_toggle", "u_ring_control.request_toggle", "u_status.acknowledge_toggle"]
+reason = "commit and capture-request toggles into clk, acknowledge toggle into ring_clk, each through lsh_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_global.shift_update", "u_ring_station*.update"]
+to     = ["u_config_copy*.cfg_shift", "u_config_copy*.cfg_proj"]
+reason = "the update registers hold for at least 2 ring_clk cycles after a commit, and the core-side copies load only on the synchronized commit toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status.hold"]
+to     = ["u_ring_global.chain"]
+reason = "the hold register is written before the acknowledge toggles, and the ring loads it only on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
 # Hardened partitions and macros
 # ----------------------------------------------------------------------------
 [[macro]]
