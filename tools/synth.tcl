@@ -67,6 +67,10 @@ set_clock_latency 0.0 [all_clocks]
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# The reset bypass is an instantiated OR-AND cell and keeps its structure.
+set bypass [get_cells -hierarchical -quiet -filter "ref_name =~ OA22x2*"]
+if {[llength $bypass]} { set_dont_touch $bypass }
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
