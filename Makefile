@@ -5,6 +5,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Every stage's output is kept, intermediate or not: the sign-off command
+# reads the synthesized netlists and the saved databases.
+.SECONDARY:
+
 include tools/tools.mk
 include flow/flow.mk
 include $(wildcard checks/*.mk)
