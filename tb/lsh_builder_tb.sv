@@ -659,10 +659,10 @@ module lsh_builder_tb;
     else if (core_active && ($isunknown(hit_ready) || $isunknown(adj_valid)))
       fail("hit_ready or adj_valid unknown after reset");
 
-    // Words offered and not taken must hold
-    if (low_edges < 2 && hold_pending && (adj_valid !== 1'b1 || adj_data !== hold_data))
+    // Words offered and not taken must hold, once a reset has acted
+    if (core_active && low_edges < 2 && hold_pending && (adj_valid !== 1'b1 || adj_data !== hold_data))
       fail("adjacency word withdrawn or changed before it was taken");
-    hold_pending = (adj_valid === 1'b1) && !adj_ready;
+    hold_pending = core_active && (adj_valid === 1'b1) && !adj_ready;
     hold_data    = adj_data;
 
     if (!rst_n) begin
