@@ -1,4 +1,23 @@
 name,figure,value
+lsh_builder,bench_cycles,14578
+lsh_builder,bench_cycles_per_event,1024
+lsh_builder,bench_lanes,3
+lsh_builder,bench_traffic_end_ns,12999
+lsh_builder,bench_traffic_start_ns,4905
+lsh_builder,cell_area_um2,2004.91
+lsh_builder,core_area_um2,77597.7
+lsh_builder,die_area_um2,78936.5
+lsh_builder,event_overhead_cycles,0
+lsh_builder,excepted_endpoints,1042
+lsh_builder,exceptions,10
+lsh_builder,hold_slack_ns,0.012049
+lsh_builder,max_delays_ns,10.8929
+lsh_builder,period_ns,0.892857
+lsh_builder,power_mw,203.202
+lsh_builder,setup_slack_ns,0.076908
+lsh_builder,synth_cells,7838
+lsh_builder,timed_endpoints,12735
+lsh_builder,wire_length_um,118159
 lsh_merge,bench_cycles,14578
 lsh_merge,bench_cycles_per_event,1024
 lsh_merge,bench_lanes,3
