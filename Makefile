@@ -192,3 +192,23 @@ project-checks:
 	done; \
 	checks/run_checks.sh $(LEVELS) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The top's own block views, made as the partitions' are.
+$(foreach c,$(CORNERS),$(eval $(call corner_view,lsh_builder,$(c))))
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: gds $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(foreach c,$(CORNERS),$(BUILD)/$(l)/$(l)_$(c).lib))
+	for level in $(LEVELS); do \
+	    mkdir -p $(HANDOFF_DIR)/$$level; \
+	    cp $(BUILD)/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	    cp $(BUILD)/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	    cp $(BUILD)/$$level/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	    cp constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	@ls -R $(HANDOFF_DIR)

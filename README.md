@@ -42,9 +42,6 @@ top's run was repeated after the testbench fix of commit f6c009a.
 Open items besides the late change:
 
 - `make signoff` has not been run in one piece from a clean checkout.
-- There is no single make target yet that collects the hand-off views (GDS,
-  LEF, Liberty, netlist, SPEF, SDC); the flow writes each of them under
-  `build/LEVEL/`.
 - Two mutants survive the testbench: in the merge's event queue a term that
   only a third pending event reaches, which the protocol excludes, and in the
   top's adjacency output a queue bound that no stall tried so far reaches.
@@ -90,6 +87,8 @@ floorplan, scan and SLVT checks with their tests on faulty inputs.
 | `make bench-4state` | testbench runs in the four-state simulator |
 | `make unit` | unit testbenches (window at 3, 4 and 6 lanes, tile, merge, ring) |
 | `make synth` / `place` | synthesis and layout of each level through placement |
+| `make signoff` | every level to GDS, each level's whole sign-off run, the project's checks |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make ci` | the checks of continuous integration |
 
 The project needs the sign-off command `signoff` (its checks decide what is
