@@ -60,7 +60,7 @@ Each target of the statement of work is listed with its measured result.
 | outline | 2.5:1 | 444.3 x 177.7 um, 2.501:1 | `checks/floorplan_targets.tcl` |
 | starting utilization | tile 53%, merge 50% | 53.0% and 50.0% at the floorplan | `checks/floorplan_targets.tcl` |
 | channels between partitions | at most 12 um | 6.48 to 6.74 um | `checks/floorplan_targets.tcl` |
-| pins | frozen order north, ring and scan west | 181 stream pins in order, 23+23 scan and ring pins west | `checks/floorplan_targets.tcl` |
+| pins | frozen order north, ring and scan west | 181 stream pins in order on the north edge, ring and scan pins on the west edge | `checks/floorplan_targets.tcl` |
 | routing layers | partitions M1-M6, top M7, M8/M9 power | held | sign-off `routing` |
 | SLVT share | at most 25% | tile 3.9%, merge 4.4%, top 5.0% | `checks/slvt_share.tcl` |
 | static IR drop per rail | 1% per partition, 2% top, 3% in all | tile 0.43%, merge 0.41%, top 0.89%, top plus tile 1.32% | sign-off `ir`; `checks/ir_sum.py` |
