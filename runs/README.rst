@@ -72,3 +72,9 @@ setup +30.1 ps, FF hold +9.5 ps, worst crossing path +45.6 ps hold), scan
 shift through all 23 chains, read latency 4 cycles, the four-state runs,
 the floorplan, scan and SLVT checks of all three levels and the IR sum
 (1.18% on VDD and 1.32% on VSS, top plus the worst partition).
+
+``make signoff`` was then run in one piece from a clean checkout of commit
+4003043: it rebuilt every level to GDS and gave SIGNOFF PASS at all three
+levels (28, 27 and 30 checks, the record check now included) and passed
+every one of the project's checks, in 28 minutes on 8 threads. The excerpt
+is in ``2026-12-23_make_signoff.txt``.

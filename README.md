@@ -21,11 +21,12 @@ protocols and registers), `design_review.rst` (the review table).
 
 ## Status
 
-The frozen design passes sign-off: a whole run of the sign-off command at
-each level gives SIGNOFF PASS, and the project's own checks pass on the same
-build. These steps were run one after another (`make gds`, each level's run,
-`make project-checks`), not yet as one `make signoff` from a clean checkout. The RTL is frozen from commit b1dacdb (section "RTL freeze" of
-`runs/README.rst`). The late change to the distance code (an ECO on the
+The frozen design is signed off: `make signoff` from a clean checkout of
+commit 4003043 rebuilt every level to GDS, and the whole run of the sign-off
+command gave SIGNOFF PASS at `lsh_tile`, `lsh_merge` and `lsh_builder`, with
+every one of the project's own checks passing (excerpt in
+`runs/2026-12-23_make_signoff.txt`). The RTL is frozen from commit b1dacdb
+(section "RTL freeze" of `runs/README.rst`). The late change to the distance code (an ECO on the
 signed-off tile) has not been started, so the hand-off's second database and
 the ECO's timing before and after are still open.
 
@@ -36,12 +37,13 @@ the ECO's timing before and after are still open.
 | `lsh_builder` | SIGNOFF PASS | none |
 
 The figures below come from the whole sign-off runs and the project's own
-checks on the build of commit e3ddf40 (the freeze's RTL and flow); the
-top's run was repeated after the testbench fix of commit f6c009a.
+checks on the build of commit e3ddf40 (the freeze's RTL and flow; the top's
+run was repeated after the testbench fix of commit f6c009a). The clean
+`make signoff` of commit 4003043 gave the same slack, power and drop figures
+within the 2% of `runs/signoff.csv`.
 
 Open items besides the late change:
 
-- `make signoff` has not been run in one piece from a clean checkout.
 - Two mutants survive the testbench: in the merge's event queue a term that
   only a third pending event reaches, which the protocol excludes, and in the
   top's adjacency output a queue bound that no stall tried so far reaches.
