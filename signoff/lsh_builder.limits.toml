@@ -56,3 +56,15 @@ load_ff = 4.0
 figure = "event_overhead_cycles"
 value = "bench_cycles_per_event - 3072 / bench_lanes"
 max = 32
+
+# Outline at RTL freeze: the partitions at their starting utilization, in a
+# 2.5:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 78940
+
+[[goal]]
+figure = "aspect_ratio"
+value = "width_um / height_um"
+min = 2.49
+max = 2.51
