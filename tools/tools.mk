@@ -21,6 +21,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
+RTL_INCS  := $(sort $(wildcard rtl/*.vh))
 LEVELS    := lsh_tile lsh_merge lsh_builder
 
 # ----------------------------------------------------------------------------
@@ -28,11 +29,12 @@ LEVELS    := lsh_tile lsh_merge lsh_builder
 # ----------------------------------------------------------------------------
 # One netlist per level at the slow corner. The partitions stay black boxes
 # in the top's netlist.
+# $(call synth_level,TOP,OUTPUT_DIR,RTL_FILES) writes OUTPUT_DIR/1_synth.v.
+synth_level = mkdir -p $(2) && THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1
+
 # Every file of rtl/ is read, and the top module picks what it needs.
-$(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.sdc $(RTL_FILES)
-	mkdir -p $(BUILD)/$*
-	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $* $(BUILD)/$* $(RTL_FILES) \
-	    > $(BUILD)/$*/synth.log 2>&1
+$(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.sdc $(RTL_FILES) $(RTL_INCS)
+	$(call synth_level,$*,$(BUILD)/$*,$(RTL_FILES))
 
 .PHONY: synth $(addprefix synth-,$(LEVELS))
 synth: $(addprefix synth-,$(LEVELS))
@@ -70,7 +72,7 @@ equiv_clocks_lsh_merge   := 'clk'
 equiv_clocks_lsh_builder := 'clk', 'ring_clk'
 equiv_rules_lsh_builder  := control_rule: off
 
-$(BUILD)/%/equiv/report.json: $(BUILD)/%/$(EQUIV_STAGE).v $(RTL_FILES)
+$(BUILD)/%/equiv/report.json: $(BUILD)/%/$(EQUIV_STAGE).v $(RTL_FILES) $(RTL_INCS)
 	rm -rf $(BUILD)/$*/equiv
 	mkdir -p $(BUILD)/$*/equiv/in
 	$(SYNTH) ref --top $* $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) $(equiv_boxes_$*) \
