@@ -49,11 +49,11 @@ cases:
 # Top-level testbench
 # ----------------------------------------------------------------------------
 BENCH_DIR := $(BUILD)/bench_rtl
-BENCH_SRC := tb/lsh_builder_tb.sv $(wildcard tb/*.svh) $(RTL_FILES) $(wildcard sim/*.v)
+BENCH_SRC := tb/lsh_builder_tb.sv $(wildcard tb/*.svh) $(RTL_FILES) $(RTL_INCS) $(wildcard sim/*.v)
 
 $(BENCH_DIR)/lsh_builder_tb: $(BENCH_SRC)
 	mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb -Irtl \
 	    --top-module lsh_builder_tb -Mdir $(BENCH_DIR) -o lsh_builder_tb -j 4 \
 	    tb/lsh_builder_tb.sv $(RTL_FILES) $(wildcard sim/*.v) > $(BENCH_DIR)/build.log 2>&1
 
@@ -77,15 +77,15 @@ bench: $(BENCH_DIR)/lsh_builder_tb
 UNIT_DIR := $(BUILD)/unit
 UNIT_WINDOW_LANES := 3 4 6
 
-$(UNIT_DIR)/window_%/lsh_window_tb: tb/unit/lsh_window_tb.sv $(wildcard rtl/lsh_window*.v)
+$(UNIT_DIR)/window_%/lsh_window_tb: tb/unit/lsh_window_tb.sv $(wildcard rtl/lsh_window*.v) $(RTL_INCS)
 	mkdir -p $(@D)
-	$(VERILATOR) --binary --timing -Wno-fatal -GLANES=$* --top-module lsh_window_tb -Mdir $(@D) \
+	$(VERILATOR) --binary --timing -Wno-fatal -Irtl -GLANES=$* --top-module lsh_window_tb -Mdir $(@D) \
 	    -o lsh_window_tb tb/unit/lsh_window_tb.sv $(wildcard rtl/lsh_window*.v) > $(@D)/build.log 2>&1
 
 define unit_bench
-$$(UNIT_DIR)/$(1)/$(1)_tb: tb/unit/$(1)_tb.sv $$(RTL_FILES) $$(wildcard sim/*.v)
+$$(UNIT_DIR)/$(1)/$(1)_tb: tb/unit/$(1)_tb.sv $$(RTL_FILES) $$(RTL_INCS) $$(wildcard sim/*.v)
 	mkdir -p $$(@D)
-	$$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(1)_tb -Mdir $$(@D) \
+	$$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl --top-module $(1)_tb -Mdir $$(@D) \
 	    -o $(1)_tb tb/unit/$(1)_tb.sv $$(RTL_FILES) $$(wildcard sim/*.v) > $$(@D)/build.log 2>&1
 endef
 $(foreach u,lsh_tile lsh_merge lsh_ring lsh_read_latency,$(eval $(call unit_bench,$(u))))

@@ -42,7 +42,9 @@
     "rtl/lsh_merge_compact.v",
     "rtl/lsh_merge_fifo.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -61,7 +61,8 @@
       "tb/lsh_builder_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb",
+      "rtl"
     ],
     "data": [
       "tests/cases"

@@ -22,7 +22,9 @@
     "rtl/lsh_sram_256x64.v",
     "rtl/lsh_clock_gate.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
