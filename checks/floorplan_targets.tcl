@@ -3,11 +3,15 @@
 # Floorplan and scan targets of a placed level
 # ============================================================================
 # openroad -exit -no_init checks/floorplan_targets.tcl, with DESIGN set and
-# optionally DEF, BLOCK_DIR, FLOW_DIR and CHECKS (a subset of the groups).
+# optionally DEF, ODB, BLOCK_DIR, FLOW_DIR and CHECKS (a subset of the
+# groups). ODB names a database to read in place of the DEF, which unlike a
+# DEF carries dont_touch.
 
 set design   $::env(DESIGN)
 set def_file build/$design/3_place.def
 if {[info exists ::env(DEF)]} { set def_file $::env(DEF) }
+set db_file  {}
+if {[info exists ::env(ODB)]} { set db_file $::env(ODB) }
 set flow_dir flow
 if {[info exists ::env(FLOW_DIR)]} { set flow_dir $::env(FLOW_DIR) }
 set block_dir build
@@ -46,7 +50,7 @@ proc run_group {name body} {
     }
 }
 
-set all_groups {read utilization outline keepouts pins macros scan layers}
+set all_groups {read utilization outline keepouts pins macros scan spares layers}
 set groups $all_groups
 if {[info exists ::env(CHECKS)]} { set groups [concat read $::env(CHECKS)] }
 foreach group $groups {
@@ -101,6 +105,16 @@ set channel_max    12.0
 set halo_um        2.0
 set strip_reach    12.0
 set chain_max      1500
+
+# The placement stage adds the tile's spare cells. They come to 1 to 2% of
+# the function cells, and half or more stand in the strip west of the result
+# banks, over the span of the banks' write data pins.
+set spare_share    {1.0 2.0}
+set spare_strip    {2.5 12.5}
+set spare_clock    clk
+set spare_mix {
+    DFFHQN 1  NAND2 2  NOR2 2  AOI21 1  OAI21 1  AOI22 1  AO22 1  INV 2  BUF 1  TIELO 1
+}
 
 # ----------------------------------------------------------------------------
 # Geometry
@@ -200,18 +214,30 @@ if {$design eq "lsh_builder"} {
     }
 }
 
-foreach file [concat $lef_files [list $def_file]] {
-    if {![file readable $file]} {
-        report read 0 "missing $file" "every view and the layout"
+# A database carries its own views.
+if {$db_file ne ""} {
+    if {![file readable $db_file]} {
+        report read 0 "missing $db_file" "the layout database"
         finish
     }
-}
-if {[catch {
-    foreach file $lef_files { read_lef $file }
-    read_def $def_file
-} message]} {
-    report read 0 "error reading $def_file" [lindex [split $message \n] 0]
-    finish
+    if {[catch { read_db $db_file } message]} {
+        report read 0 "error reading $db_file" [lindex [split $message \n] 0]
+        finish
+    }
+} else {
+    foreach file [concat $lef_files [list $def_file]] {
+        if {![file readable $file]} {
+            report read 0 "missing $file" "every view and the layout"
+            finish
+        }
+    }
+    if {[catch {
+        foreach file $lef_files { read_lef $file }
+        read_def $def_file
+    } message]} {
+        report read 0 "error reading $def_file" [lindex [split $message \n] 0]
+        finish
+    }
 }
 
 set block [ord::get_db_block]
@@ -221,28 +247,40 @@ set die   [box [$block getDieArea]]
 set core  [box [$block getCoreArea]]
 
 # The database must hold every component, pin and net that the DEF declares.
-set channel [open $def_file]
-set text [read $channel]
-close $channel
-set read_ok 1
-set counts {}
-foreach {section loaded} [list COMPONENTS [llength [$block getInsts]] \
-                               PINS [llength [$block getBTerms]] \
-                               NETS [llength [lmap net [$block getNets] { if {[$net isSpecial]} continue; set net }]]] {
-    if {![regexp -line "^\\s*$section\\s+(\\d+)\\s*;" $text -> declared]} { set declared 0 }
-    lappend counts "$loaded/$declared"
-    if {$loaded != $declared} { set read_ok 0 }
+set loaded [list COMPONENTS [llength [$block getInsts]] \
+                 PINS [llength [$block getBTerms]] \
+                 NETS [llength [lmap net [$block getNets] { if {[$net isSpecial]} continue; set net }]]]
+if {$db_file ne ""} {
+    set read_ok [expr {[dict get $loaded COMPONENTS] > 0}]
+    report read $read_ok "[join [dict values $loaded] /] read" "components, pins, nets in the database"
+} else {
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    set read_ok 1
+    set counts {}
+    dict for {section count} $loaded {
+        if {![regexp -line "^\\s*$section\\s+(\\d+)\\s*;" $text -> declared]} { set declared 0 }
+        lappend counts "$count/$declared"
+        if {$count != $declared} { set read_ok 0 }
+    }
+    unset text
+    report read $read_ok "[join $counts { }] read" "components, pins, nets as declared"
 }
-unset text
-report read $read_ok "[join $counts { }] read" "components, pins, nets as declared"
 if {!$read_ok} finish
 
 # ----------------------------------------------------------------------------
 # Cell classes
 # ----------------------------------------------------------------------------
+# Spare cells (spare_*) are counted apart from the function cells and are
+# left out of the scan group. They take sites all the same, so the area,
+# halo and strip figures go by every cell.
 set macros     {}
 set cells      {}
+set function   {}
+set spares     {}
 set cell_area  0.0
+set spare_area 0.0
 set macro_area 0.0
 set placed     0
 foreach inst [$block getInsts] {
@@ -255,6 +293,12 @@ foreach inst [$block getInsts] {
         lappend cells $inst
         set cell_area [expr {$cell_area + $size}]
         if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}} { incr placed }
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+            set spare_area [expr {$spare_area + $size}]
+        } else {
+            lappend function $inst
+        }
     }
 }
 set signal_pins [lmap bterm [$block getBTerms] {
@@ -295,8 +339,9 @@ run_group utilization {
             [format "%.1f%% before scan, %.1f%% with it" $start_used $used] [format "%.1f to %.1f%%" $low $high]
     } else {
         set high [expr {$start_pct + $placed_margin}]
-        report utilization [expr {$used <= $high}] \
-            [format "%.1f%% placed" $used] [format "at most %.1f%%" $high]
+        set figure [format "%.1f%% placed" $used]
+        if {[llength $spares]} { append figure [format ", %.1f%% spares" [expr {100.0 * $spare_area / $core_area}]] }
+        report utilization [expr {$used <= $high}] $figure [format "at most %.1f%%" $high]
     }
 }
 
@@ -603,6 +648,10 @@ proc is_path_cell {master} {
     regexp {^(BUF|INV|CKINV|HB)} $master
 }
 
+proc is_flop {inst} {
+    regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]
+}
+
 # Next scan inputs (SI pins, partition scan_in pins) or scan_out ports
 # reached from a net, through buffers and inverters.
 proc scan_loads {net} {
@@ -668,7 +717,7 @@ proc clock_root {net} {
 run_group scan {
     set storage {}
     set scan_flops 0
-    foreach inst $cells {
+    foreach inst $function {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master]} {
             incr scan_flops
@@ -676,8 +725,10 @@ run_group scan {
             lappend storage [$inst getName]
         }
     }
-    report "scan flops" [expr {[llength $storage] == 0}] \
-        "$scan_flops scan, [llength $storage] plain" "every flop an SDF cell"
+    set figure "$scan_flops scan, [llength $storage] plain"
+    set spare_flops [llength [lmap inst $spares { if {![is_flop $inst]} continue; set inst }]]
+    if {$spare_flops} { append figure ", $spare_flops spare" }
+    report "scan flops" [expr {[llength $storage] == 0}] $figure "every flop an SDF cell"
 
     if {$stage eq "floorplan"} {
         note "scan chains" "stitched after the first global placement, not yet"
@@ -753,6 +804,129 @@ run_group scan {
 
     report "scan chain count" [expr {$chain_count == $expected_count}] "$chain_count chains" "$expected_count"
     report "chained flops" [expr {$chained == $scan_flops}] "$chained of $scan_flops" "every scan flop on a chain"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The first three names and a count of the rest, for a figure.
+proc first_names {label names} {
+    set shown [join [lrange $names 0 2] " "]
+    if {[llength $names] > 3} { append shown " +[expr {[llength $names] - 3}]" }
+    return "$label: $shown"
+}
+
+proc is_tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)x} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+run_group spares {
+    if {$design ne "lsh_tile"} {
+        note spares "none at this level"
+        return
+    }
+    if {$stage eq "floorplan"} {
+        note spares "added after global placement, not yet"
+        return
+    }
+
+    # Share of the function cells
+    lassign $spare_share low high
+    set share [expr {100.0 * [llength $spares] / max(1, [llength $function])}]
+    report "spare count" [expr {$share >= $low && $share <= $high}] \
+        [format "%d for %d cells, %.2f%%" [llength $spares] [llength $function] $share] \
+        [format "%.1f to %.1f%% of the function cells" $low $high]
+    if {[llength $spares] == 0} return
+
+    # Strip beside the result banks
+    lassign $spare_strip near far
+    set zones {}
+    foreach inst $macros {
+        if {![string match *result* [$inst getName]]} continue
+        set pin_low  {}
+        set pin_high {}
+        foreach iterm [$inst getITerms] {
+            if {![string match wd_in* [[$iterm getMTerm] getName]]} continue
+            lassign [box [$iterm getBBox]] x0 y0 x1 y1
+            if {$pin_low eq "" || $y0 < $pin_low} { set pin_low $y0 }
+            if {$pin_high eq "" || $y1 > $pin_high} { set pin_high $y1 }
+        }
+        if {$pin_low eq ""} continue
+        set west [lindex [box [$inst getBBox]] 0]
+        lappend zones [list [expr {$west - round($far * $dbu)}] $pin_low [expr {$west - round($near * $dbu)}] $pin_high]
+    }
+    set in_strip 0
+    foreach inst $spares {
+        foreach zone $zones {
+            if {[inside [box [$inst getBBox]] $zone]} { incr in_strip; break }
+        }
+    }
+    report "spare strip" [expr {[llength $zones] == 2 && 2 * $in_strip >= [llength $spares]}] \
+        "$in_strip of [llength $spares] by [llength $zones] banks" \
+        "at least half, $near to $far um west of the result banks"
+
+    # A DEF has no dont_touch, so only a database shows it.
+    set gates [lmap inst $spares { if {[is_flop $inst]} continue; set inst }]
+    if {$db_file eq ""} {
+        note "spare dont_touch" "not carried by a DEF, read the layout with ODB"
+    } else {
+        set loose [lmap inst $gates { if {[$inst isDoNotTouch]} continue; $inst getName }]
+        report "spare dont_touch" [expr {[llength $loose] == 0}] \
+            [expr {[llength $loose] ? [first_names loose $loose] : "[llength $gates] gates and ties"}] \
+            "every spare gate and tie"
+    }
+
+    # Inputs on tie nets, flop clocks on the clock
+    set tied 0
+    set clocked 0
+    set wrong {}
+    foreach inst $spares {
+        set flop [is_flop $inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend wrong "[$inst getName]/$pin"
+            } elseif {$flop && $pin eq "CLK"} {
+                if {[clock_root $net] eq $spare_clock} { incr clocked } else { lappend wrong "[$inst getName]/$pin" }
+            } elseif {[is_tie_net $net]} {
+                incr tied
+            } else {
+                lappend wrong "[$inst getName]/$pin"
+            }
+        }
+    }
+    report "spare inputs" [expr {[llength $wrong] == 0}] \
+        [expr {[llength $wrong] ? [first_names off $wrong] : "$tied tied, $clocked clocked"}] \
+        "tie nets, flop CLK on $spare_clock"
+
+    # Mix of every group
+    set groups_found {}
+    foreach inst $spares {
+        set name [$inst getName]
+        if {![regexp {^(spare_g[0-9]+)_} $name -> group]} { set group $name }
+        if {![regexp {^([A-Z0-9]+)x} [[$inst getMaster] getName] -> family]} { set family other }
+        dict update groups_found $group kinds { dict incr kinds $family }
+    }
+    set off {}
+    dict for {group kinds} $groups_found {
+        set counts {}
+        foreach family [lsort -unique [concat [dict keys $kinds] [dict keys $spare_mix]]] {
+            set count [expr {[dict exists $kinds $family] ? [dict get $kinds $family] : 0}]
+            set want  [expr {[dict exists $spare_mix $family] ? [dict get $spare_mix $family] : 0}]
+            if {$count != $want} { lappend counts "$family $count" }
+        }
+        if {[llength $counts]} { lappend off "$group [join $counts { }]" }
+    }
+    set figure "[dict size $groups_found] groups"
+    if {[llength $off]} {
+        set figure "[llength $off] off, [lindex $off 0]"
+    }
+    report "spare mix" [expr {[llength $off] == 0}] $figure "each group [join $spare_mix { }]"
 }
 
 # ----------------------------------------------------------------------------

@@ -19,7 +19,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/%.tcl \
                             flow/scan_swap.tcl $(FLOW_COMMON)
 	$(call pnr_stage,$*,flow/floorplan.tcl,floorplan.log)
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl \
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
                         flow/report.tcl $(FLOW_COMMON)
 	$(call pnr_stage,$*,flow/place.tcl,place.log)
 
@@ -82,15 +82,18 @@ KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 KIT_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# $(call stream_gds,DESIGN,DEF,GDS,BLOCK_LEFS,BLOCK_GDS)
+stream_gds = $(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(1) -rd def_file=$(2) -rd out=$(3) \
+    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+    -rd lefs="$(abspath $(KIT_LEFS) $(4))" -rd cells="$(KIT_GDS)" \
+    -rd blocks="$(5)" > $(dir $(3))gds.log 2>&1
+
 gds_blocks_lsh_builder := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 gds_lefs_lsh_builder   := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 $(BUILD)/lsh_builder/6_final.gds: $(gds_blocks_lsh_builder)
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/stream_gds.py
-	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$* -rd def_file=$< -rd out=$@ \
-	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(abspath $(KIT_LEFS) $(gds_lefs_$*))" -rd cells="$(KIT_GDS)" \
-	    -rd blocks="$(gds_blocks_$*)" > $(BUILD)/$*/gds.log 2>&1
+	$(call stream_gds,$*,$<,$@,$(gds_lefs_$*),$(gds_blocks_$*))
 
 # ----------------------------------------------------------------------------
 # Pictures

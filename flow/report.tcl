@@ -36,8 +36,8 @@ if {$all_scenes} {
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set counts  [dict create cells 0 flops 0 slvt 0 taps 0 macros 0]
-set area    [dict create cells 0.0 macros 0.0 taps 0.0]
+set counts  [dict create cells 0 flops 0 slvt 0 taps 0 macros 0 spares 0]
+set area    [dict create cells 0.0 macros 0.0 taps 0.0 spares 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -50,6 +50,9 @@ foreach inst [$block getInsts] {
     } elseif {[string match TAPCELL* $name]} {
         dict incr counts taps
         dict set area taps [expr {[dict get $area taps] + $size}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        dict incr counts spares
+        dict set area spares [expr {[dict get $area spares] + $size}]
     } else {
         dict incr counts cells
         dict set area cells [expr {[dict get $area cells] + $size}]
@@ -59,7 +62,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set used [expr {[dict get $area cells] + [dict get $area macros] + [dict get $area taps]}]
+set used [expr {[dict get $area cells] + [dict get $area macros] + [dict get $area taps] + [dict get $area spares]}]
 
 set summary [open $reports/${report_stage}_summary.rpt w]
 puts $summary [format "%-24s %s" design $design]
@@ -68,6 +71,8 @@ puts $summary [format "%-24s %d" scan_flops [dict get $counts flops]]
 puts $summary [format "%-24s %.1f" slvt_share_pct [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
 puts $summary [format "%-24s %d" macros [dict get $counts macros]]
 puts $summary [format "%-24s %.1f" cell_area_um2 [dict get $area cells]]
+puts $summary [format "%-24s %d" spare_cells [dict get $counts spares]]
+puts $summary [format "%-24s %.1f" spare_area_um2 [dict get $area spares]]
 puts $summary [format "%-24s %.1f" macro_area_um2 [dict get $area macros]]
 puts $summary [format "%-24s %.1f" core_area_um2 $core_area]
 puts $summary [format "%-24s %.1f" utilization_pct [expr {100.0 * $used / $core_area}]]

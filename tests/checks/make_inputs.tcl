@@ -4,6 +4,7 @@
 # ============================================================================
 # openroad -exit -no_init tests/checks/make_inputs.tcl, from the project root.
 # Writes tile_good.def and one faulty copy per check into tests/checks/.
+# Databases, which alone carry dont_touch, are left to make_databases.tcl.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set output   tests/checks
@@ -114,6 +115,17 @@ foreach inst [$block getInsts] {
     incr index
 }
 
+# Unconnected inverters stand in for the tile's logic, so that three spare
+# groups come to a share of the cells like the tile's.
+set inverter [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
+for {set i 0} {$i < 2400} {incr i} {
+    set inst [odb::dbInst_create $block $inverter logic_$i]
+    set x [expr {round((18.0 + 0.216 * ($i % 200)) * $dbu)}]
+    set y [expr {round((11.07 + 0.27 * ($i / 200)) * $dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 # ----------------------------------------------------------------------------
 # Good layout and one fault per check
 # ----------------------------------------------------------------------------
@@ -135,6 +147,39 @@ proc cells {} {
         set inst
     }
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The layout as it stands is the tile with its spares removed. The flow's own
+# groups are then added and cut to one in each result bank's strip (g00,
+# g10) and one over the logic (g20). Their dont_touch is cleared so that the
+# faults below can be made, since a DEF does not carry it anyway.
+write_input tile_no_spares
+
+source flow/spares.tcl
+set spare_objects [lmap object [concat [$block getInsts] [$block getNets]] {
+    if {![string match spare_* [$object getName]]} continue
+    $object setDoNotTouch 0
+    set object
+}]
+foreach object $spare_objects {
+    if {[regexp {^spare_g(00|10|20)_} [$object getName]]} continue
+    if {[string match *_low [$object getName]]} {
+        odb::dbNet_destroy $object
+    } else {
+        odb::dbInst_destroy $object
+    }
+}
+
+# One spare flop hangs on a clock buffer, as after clock tree synthesis.
+set clock_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clkbuf_spare]
+set leaf [odb::dbNet_create $block clknet_spare]
+[$clock_buffer findITerm A] connect [$block findNet clk]
+[$clock_buffer findITerm Y] connect $leaf
+[[$block findInst spare_g20_flop_0] findITerm CLK] connect $leaf
+$clock_buffer setLocation 50000 10800
+$clock_buffer setPlacementStatus PLACED
 
 write_input tile_good
 
@@ -167,6 +212,31 @@ $plain setLocation 50000 10800
 $plain setPlacementStatus PLACED
 write_input tile_unscanned
 odb::dbInst_destroy $plain
+
+set nand [$block findInst spare_g10_nand_0]
+[$nand findITerm B] disconnect
+write_input tile_spare_open
+[$nand findITerm B] connect [$block findNet spare_g10_low]
+
+set spare_flop [$block findInst spare_g20_flop_0]
+[$spare_flop findITerm CLK] connect [$block findNet link_2]
+write_input tile_spare_clock
+[$spare_flop findITerm CLK] connect $leaf
+
+set nor [$block findInst spare_g20_nor_1]
+$nor swapMaster [[ord::get_db] findMaster NAND2x1_ASAP7_75t_R]
+write_input tile_spare_mix
+$nor swapMaster [[ord::get_db] findMaster NOR2x1_ASAP7_75t_R]
+
+# The strip groups moved over the logic, off their strip.
+set moved {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_g(00|10)_} [$inst getName]]} continue
+    lappend moved $inst [$inst getLocation]
+    $inst setLocation 40000 40000
+}
+write_input tile_spare_far
+foreach {inst location} $moved { $inst setLocation {*}$location }
 
 # Pin moves come last, since they are not undone.
 place_pin -pin_name bc_ready -layer M4 -location {0 120.0} -pin_size {0.2 0.024}

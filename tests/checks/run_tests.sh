@@ -4,7 +4,8 @@
 # Each layout check fails on its faulty input
 # ============================================================================
 # tests/checks/run_tests.sh, with FLOW_HOME set. Regenerate the DEF inputs
-# with tests/checks/make_inputs.tcl after changing it.
+# with tests/checks/make_inputs.tcl after changing it. The databases are
+# written afresh at each run by tests/checks/make_databases.tcl.
 
 cd "$(dirname "$0")/../.." || exit 1
 : "${FLOW_HOME:?FLOW_HOME must name the flow scripts folder}"
@@ -13,6 +14,7 @@ inputs=tests/checks
 logs=build/checks/tests
 mkdir -p "$logs"
 failures=0
+cases=0
 
 # case NAME SCRIPT EXPECTED [VARIABLE=VALUE ..]
 # EXPECTED is "pass" or the name of the one check that must fail.
@@ -20,6 +22,7 @@ case_run() {
     name=$1 script=$2 expected=$3
     shift 3
     log=$logs/$name.log
+    cases=$((cases + 1))
     env DESIGN=lsh_tile "$@" "$OPENROAD" -exit -no_init checks/$script.tcl > "$log" 2>&1
     status=$?
     failed=$(sed -n 's/^FAIL  \(.\{22\}\).*/\1/p' "$log" | sed 's/ *$//' | sort -u | tr '\n' ',' | sed 's/,$//')
@@ -49,6 +52,19 @@ case_run router_m7    floorplan_targets "router layers"   DEF=$inputs/tile_good.
 case_run truncated    floorplan_targets read              DEF=$inputs/tile_truncated.def
 case_run missing      floorplan_targets read              DEF=$inputs/no_such.def
 
+# Spare cells
+case_run no_spares    floorplan_targets "spare count"      DEF=$inputs/tile_no_spares.def
+case_run spare_far    floorplan_targets "spare strip"      DEF=$inputs/tile_spare_far.def
+case_run spare_open   floorplan_targets "spare inputs"     DEF=$inputs/tile_spare_open.def
+case_run spare_clock  floorplan_targets "spare inputs"     DEF=$inputs/tile_spare_clock.def
+case_run spare_mix    floorplan_targets "spare mix"        DEF=$inputs/tile_spare_mix.def
+
+# Spare dont_touch, which only a database carries
+rm -f "$logs"/tile_*.odb
+OUTPUT=$logs "$OPENROAD" -exit -no_init tests/checks/make_databases.tcl > "$logs/databases.log" 2>&1
+case_run good_db      floorplan_targets pass               ODB=$logs/tile_good.odb
+case_run spare_loose  floorplan_targets "spare dont_touch" ODB=$logs/tile_spare_loose.odb
+
 # Top level, with small partition abstracts
 case_run top_good     floorplan_targets pass               DESIGN=lsh_builder BLOCK_DIR=$inputs/blocks DEF=$inputs/top_good.def
 case_run top_order    floorplan_targets "frozen pin order" DESIGN=lsh_builder BLOCK_DIR=$inputs/blocks DEF=$inputs/top_order.def
@@ -58,5 +74,5 @@ case_run slvt_good    slvt_share        pass              NETLIST=$inputs/slvt_g
 case_run slvt_bad     slvt_share        "slvt share"      NETLIST=$inputs/slvt_bad.v
 case_run slvt_missing slvt_share        "slvt share"      NETLIST=$inputs/no_such.v
 
-echo "$failures of 16 cases failed"
+echo "$failures of $cases cases failed"
 [ $failures -eq 0 ]
