@@ -111,8 +111,11 @@ space := $(subst ,, )
 # ----------------------------------------------------------------------------
 # The top-level testbench in four states: unknowns from reset or from the
 # macros' unwritten words show up here and not in the two-state runs.
-SIM_RUNS ?= +test=resets +test=status +test=cases
-SIM_DIR  := $(BUILD)/bench_4state
+SIM_RUNS     ?= +test=resets +test=status +test=cases
+SIM_DIR      ?= $(BUILD)/bench_4state
+SIM_BENCH    ?= tb/lsh_builder_tb.sv
+SIM_INC      ?= tb
+SIM_PLUSARGS ?=
 
 .PHONY: bench-4state
 bench-4state:
@@ -120,8 +123,8 @@ bench-4state:
 	@pass=0; fail=0; \
 	for run in $(SIM_RUNS); do \
 	    log=$(SIM_DIR)/$${run#+test=}.log; \
-	    if $(SIM) sim -Itb --top lsh_builder_tb tb/lsh_builder_tb.sv $(RTL_FILES) $(wildcard sim/*.v) \
-	           $$run +seed=1 +period_ns=0.89286 > $$log 2>&1 \
+	    if $(SIM) sim -I$(SIM_INC) --top lsh_builder_tb $(SIM_BENCH) $(RTL_FILES) $(wildcard sim/*.v) \
+	           $$run +seed=1 $(SIM_PLUSARGS) +period_ns=0.89286 > $$log 2>&1 \
 	       && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	        pass=$$((pass + 1)); echo "pass  $$run"; \
 	    else \
