@@ -1,21 +1,37 @@
 # ============================================================================
 # flat_timing.tcl
-# Flat timing of the top and its partitions
+# Timing and clock figures, flat or one level alone
 # ============================================================================
-# MODE is func or shift, CORNER is SS or FF. BUILD_DIR holds the levels'
-# results, FLAT_SDC replaces the top's constraints and REPORT names the
-# report file.
+# MODE is func or shift, CORNER is SS or FF. LEVEL is flat (the top with its
+# partitions' netlists and parasitics) or lsh_tile, lsh_merge or lsh_builder,
+# timed alone from its final database. BUILD_DIR holds the levels' results,
+# TILE_DIR, MERGE_DIR and TOP_DIR name each level's folder, FLAT_SDC
+# replaces the constraints and REPORT names the report file.
 
 set mode     func
 set corner   SS
+set level    flat
 set build    build
-set sdc      constraints/lsh_builder.sdc
 if {[info exists ::env(MODE)]}      { set mode $::env(MODE) }
 if {[info exists ::env(CORNER)]}    { set corner $::env(CORNER) }
+if {[info exists ::env(LEVEL)]}     { set level $::env(LEVEL) }
 if {[info exists ::env(BUILD_DIR)]} { set build $::env(BUILD_DIR) }
+
+set folders [dict create]
+foreach {name variable} {lsh_tile TILE_DIR lsh_merge MERGE_DIR lsh_builder TOP_DIR} {
+    dict set folders $name $build/$name
+    if {[info exists ::env($variable)]} { dict set folders $name $::env($variable) }
+}
+
+set sdc constraints/lsh_builder.sdc
+if {$level ne "flat"}               { set sdc constraints/$level.sdc }
 if {[info exists ::env(FLAT_SDC)]}  { set sdc $::env(FLAT_SDC) }
 set report build/flat_timing/${mode}_${corner}.rpt
+if {$level ne "flat"}               { set report build/flat_timing/${level}_${mode}_${corner}.rpt }
 if {[info exists ::env(REPORT)]}    { set report $::env(REPORT) }
+if {![info exists check_name]} {
+    set check_name [expr {$level eq "flat" ? "flat-timing" : "level-timing $level"}]
+}
 
 set platform   $::env(FLOW_HOME)/platforms/asap7
 set partitions {u_tile0 lsh_tile u_tile1 lsh_tile u_tile2 lsh_tile u_tile3 lsh_tile u_merge lsh_merge}
@@ -39,12 +55,12 @@ proc fail {text} {
 
 # The last line of the log is the run's summary.
 proc finish {} {
-    global failures figures mode corner out
+    global failures figures mode corner out check_name
     set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-    note "\n$verdict  flat timing $mode $corner, [llength $failures] failures"
+    note "\n$verdict  $check_name $mode $corner, [llength $failures] failures"
     close $out
     foreach text $failures { puts "FAIL  $text" }
-    set summary [format "flat-timing %-5s %-2s %s" $mode $corner $verdict]
+    set summary [format "%s %-5s %-2s %s" $check_name $mode $corner $verdict]
     if {[llength $figures]} { append summary ": [join $figures {, }]" }
     puts $summary
     exit [expr {$verdict ne "PASS"}]
@@ -66,8 +82,30 @@ proc need_file {path} {
     return $path
 }
 
+# The partition instance that holds a pin or cell, or top.
+proc owner {object} {
+    global partitions
+    set name [get_full_name $object]
+    set first [lindex [split $name /] 0]
+    if {[string first / $name] > 0 && [dict exists $partitions $first]} {
+        return $first
+    }
+    return top
+}
+
+# The level alone is one place.
+proc place_of {object} {
+    global level
+    if {$level eq "flat"} { return [owner $object] }
+    return $level
+}
+
 if {$mode ni {func shift} || $corner ni {SS FF}} {
     fail "MODE must be func or shift and CORNER SS or FF, got $mode $corner"
+    finish
+}
+if {$level ni {flat lsh_tile lsh_merge lsh_builder}} {
+    fail "LEVEL must be flat, lsh_tile, lsh_merge or lsh_builder, got $level"
     finish
 }
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -76,12 +114,15 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # Kit views
 # ----------------------------------------------------------------------------
 # One corner per session. The SRAM views exist at the typical corner only.
-must "kit LEF" read_lef [need_file $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-    must "kit LEF" read_lef [need_file $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-foreach macro {fakeram_256x64 fakeram7_256x34} {
-    must "macro LEF" read_lef [need_file $platform/lef/$macro.lef]
+# A level's database carries its own physical views.
+if {$level eq "flat"} {
+    must "kit LEF" read_lef [need_file $platform/lef/asap7_tech_1x_201209.lef]
+    foreach vt {R L SL} {
+        must "kit LEF" read_lef [need_file $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+    }
+    foreach macro {fakeram_256x64 fakeram7_256x34} {
+        must "macro LEF" read_lef [need_file $platform/lef/$macro.lef]
+    }
 }
 foreach vt {RVT LVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
@@ -97,35 +138,48 @@ foreach macro {fakeram_256x64 fakeram7_256x34} {
     must "macro Liberty" read_liberty [need_file $platform/lib/NLDM/$macro.lib]
 }
 
+# The top alone times its partitions through their own views.
+if {$level eq "lsh_builder"} {
+    foreach module {lsh_tile lsh_merge} {
+        must "view of $module" read_liberty [need_file [dict get $folders $module]/${module}_${corner}.lib]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
 # The hierarchy is kept so that each partition's SPEF lands on its own
 # instance and its boundary pins can be named in path searches.
-foreach level {lsh_tile lsh_merge lsh_builder} {
-    set netlist($level) [need_file $build/$level/6_final.v]
-    set spef($level)    [need_file $build/$level/6_final.spef]
-    must "netlist of $level" read_verilog $netlist($level)
-}
-must "link" link_design -hier lsh_builder
-
-# Every partition must be a module with cells, and every leaf cell a
-# Liberty cell. Fill and tap cells carry no timing.
 set boundary {}
-foreach {instance module} $partitions {
-    set cell [get_cells -quiet $instance]
-    if {$cell eq "" || ![get_property $cell is_hierarchical]} {
-        fail "$instance is not linked to the netlist of $module"
-        continue
+if {$level eq "flat"} {
+    foreach module {lsh_tile lsh_merge lsh_builder} {
+        set netlist($module) [need_file [dict get $folders $module]/6_final.v]
+        set spef($module)    [need_file [dict get $folders $module]/6_final.spef]
+        must "netlist of $module" read_verilog $netlist($module)
     }
-    # Linking gives each further copy of a module its own name.
-    if {![string match ${module}* [get_property $cell ref_name]]} {
-        fail "$instance is a [get_property $cell ref_name], not a $module"
+    must "link" link_design -hier lsh_builder
+
+    # Every partition must be a module with cells, and every leaf cell a
+    # Liberty cell. Fill and tap cells carry no timing.
+    foreach {instance module} $partitions {
+        set cell [get_cells -quiet $instance]
+        if {$cell eq "" || ![get_property $cell is_hierarchical]} {
+            fail "$instance is not linked to the netlist of $module"
+            continue
+        }
+        # Linking gives each further copy of a module its own name.
+        if {![string match ${module}* [get_property $cell ref_name]]} {
+            fail "$instance is a [get_property $cell ref_name], not a $module"
+        }
+        if {[llength [get_cells -quiet $instance/*]] == 0} {
+            fail "$instance is linked but holds no cells"
+        }
+        set boundary [concat $boundary [get_pins -quiet $instance/*]]
     }
-    if {[llength [get_cells -quiet $instance/*]] == 0} {
-        fail "$instance is linked but holds no cells"
-    }
-    set boundary [concat $boundary [get_pins -quiet $instance/*]]
+} else {
+    set database      [need_file [dict get $folders $level]/6_final.odb]
+    set spef($level)  [need_file [dict get $folders $level]/6_final.spef]
+    must "database of $level" read_db $database
 }
 
 set masters [dict create]
@@ -143,10 +197,23 @@ dict for {master count} $masters {
 if {[llength $failures]} { finish }
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+if {$level eq "flat"} {
+    must "SPEF of lsh_builder" read_spef $spef(lsh_builder)
+    foreach {instance module} $partitions {
+        must "SPEF of $instance" read_spef -path $instance $spef($module)
+    }
+} else {
+    must "SPEF of $level" read_spef $spef($level)
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The top's constraints are read after the tree is built, so port budgets
-# count from the registers' mean clock arrival.
+# The constraints are read after the tree is built and its wires are
+# annotated, so port budgets count from the registers' mean clock arrival
+# on the routed tree.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 must "constraints $sdc" read_sdc [need_file $sdc]
@@ -155,17 +222,14 @@ set_propagated_clock [all_clocks]
 # The tile's constraints give the SRAM arcs 10% because their views exist
 # at the typical corner only. The top's constraints never name the macros,
 # so the derate is repeated here.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-must "SPEF of lsh_builder" read_spef $spef(lsh_builder)
-foreach {instance module} $partitions {
-    must "SPEF of $instance" read_spef -path $instance $spef($module)
+if {$level eq "flat"} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
 }
 
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
 # A driver with no load has no wire and no SPEF entry, and times nothing.
 # Every other driver must be annotated in full. An arc inside the driving
 # cell (FAx1's CON to SN) is no load.
@@ -201,15 +265,23 @@ foreach line [split $text \n] {
 }
 
 note [format "%-36s %s" "mode, corner" "$mode, $corner"]
+note [format "%-36s %s" "level" $level]
 note [format "%-36s %s" "constraints" $sdc]
-foreach level {lsh_builder lsh_tile lsh_merge} {
-    note [format "%-36s %s" "$level netlist, parasitics" "$netlist($level), $spef($level)"]
+if {$level eq "flat"} {
+    foreach module {lsh_builder lsh_tile lsh_merge} {
+        note [format "%-36s %s" "$module netlist, parasitics" "$netlist($module), $spef($module)"]
+    }
+} else {
+    note [format "%-36s %s" "$level database, parasitics" "$database, $spef($level)"]
 }
 note [format "%-36s %d" "drivers unannotated, with loads" $unannotated]
 note [format "%-36s %d" "drivers unannotated in part" $partial_drivers]
 note [format "%-36s %d" "drivers without loads" $dangling]
 if {$unannotated > 0} { fail "$unannotated drivers with loads have no parasitics" }
 if {$partial_drivers > 0} { fail "$partial_drivers drivers have parasitics in part" }
+
+# Other checks read the same timing and stop here.
+if {[info exists load_only] && $load_only} return
 
 # ----------------------------------------------------------------------------
 # Slack
@@ -228,18 +300,220 @@ foreach check $checks {
 }
 
 # ----------------------------------------------------------------------------
-# Worst paths
+# Clock figures
 # ----------------------------------------------------------------------------
-proc owner {object} {
-    global partitions
-    set name [get_full_name $object]
-    set first [lindex [split $name /] 0]
-    if {[string first / $name] > 0 && [dict exists $partitions $first]} {
-        return $first
-    }
-    return top
+# Every figure is the late arrival of the rising clock edge at a pin, the
+# derates included, which is the insertion delay from the clock port. The
+# SRAMs, and the partitions' views at the top, are not counted as registers.
+# A section that is listed for the level must have rows.
+set clock_sections [dict get {
+    flat        {registers srams skew sram_skew partitions}
+    lsh_tile    {registers srams skew sram_skew}
+    lsh_merge   {registers skew}
+    lsh_builder {registers skew partitions}
+} $level]
+set section_titles {
+    registers  "insertion delay to registers"
+    srams      "insertion delay to SRAM clock pins"
+    skew       "skew among registers"
+    sram_skew  "skew between each SRAM and its registers"
+    partitions "latency at partition clock pins"
+}
+set clock_report [file rootname $report].clocks
+set clock_out [open $clock_report w]
+
+proc clock_note {text} {
+    global clock_out
+    note $text
+    puts $clock_out $text
 }
 
+proc late_arrival {pin} {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || [string match -nocase *inf* $time]} { return "" }
+    return $time
+}
+
+proc spread {times} {
+    set sum [tcl::mathop::+ {*}$times]
+    list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {$sum / [llength $times]}]
+}
+
+# The places of a dictionary's keys: the top, the partitions, then all
+proc places {by_place} {
+    global partitions
+    lmap place [concat top [dict keys $partitions] lsh_tile lsh_merge lsh_builder all] {
+        if {![dict exists $by_place $place]} continue
+        set place
+    }
+}
+
+# Runs the body, which gives a header and rows, under the section's title.
+proc clock_section {key body} {
+    global clock_sections section_titles
+    if {$key ni $clock_sections} return
+    set title [dict get $section_titles $key]
+    clock_note "\n[string repeat = 76]\nclock: $title\n[string repeat = 76]"
+    if {[catch {uplevel #0 $body} result]} {
+        fail "clock: $title could not be measured: [lindex [split $result \n] 0]"
+        return
+    }
+    lassign $result header rows
+    if {![llength $rows]} {
+        clock_note "(none)"
+        fail "clock: $title is empty"
+        return
+    }
+    clock_note $header
+    foreach row $rows { clock_note $row }
+}
+
+# Register clock pins and SRAM clock pins, by clock and place
+set register_pins [dict create]
+set register_time [dict create]
+set sram_pins     [dict create]
+set srams         {}
+if {[catch {
+    foreach clock [all_clocks] {
+        if {[$clock is_virtual]} continue
+        set clock_name [get_name $clock]
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[string match fakeram* $master] || $master in {lsh_tile lsh_merge}} continue
+            set time [late_arrival $pin]
+            if {$time eq ""} continue
+            dict lappend register_pins $clock_name [list [place_of $pin] [get_full_name $pin] $time]
+            dict set register_time [get_full_name [get_cells -of_objects $pin]] $time
+        }
+        if {![dict exists $register_pins $clock_name]} {
+            fail "clock: $clock_name reaches no register"
+        }
+    }
+    set srams [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
+    foreach sram $srams {
+        set pin [get_pins -of_objects $sram -filter "name == clk"]
+        set time [late_arrival $pin]
+        if {$time eq ""} {
+            fail "clock: [get_full_name $pin] has no clock arrival"
+            continue
+        }
+        foreach clock [get_property $pin clocks] {
+            dict lappend sram_pins [get_name $clock] [list [place_of $pin] [get_full_name $pin] $time]
+        }
+    }
+} message]} {
+    fail "clock: clock pins could not be gathered: [lindex [split $message \n] 0]"
+}
+
+# One row per clock and place, and one over all places in flat timing
+proc insertion_rows {pins_by_clock} {
+    global level
+    set rows {}
+    dict for {clock_name entries} $pins_by_clock {
+        set by_place [dict create]
+        foreach entry $entries {
+            dict lappend by_place [lindex $entry 0] [lindex $entry 2]
+            if {$level eq "flat"} { dict lappend by_place all [lindex $entry 2] }
+        }
+        foreach place [places $by_place] {
+            lassign [spread [dict get $by_place $place]] count low high mean
+            lappend rows [format "%-10s %-12s %7d %9.1f %9.1f %9.1f" $clock_name $place $count $low $high $mean]
+        }
+    }
+    return $rows
+}
+set insertion_header [format "%-10s %-12s %7s %9s %9s %9s" clock place pins "min ps" "max ps" "mean ps"]
+
+clock_section registers {
+    list $insertion_header [insertion_rows $register_pins]
+}
+
+clock_section srams {
+    list $insertion_header [insertion_rows $sram_pins]
+}
+
+clock_section skew {
+    set rows {}
+    dict for {clock_name entries} $register_pins {
+        set by_place [dict create]
+        foreach entry $entries {
+            dict lappend by_place [lindex $entry 0] $entry
+            if {$level eq "flat"} { dict lappend by_place all $entry }
+        }
+        foreach place [places $by_place] {
+            set sorted [lsort -real -index 2 [dict get $by_place $place]]
+            set first [lindex $sorted 0]
+            set last  [lindex $sorted end]
+            lappend rows [format "%-10s %-12s %9.1f   %s %.1f, %s %.1f" $clock_name $place \
+                              [expr {[lindex $last 2] - [lindex $first 2]}] \
+                              [lindex $first 1] [lindex $first 2] [lindex $last 1] [lindex $last 2]]
+        }
+    }
+    list [format "%-10s %-12s %9s   %s" clock place "skew ps" "earliest and latest register"] $rows
+}
+
+# Registers that drive an SRAM's address, data and enable pins, and those
+# that its read data reaches, against the SRAM's own clock pin.
+clock_section sram_skew {
+    set rows {}
+    foreach sram $srams {
+        set clock_pin [get_pins -of_objects $sram -filter "name == clk"]
+        set sram_time [late_arrival $clock_pin]
+        if {$sram_time eq ""} continue
+        set inputs  [get_pins -of_objects $sram -filter "direction == input"]
+        set outputs [get_pins -of_objects $sram -filter "direction == output"]
+        set row [format "%-44s %8.1f" [get_full_name $sram] $sram_time]
+        foreach cells [list [get_fanin -to $inputs -startpoints_only -only_cells] \
+                            [get_fanout -from $outputs -endpoints_only -only_cells]] {
+            set offsets {}
+            foreach cell $cells {
+                set name [get_full_name $cell]
+                if {[dict exists $register_time $name]} {
+                    lappend offsets [expr {[dict get $register_time $name] - $sram_time}]
+                }
+            }
+            if {[llength $offsets]} {
+                lassign [spread $offsets] count low high
+                append row [format "  %5d %7.1f %7.1f" $count $low $high]
+            } else {
+                append row [format "  %5d %7s %7s" 0 - -]
+            }
+        }
+        lappend rows $row
+    }
+    set header [format "%-44s %8s  %21s  %21s" SRAM "clk ps" "driving registers" "registers fed"]
+    append header \n [format "%-44s %8s  %5s %7s %7s  %5s %7s %7s" "" "" count "min ps" "max ps" count "min ps" "max ps"]
+    list $header $rows
+}
+
+clock_section partitions {
+    set rows {}
+    foreach {instance module} $partitions {
+        set pin [get_pins -quiet $instance/clk]
+        if {$pin eq ""} {
+            fail "clock: $instance/clk not found"
+            continue
+        }
+        set time [late_arrival $pin]
+        if {$time eq ""} {
+            fail "clock: $instance/clk has no clock arrival"
+            continue
+        }
+        lappend rows [format "%-16s %-10s %9.1f" $instance/clk $module $time]
+    }
+    list [format "%-16s %-10s %9s" pin partition "late ps"] $rows
+}
+close $clock_out
+
+if {[dict exists $register_pins clk]} {
+    lassign [spread [lmap entry [dict get $register_pins clk] { lindex $entry 2 }]] count low high
+    lappend figures [format "clk registers %.1f to %.1f" $low $high]
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
 foreach check $checks {
     set name [dict get {max setup min hold} $check]
     note "\n[string repeat = 76]\n$name: worst paths\n[string repeat = 76]"
@@ -248,6 +522,7 @@ foreach check $checks {
         -fields {slew cap fanout} -digits 1 >> $report
     report_checks -path_delay $check -group_path_count 30 -format end -digits 1 >> $report
     set out [open $report a]
+    if {$level ne "flat"} continue
 
     # Paths through a partition's pins whose two ends lie in different
     # places: a partition and the top, or two partitions.

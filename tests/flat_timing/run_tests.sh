@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_tests.sh
-# Flat timing fails on each faulty input
+# Flat timing and worst paths fail on faulty inputs
 # ============================================================================
 # Needs the routed levels under build/. PNR names the layout command.
 set -u
@@ -34,6 +34,12 @@ sed -e 's/set_clock_uncertainty -hold 8.0 /set_clock_uncertainty -hold 150.0 /' 
 cmp -s $out/short_period.sdc constraints/lsh_builder.sdc && { echo "FAIL  period not changed"; exit 1; }
 cmp -s $out/hold_margin.sdc constraints/lsh_builder.sdc && { echo "FAIL  hold uncertainty not changed"; exit 1; }
 
+# Every tile's clock tree cut at its root, so that no SRAM is clocked
+{ cat constraints/lsh_builder.sdc; echo 'set_disable_timing [get_cells u_tile*/clkbuf_0_clk]'; } > $out/cut_tree.sdc
+
+# Constraints that time nothing
+printf 'set_load 4.0 [all_outputs]\n' > $out/no_clock.sdc
+
 # The merge's parasitics missing
 result_copy no_spef
 rm $out/no_spef/lsh_merge/6_final.spef
@@ -55,13 +61,14 @@ printf 'module lsh_merge_spare (input a, output y);\n  assign y = a;\nendmodule\
 # ----------------------------------------------------------------------------
 passed=0
 failed=0
+script=checks/flat_timing.tcl
 expect() {
     local name=$1 want=$2 reason=$3
     shift 3
-    env THREADS=4 REPORT=$out/$name.rpt "$@" $PNR -exit checks/flat_timing.tcl > $out/$name.log 2>&1
+    env THREADS=4 REPORT=$out/$name.rpt "$@" $PNR -exit $script > $out/$name.log 2>&1
     local status=$?
     local verdict
-    verdict=$(grep -E "^flat-timing .* (PASS|FAIL)" $out/$name.log | tail -n 1)
+    verdict=$(grep -E "^(flat-timing|level-timing|worst-paths) .* (PASS|FAIL)" $out/$name.log | tail -n 1)
     if [ "$want" = PASS ] && [ $status -eq 0 ] && [[ "$verdict" == *" PASS"* ]]; then
         passed=$((passed + 1)); echo "ok    $name"
     elif [ "$want" = FAIL ] && [ $status -ne 0 ] && [[ "$verdict" == *" FAIL"* ]] \
@@ -78,6 +85,15 @@ expect hold_margin   FAIL "hold WNS -"                      MODE=func CORNER=FF 
 expect no_spef       FAIL "missing .*lsh_merge/6_final.spef" MODE=func CORNER=SS BUILD_DIR=$out/no_spef
 expect cut_spef      FAIL "drivers with loads have no parasitics" MODE=func CORNER=SS BUILD_DIR=$out/cut_spef
 expect unlinked      FAIL "u_merge|link"                    MODE=func CORNER=SS BUILD_DIR=$out/unlinked
+expect cut_tree      FAIL "SRAM clock pins is empty"         MODE=func CORNER=SS FLAT_SDC=$out/cut_tree.sdc
+expect tile_alone    PASS ""                                LEVEL=lsh_tile MODE=func CORNER=FF
+
+# Worst paths. The flat run finds no list of the partitions' own paths
+# beside its report.
+script=checks/worst_paths.tcl
+expect paths_tile    PASS ""                                LEVEL=lsh_tile CORNER=SS
+expect paths_none    FAIL "worst setup paths: 0 found"      LEVEL=lsh_tile CORNER=SS FLAT_SDC=$out/no_clock.sdc
+expect paths_alone   FAIL "no list of lsh_tile alone"        LEVEL=flat CORNER=SS
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
