@@ -75,7 +75,8 @@
       "+test=cases +seed=1 +ring_ns=10",
       "+test=config +seed=1",
       "+test=resets +seed=1",
-      "+test=status +seed=1"
+      "+test=status +seed=1",
+      "+test=stall +seed=1"
     ],
     "instance": "dut.u_merge"
   },

@@ -142,6 +142,10 @@ module lsh_builder_tb;
   bit     verbose     = 1'b0;
   int     lanes       = 3;
 
+  // Counted by the merge event queue check
+  int     queue_checks = 0;
+  longint queue_pairs  = 0;
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR [%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
@@ -1244,6 +1248,10 @@ module lsh_builder_tb;
   lsh_event     case_previous;
   lsh_event     case_first;
 
+  // The case files are read from tests/cases/ of the working folder, or from
+  // the folder that +case_dir= gives.
+  string case_dir = "tests/cases/";
+
   task automatic run_case_file(string name);
     string    prefix;
     int       line;
@@ -1251,7 +1259,7 @@ module lsh_builder_tb;
     int       count;
     lsh_event ev;
 
-    prefix = {"tests/cases/", name};
+    prefix = {case_dir, name};
     for (int i = 0; i < CASE_LINES; i++) begin
       case_hits[i] = '1;
       case_cfg[i]  = '0;
@@ -1682,6 +1690,71 @@ module lsh_builder_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: output stall at the event bound
+  // --------------------------------------------------------------------------
+
+  // The output stage keeps the last own ID of at most four events between
+  // their release to the merge and their last word. Each group sends six
+  // events behind an adj_ready stall, so the fifth waits at that bound. The
+  // fifth is longer than the four before it, so an entry written over the
+  // oldest one would be matched late and the events-completed count would
+  // fall behind.
+  localparam int STALL_GROUP = 6;
+
+  task automatic send_stall_group(int sizes [STALL_GROUP], output lsh_event group [STALL_GROUP]);
+    for (int e = 0; e < STALL_GROUP; e++) begin
+      group[e] = new_event(sizes[e], STYLE_NARROW);
+      send(group[e]);
+    end
+  endtask
+
+  // The release of adj_ready is swept cycle by cycle over the 48 cycles
+  // before the fifth event's first word in an unstalled pass. The fifth event
+  // reaches the bound about 24 cycles before that word.
+  task automatic event_bound_sweep(int sizes [STALL_GROUP]);
+    lsh_event group [STALL_GROUP];
+    longint   start;
+    int       fifth_offset;
+
+    ready_mode = READY_ALWAYS;
+    @(posedge clk);
+    start = cycle;
+    send_stall_group(sizes, group);
+    wait_idle(2);
+    fifth_offset = int'(group[4].first_word_cycle - start);
+    note($sformatf("event bound sweep: sizes %0d %0d %0d %0d %0d %0d, releases from cycle %0d to %0d after the launch",
+                   sizes[0], sizes[1], sizes[2], sizes[3], sizes[4], sizes[5], fifth_offset - 48, fifth_offset));
+
+    for (int offset = fifth_offset - 48; offset <= fifth_offset; offset++) begin
+      @(posedge clk);
+      start       = cycle;
+      drop_start  = start + 2;
+      drop_length = offset - 2;
+      send_stall_group(sizes, group);
+      wait_idle(1);
+    end
+    drop_start  = -1;
+    drop_length = 0;
+
+    ring_capture();
+    ring_read_status(ring_config(ring_value));
+  endtask
+
+  task automatic run_stall();
+    int sizes [STALL_GROUP];
+    load_and_commit(random_config(random_range(0, 6)));
+    sizes = '{1, 1, 1, 1, 3, 2};
+    event_bound_sweep(sizes);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int e = 0; e < 4; e++)
+        sizes[e] = random_range(1, 3);
+      sizes[4] = random_range(4, 12);
+      sizes[5] = random_range(1, 12);
+      event_bound_sweep(sizes);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Watchdog and main sequence
   // --------------------------------------------------------------------------
 
@@ -1707,6 +1780,7 @@ module lsh_builder_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("case_dir=%s", case_dir));
     if (lanes != 3 && lanes != 4 && lanes != 6)
       fail($sformatf("lane count %0d is not 3, 4 or 6", lanes));
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -1731,6 +1805,7 @@ module lsh_builder_tb;
       "config":       run_config();
       "resets":       run_resets();
       "status":       run_status();
+      "stall":        run_stall();
       default:        fail({"unknown test ", test_name});
     endcase
 
@@ -1746,6 +1821,10 @@ module lsh_builder_tb;
     run_cycles = cycle;
     note($sformatf("%0d events checked, %0d dropped by reset, %0d words, %0d core resets",
                    events_checked, events_dropped, words_taken, core_resets));
+    note($sformatf("merge event queue checked in %0d instance(s), two events queued in %0d cycles",
+                   queue_checks, queue_pairs));
+    if ($test$plusargs("queue_check") && queue_checks == 0)
+      fail("+queue_check given, but no merge event queue check is bound");
     $display("FIGURE cycles %0d", run_cycles);
     if (errors == 0)
       $display("BENCH PASS");
