@@ -86,6 +86,13 @@ words with own IDs 0 to N-1 in ascending order, and the events follow in the
 order of their hits. A protocol-error event still produces N words with own IDs
 0 to N-1, and only their entries are undefined.
 
+Each entry of a word is {code, ID}, with the distance code of the Chital-LSH
+Specification, section "Distance code". The frozen design sends the saturating
+linear code, and the design after the late change sends the exponent and
+mantissa code (real codes ``8'h00`` to ``8'hEF``). An empty entry is
+{``8'hFF``, own ID} in both. A real entry can also carry ``8'hFF`` in the
+linear code, so the graph engine must recognize empty entries by their ID.
+
 Backpressure
 ------------
 
@@ -344,6 +351,10 @@ Cycle  Register holding the request or its data
 At the tile's own ports, ``rd_data`` holds in cycle 3 the word of bank
 ``rd_bank`` at ``rd_addr`` requested at the port in cycle 0. After a cycle with
 ``rd_en`` low, ``rd_data`` is undefined three cycles later.
+
+The word is the hit's list in the result-bank format, four entries of {code,
+ID} coded as in the adjacency word. The tile writes the linear code in the
+frozen design and the exponent and mantissa code after the late change.
 
 Sequencing
 ----------

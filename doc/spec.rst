@@ -119,12 +119,64 @@ empty entries.
 Distance code
 -------------
 
-The code written to the result bank is min(d >> S, 255), where S is the 4-bit
-distance shift ``cfg_shift``. All four tiles use the same shift, because the
-merge compares codes across tiles. A real entry can saturate at 255, so an
-empty entry is recognized by its ID and not by its code. After encoding, a
-list is in code order, but within one code its IDs can stand in descending
-order.
+The result bank holds an 8-bit code of each entry's squared distance d. Both
+codes start from v = d >> S, where S is the 4-bit distance shift
+``cfg_shift``. All four tiles use the same shift, because the merge compares
+codes across tiles. The frozen design writes the linear code, and the late
+change (section "Late change") replaces it with the exponent and mantissa
+code.
+
+The linear code is min(v, 255). A real entry can saturate at 255, so an empty
+entry is recognized by its ID and not by its code. The shift sets the distance
+at which the code saturates, 255 x 2^S.
+
+The exponent and mantissa code is the byte {exponent[3:0], mantissa[3:0]}. A
+value v below 16 gives exponent 0 and mantissa v. A larger v, whose leading
+one stands at bit p (4 to 17), gives exponent p - 3 and as mantissa the four
+bits v[p-1:p-4] below the leading one. The bits below the mantissa are
+dropped, so the code is truncated and never rounded up. Because d is at most
+4 x 255^2 = 260,100, which is below 2^18, p is at most 17 and the largest real
+code is ``8'hEF``. The code therefore never saturates, real codes lie in
+``8'h00`` to ``8'hEF``, and an empty entry keeps the code ``8'hFF``. With this
+code the shift only scales. It moves every boundary of the table below up by
+a factor of 2^S and widens each step in d by the same factor.
+
+The exponents are given in the following table in values of v, with the first
+v of each exponent and the step in v of one mantissa unit.
+
+========  ========================  ==========  ====
+Exponent  Codes                     First v     Step
+========  ========================  ==========  ====
+0         ``8'h00`` to ``8'h0F``    0           1
+1         ``8'h10`` to ``8'h1F``    16          1
+2         ``8'h20`` to ``8'h2F``    32          2
+3         ``8'h30`` to ``8'h3F``    64          4
+4         ``8'h40`` to ``8'h4F``    128         8
+5         ``8'h50`` to ``8'h5F``    256         16
+6         ``8'h60`` to ``8'h6F``    512         32
+7         ``8'h70`` to ``8'h7F``    1,024       64
+8         ``8'h80`` to ``8'h8F``    2,048       128
+9         ``8'h90`` to ``8'h9F``    4,096       256
+10        ``8'hA0`` to ``8'hAF``    8,192       512
+11        ``8'hB0`` to ``8'hBF``    16,384      1,024
+12        ``8'hC0`` to ``8'hCF``    32,768      2,048
+13        ``8'hD0`` to ``8'hDF``    65,536      4,096
+14        ``8'hE0`` to ``8'hEF``    131,072     8,192
+========  ========================  ==========  ====
+
+The merge rule below holds for either code, because it rests on three
+properties that both codes have. The code never decreases as d grows. Within
+an exponent the mantissa counts up with v, and the last code of exponent e,
+16e + 15, stands below the first code of exponent e + 1. Equal distances give
+equal codes in every tile, because the code depends only on d and the common
+shift, so the copies of one neighbor from several tiles are equal entries and
+meet after the sort. An empty entry is found by its ID and sorts last through
+the first field of the key, whatever its code. Truncation gives one code to
+all distances within a mantissa step, and the merge then orders them by ID.
+A nearer neighbor with a higher ID can thus follow a farther one in the word,
+or lose one of the eight places to it, as saturated entries can with the
+linear code. After encoding, a list is in code order, but within one code its
+IDs can stand in descending order.
 
 Merge rule
 ----------
@@ -506,7 +558,39 @@ because they drive the read port. The arrival bank and the two sorted banks
 form the other column.
 
 The distance encoder and spare cells stand beside the result banks' write pins
-in a region held at low density for the late change.
+in a region held at low density for the late change. This strip is 10 um
+wide, 2.5 um to 12.5 um west of the result banks, and spans the banks' write
+data pins. Soft blockages on every other micron keep global placement at
+about half density there.
+
+Spare cells
+~~~~~~~~~~~
+
+The tile carries spare cells for the late change and for later metal-only
+fixes. They are not part of the function, and the size figures count them
+apart. They come in 32 groups of 13 cells, listed in the following table.
+
+==========================  =========  ============================================
+Cell                        Per group  Use
+==========================  =========  ============================================
+``DFFHQNx1``                1          register
+``NAND2x1``, ``NOR2x1``     2 each     gates
+``AOI21x1``, ``OAI21x1``    1 each     gates
+``AOI22x1``                 1          gate
+``AO22x1``                  1          2:1 multiplexer with one of the inverters
+``INVx1``                   2          inverters
+``BUFx2``                   1          buffer
+``TIELOx1``                 1          ties every input of the group low
+==========================  =========  ============================================
+
+The kit has no 2:1 multiplexer cell, so an AO22 and an inverter of the group
+serve as one. The 416 cells are 1.4% of the tile's function cells. Twenty
+groups stand in the strip, ten beside each result bank in two columns of
+five, and twelve on a 3 by 4 grid over the logic between the SRAM columns.
+They are added after timing-driven global placement and legalized with the
+rest. Gates and tie cells are dont_touch, so repair leaves them alone. The
+flops are clocked from the clock port's net and are not dont_touch, so the
+clock tree builder takes them in like any other register.
 
 Merge
 -----
@@ -686,18 +770,39 @@ partition's ``scan_out`` is tied to 0 and its ``scan_in`` is unread.
 Late change
 ===========
 
-After sign-off the distance code changes from the saturating 8-bit linear
-code to a monotonic code with a 4-bit exponent and a 4-bit mantissa. It is
-taken as an ECO on the signed-off tile, and all four copies
-carry it under the same limits. The encoder is its own module
+After sign-off the distance code changes from the saturating linear code to
+the exponent and mantissa code, both defined in section "Distance code". It
+is taken as an ECO on the signed-off tile, and all four copies carry it under
+the same limits. The encoder is its own module
 (``lsh_dist_encode``) on the path from the list registers to the result banks'
 write data, placed beside the result banks with spare cells and free area
 from the first floorplan.
 
 The ECO keeps the tile's outline and pins, and the frozen design's RTL and
 scripts stay as they are. The merge and the top are unaffected, because the
-merge needs only that a code does not decrease with distance and that equal
-distances give equal codes in all tiles.
+merge needs only that a code does not decrease with distance, that equal
+distances give equal codes in all tiles and that an empty entry is known by
+its ID.
+
+The ECO is a scripted stage on the routed, signed-off tile. The patched RTL
+is synthesized, and the fan-in cone of the 32 code bit registers of the
+result word is copied from that netlist into the routed database, where the
+registers have the same names. The old encoder's gates, and the repair
+buffers on their nets, are left without loads and are removed. The new gates
+are placed in the strip in the order that their connections give them, and
+each takes a free spare cell of its kind within 10 um where there is one.
+Every cone input gets a buffer beside its register, since the list
+registers are single-strength and stand up to 70 um from the strip. All
+other cells are locked and dont_touch while the new cells are legalized and
+repaired, and only nets whose pins changed are routed again. The top takes
+the changed tile's views as they stand.
+
+The change is verified with the frozen design's cases, whose expected words
+are computed again in the new code, and with one more case. It holds every
+exponent boundary at shifts 0, 3 and 9 (the distances one below, at and one
+above it), the distances 0 and 260,100, and events whose merged order differs
+between the two codes, through saturation in the linear code and through
+truncation ties in the new one.
 
 Sign-off
 ========

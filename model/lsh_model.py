@@ -22,6 +22,10 @@ EMPTY_CODE     = 0xFF
 EMPTY_DISTANCE = 0x3FFFF
 ALLOWED_LANES  = (3, 4, 6)
 
+# Distance code of the result banks: "linear" for the frozen design,
+# "log" (exponent and mantissa) for the late change
+CODE = "linear"
+
 HIT_DIGITS       = 12
 SHIFT_DIGITS     = 1
 PROJ_DIGITS      = 12
@@ -100,8 +104,30 @@ def distance(a, b):
     return sum((x - y) * (x - y) for x, y in zip(a, b))
 
 
-def encode(dist, shift):
+def encode_linear(dist, shift):
     return min(dist >> shift, 255)
+
+
+def encode_log(dist, shift):
+    value = dist >> shift
+    if value < 16:
+        return value
+    place = value.bit_length() - 1
+    return ((place - 3) << 4) | ((value >> (place - 4)) & 0xF)
+
+
+def encode(dist, shift):
+    return ENCODERS[CODE](dist, shift)
+
+
+ENCODERS = {"linear": encode_linear, "log": encode_log}
+
+
+def set_code(name):
+    global CODE
+    if name not in ENCODERS:
+        raise ValueError("unknown distance code %r" % name)
+    CODE = name
 
 
 # ============================================================================
@@ -294,6 +320,8 @@ def main(argv=None):
     parser.add_argument("prefix", help="case path without extension, e.g. tests/cases/line5")
     parser.add_argument("--lanes", type=int, default=4,
                         help="window lanes of the design under test (3, 4 or 6)")
+    parser.add_argument("--code", choices=sorted(ENCODERS), default=CODE,
+                        help="distance code of the result banks (default %(default)s)")
     parser.add_argument("--tile-lists", action="store_true",
                         help="also write PREFIX.tile0.hex to PREFIX.tile3.hex, result-bank words in ID order "
                              "(empty lists for protocol-error events)")
@@ -301,6 +329,7 @@ def main(argv=None):
 
     if args.lanes not in ALLOWED_LANES:
         parser.error("--lanes must be 3, 4 or 6, not %d" % args.lanes)
+    set_code(args.code)
 
     try:
         events, words = run_case(args.prefix, tile_lists_too=args.tile_lists)

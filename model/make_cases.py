@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -77,6 +78,10 @@ def with_ids_in_order(points):
     return [(hit_id, coords) for hit_id, coords in enumerate(points)]
 
 
+def code_text(code):
+    return "%d" % code if model.CODE == "linear" else "8'h%02X" % code
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -90,10 +95,17 @@ def case_line5(rng):
                 (3, (40, 0, 0, 0)), (4, (50, 0, 0, 0))]
     events = [Event(review, random_config(rng, 0)),
               Event(in_order, random_config(rng, 0))]
-    text = ("Five hits on the x0 axis at shift 0 (design review finding 1). In event 0 hit 0 sees hits "
-            "3, 1, 4 and 2 at d = 400, 900, 1600 and 2500, so every tile lists them in that order with "
-            "code 255, and hit 0's word must be 1, 2, 3, 4 followed by four empty entries. Event 1 places "
-            "hits 1 to 4 at those distances in ID order.")
+    if model.CODE == "linear":
+        text = ("Five hits on the x0 axis at shift 0 (design review finding 1). In event 0 hit 0 sees hits "
+                "3, 1, 4 and 2 at d = 400, 900, 1600 and 2500, so every tile lists them in that order with "
+                "code 255, and hit 0's word must be 1, 2, 3, 4 followed by four empty entries. Event 1 places "
+                "hits 1 to 4 at those distances in ID order.")
+    else:
+        codes = ", ".join(code_text(model.encode(d, 0)) for d in (400, 900, 1600, 2500))
+        text = ("Five hits on the x0 axis at shift 0 (design review finding 1). In event 0 hit 0 sees hits "
+                "3, 1, 4 and 2 at d = 400, 900, 1600 and 2500, which take the codes %s, so hit 0's word "
+                "must be 3, 1, 4, 2 followed by four empty entries. Event 1 places hits 1 to 4 at those "
+                "distances in ID order." % codes)
     return events, text
 
 
@@ -255,8 +267,138 @@ def case_extremes(rng):
               Event(shuffled(rng, hits), random_config(rng, 15)),
               Event(shuffled(rng, hits), (10, fixed_weights))]
     text = ("The 16 corners of the coordinate range and four other points, at shifts 0, 10 and "
-            "15. The largest distance is 260100 (code 254 at shift 10). The last event uses all -1, all +1, "
-            "all 0 and mixed weights.")
+            "15. The largest distance is 260100 (code %s at shift 10). The last event uses all -1, all +1, "
+            "all 0 and mixed weights." % code_text(model.encode(260100, 10)))
+    return events, text
+
+
+# ============================================================================
+# Exponent and mantissa code
+# ============================================================================
+
+LOW_CORNER  = (-128,) * model.COORDINATES
+HIGH_CORNER = (127,) * model.COORDINATES
+LARGEST     = model.distance(LOW_CORNER, HIGH_CORNER)
+
+
+def square_parts(total):
+    """Four coordinate differences of at most 255 whose squares sum to total."""
+    for a in range(min(255, math.isqrt(total)), -1, -1):
+        rest_a = total - a * a
+        if rest_a > 3 * a * a:
+            break
+        for b in range(min(a, math.isqrt(rest_a)), -1, -1):
+            rest_b = rest_a - b * b
+            if rest_b > 2 * b * b:
+                break
+            for c in range(min(b, math.isqrt(rest_b)), -1, -1):
+                rest_c = rest_b - c * c
+                if rest_c > c * c:
+                    break
+                d = math.isqrt(rest_c)
+                if d * d == rest_c:
+                    return (a, b, c, d)
+    return None
+
+
+def fan_event(rng, distances, config):
+    # Hit 0 at the low corner, hit k at distances[k-1] from it
+    points = [LOW_CORNER]
+    for total in distances:
+        point = tuple(-128 + part for part in square_parts(total))
+        assert model.distance(LOW_CORNER, point) == total
+        points.append(point)
+    return Event(shuffled(rng, with_ids_in_order(points)), config)
+
+
+def exponent_start(exponent):
+    return 16 << (exponent - 1)
+
+
+def boundary_events(rng, shift, missing):
+    config = random_config(rng, shift)
+    events = []
+    for exponent in range(1, 15):
+        boundary = exponent_start(exponent) << shift
+        if boundary + 1 > LARGEST:
+            break
+        distances = [boundary + 1, boundary, boundary - 1]
+        missing.update(d for d in distances if square_parts(d) is None)
+        events.append(fan_event(rng, [d for d in distances if d not in missing], config))
+    return events
+
+
+def words_in_code(hits, config, code):
+    saved = model.CODE
+    model.set_code(code)
+    try:
+        return [word for word, _ in model.event_words(hits, config)]
+    finally:
+        model.set_code(saved)
+
+
+def code_changes(hits, config):
+    """Words whose neighbor order, and whose neighbor set, differ between the codes."""
+    order = 0
+    members = 0
+    saturated = 0
+    for linear, log in zip(words_in_code(hits, config, "linear"), words_in_code(hits, config, "log")):
+        own_id, linear_entries = model.unpack_adjacency(linear)
+        _, log_entries = model.unpack_adjacency(log)
+        linear_ids = [n for _, n in linear_entries]
+        log_ids = [n for _, n in log_entries]
+        order += linear_ids != log_ids
+        members += set(linear_ids) != set(log_ids)
+        saturated += any(code == 255 and n != own_id for code, n in linear_entries)
+    return order, members, saturated
+
+
+def changing_event(rng, count, shift, least, saturation):
+    # Draw events until at least `least` words hold another neighbor set in
+    # the linear code, with or without saturated linear entries as asked.
+    for _ in range(200):
+        hits = cluster_event(rng, count, 64)
+        config = random_config(rng, shift)
+        order, members, saturated = code_changes(hits, config)
+        if members >= least and (saturated > 0) == saturation:
+            return Event(hits, config), order, members
+    raise ValueError("no event at shift %d changes %d neighbor sets" % (shift, least))
+
+
+def case_distance_code(rng):
+    zero_shift = random_config(rng, 0)
+    events = [fan_event(rng, [0, 1, 15], zero_shift),
+              Event(shuffled(rng, with_ids_in_order([LOW_CORNER, HIGH_CORNER])), zero_shift),
+              fan_event(rng, [2000, 1000, 500, 300], zero_shift),
+              fan_event(rng, [67, 66, 65, 64], zero_shift)]
+    missing = set()
+    for shift in (0, 3, 9):
+        events += boundary_events(rng, shift, missing)
+    events.append(Event(shuffled(rng, with_ids_in_order([LOW_CORNER, HIGH_CORNER])), random_config(rng, 9)))
+    events.append(fan_event(rng, [(v << 5) + extra for v, extra in ((135, 31), (134, 0), (129, 5), (128, 0))],
+                            random_config(rng, 5)))
+    first_random = len(events)
+    saturating, saturating_order, saturating_members = changing_event(rng, 256, 0, 40, True)
+    truncating, truncating_order, truncating_members = changing_event(rng, 128, 8, 3, False)
+    events += [saturating, truncating]
+
+    text = ("Exponent and mantissa code. Event 0 puts hits at d = 0, 1 and 15 from hit 0, and event 1 "
+            "holds the largest distance, %d, which takes code %s. In event 2 hit 0 sees hits 1 to 4 at "
+            "d = 2000, 1000, 500 and 300, which the linear code would all saturate, so its word lists them "
+            "as 4, 3, 2, 1. In event 3 they stand at d = 67, 66, 65 and 64, one truncated code, so its "
+            "word lists them as 1, 2, 3, 4 where the linear code gives 4, 3, 2, 1. Events 4 to %d take "
+            "every exponent boundary B at shifts 0, 3 and 9, with hit 0 of each seeing hits 1, 2 and 3 at "
+            "d = B + 1, B and B - 1 (B shifted left by the event's shift). No two points of the "
+            "coordinate range lie at d = %s, so those boundaries are taken without it. Event %d repeats "
+            "the largest distance at shift 9, and event %d puts four distances of one truncated code at "
+            "shift 5. "
+            "Events %d and %d are random, at shift 0 with %d of 256 words ordered and %d filled differently "
+            "from the linear code, and at shift 8 without any saturation, with %d of 128 words ordered "
+            "and %d filled differently." %
+            (LARGEST, code_text(model.encode(LARGEST, 0)), first_random - 3,
+             " and ".join("%d" % d for d in sorted(missing)), first_random - 2,
+             first_random - 1, first_random, first_random + 1, saturating_order, saturating_members,
+             truncating_order, truncating_members))
     return events, text
 
 
@@ -272,6 +414,11 @@ CASES = [
     ("config3",          9, case_config3),
     ("sustained",       10, case_sustained),
     ("extremes",        11, case_extremes),
+]
+
+# Written only with the exponent and mantissa code
+LOG_CASES = [
+    ("distance_code",   12, case_distance_code),
 ]
 
 
@@ -307,11 +454,15 @@ def write_case(directory, name, events, text):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the directed cases and their expected words.")
     parser.add_argument("--directory", default=DEFAULT_DIRECTORY)
+    parser.add_argument("--code", choices=sorted(model.ENCODERS), default=model.CODE,
+                        help="distance code of the expected words (default %(default)s)")
     args = parser.parse_args(argv)
+    model.set_code(args.code)
 
+    cases = CASES + (LOG_CASES if args.code == "log" else [])
     os.makedirs(args.directory, exist_ok=True)
     total = 0
-    for name, seed, build in CASES:
+    for name, seed, build in cases:
         events, text = build(random.Random(seed))
         count, hits = write_case(args.directory, name, events, text)
         size = sum(os.path.getsize(os.path.join(args.directory, name + suffix))

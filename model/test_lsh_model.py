@@ -6,6 +6,7 @@
 
 import contextlib
 import filecmp
+import functools
 import io
 import os
 import random
@@ -29,6 +30,23 @@ EMPTY = model.EMPTY_CODE
 # Counting sort over an arrival bank addressed by ID, pair candidates offered
 # in random order to a four-entry insertion list, and a merge that takes the
 # union of neighbor IDs and encodes their distances afresh.
+
+def brute_linear(d, shift):
+    return min(d // 2 ** shift, 255)
+
+
+def brute_log(d, shift):
+    # Walk down the exponent table and count whole steps from its start
+    v = d // 2 ** shift
+    for exponent in range(14, 0, -1):
+        start = 16 * 2 ** (exponent - 1)
+        if v >= start:
+            return 16 * exponent + (v - start) // (start // 16)
+    return v
+
+
+BRUTE_CODES = {"linear": brute_linear, "log": brute_log}
+
 
 def brute_hash(proj, coords):
     code = 0
@@ -91,12 +109,13 @@ def brute_words(hits, config, rng):
         for h, neighbors in brute_neighbors(hits, proj, rng).items():
             union[h] |= neighbors
 
+    code = BRUTE_CODES[model.CODE]
     words = []
     for h in range(count):
         keyed = []
         for n in union[h]:
             d = sum((x - y) ** 2 for x, y in zip(coords[h], coords[n]))
-            keyed.append((min(d >> shift, 255), n))
+            keyed.append((code(d, shift), n))
         keyed.sort()
         keyed = keyed[:8] + [(EMPTY, h)] * (8 - min(8, len(keyed)))
         words.append((h, keyed))
@@ -179,6 +198,30 @@ def unsorted_merge(own_id, entries):
     return word + [(EMPTY, own_id)] * (8 - len(word))
 
 
+@contextlib.contextmanager
+def code_in_use(name):
+    saved = model.CODE
+    model.set_code(name)
+    try:
+        yield
+    finally:
+        model.set_code(saved)
+
+
+def in_code(name):
+    def wrap(test):
+        @functools.wraps(test)
+        def run():
+            with code_in_use(name):
+                test()
+        return run
+    return wrap
+
+
+def neighbor_ids(word):
+    return [n for _, n in model.unpack_adjacency(word)[1]]
+
+
 def line5_hits():
     events, _ = make_cases.case_line5(random.Random(1))
     return events[0].hits
@@ -193,6 +236,7 @@ def case_names():
 # Design review finding 1
 # ============================================================================
 
+@in_code("linear")
 def test_line5_tile_lists():
     rng = random.Random(11)
     hits = line5_hits()
@@ -202,6 +246,7 @@ def test_line5_tile_lists():
         assert lists[0] == [(255, 3), (255, 1), (255, 4), (255, 2)], lists[0]
 
 
+@in_code("linear")
 def test_line5_word():
     rng = random.Random(12)
     hits = line5_hits()
@@ -213,6 +258,7 @@ def test_line5_word():
     assert [c for c, _ in entries] == [255] * 8
 
 
+@in_code("linear")
 def test_line5_sorted_input_merge_repeats():
     rng = random.Random(13)
     hits = line5_hits()
@@ -221,6 +267,7 @@ def test_line5_sorted_input_merge_repeats():
     assert [n for _, n in entries] == [3, 1, 3, 1, 3, 1, 3, 1], entries
 
 
+@in_code("linear")
 def test_sorted_input_merge_repeats_on_random_events():
     rng = random.Random(14)
     repeated = 0
@@ -303,14 +350,159 @@ def test_word_properties():
 # ============================================================================
 
 def test_encode_saturates():
-    assert model.encode(0, 0) == 0
-    assert model.encode(255, 0) == 255
-    assert model.encode(256, 0) == 255
-    assert model.encode(260100, 10) == 254
-    assert model.encode(260100, 15) == 7
-    assert model.encode(511, 1) == 255
-    assert model.encode(512, 1) == 255
-    assert model.encode(509, 1) == 254
+    assert model.encode_linear(0, 0) == 0
+    assert model.encode_linear(255, 0) == 255
+    assert model.encode_linear(256, 0) == 255
+    assert model.encode_linear(260100, 10) == 254
+    assert model.encode_linear(260100, 15) == 7
+    assert model.encode_linear(511, 1) == 255
+    assert model.encode_linear(512, 1) == 255
+    assert model.encode_linear(509, 1) == 254
+
+
+def test_encode_follows_code_setting():
+    with code_in_use("linear"):
+        assert model.encode(300, 0) == 255
+    with code_in_use("log"):
+        assert model.encode(300, 0) == 0x52
+    try:
+        model.set_code("cubic")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("unknown code accepted")
+
+
+# ============================================================================
+# Exponent and mantissa code
+# ============================================================================
+
+LOG_SHIFTS = (0, 1, 3, 8, 15)
+
+
+def test_log_code_matches_second_formulation():
+    for shift in LOG_SHIFTS:
+        for d in range(1 << 18):
+            assert model.encode_log(d, shift) == brute_log(d, shift), (d, shift)
+
+
+def test_log_code_second_formulation_catches_faults():
+    # Rounding to nearest and a mantissa taken one bit too low must both be seen
+    def rounded(d, shift):
+        v = d >> shift
+        if v < 32:
+            return model.encode_log(d, shift)
+        place = v.bit_length() - 1
+        return ((place - 3) << 4) | (((v + (1 << (place - 5))) >> (place - 4)) & 0xF)
+
+    def low_mantissa(d, shift):
+        v = d >> shift
+        if v < 32:
+            return model.encode_log(d, shift)
+        place = v.bit_length() - 1
+        return ((place - 3) << 4) | ((v >> (place - 5)) & 0xF)
+
+    for fault in (rounded, low_mantissa):
+        assert any(fault(d, 0) != brute_log(d, 0) for d in range(1 << 18)), fault.__name__
+
+
+def test_log_code_monotonic_and_in_range():
+    for shift in LOG_SHIFTS:
+        previous = 0
+        for d in range(1 << 18):
+            code = model.encode_log(d, shift)
+            assert previous <= code <= 0xEF, (d, shift, code)
+            previous = code
+    assert model.encode_log((1 << 18) - 1, 0) == 0xEF
+
+
+def test_log_code_boundaries():
+    assert model.encode_log(0, 0) == 0x00
+    for v in range(16):
+        assert model.encode_log(v, 0) == v
+    for exponent in range(1, 15):
+        start = 16 << (exponent - 1)
+        step = start >> 4
+        for shift in (0, 3, 9):
+            if (start << shift) > 260100:
+                continue
+            d = start << shift
+            assert model.encode_log(d - 1, shift) == ((exponent - 1) << 4) | 0xF
+            assert model.encode_log(d, shift) == exponent << 4
+            assert model.encode_log(d + (step << shift) - 1, shift) == exponent << 4
+            assert model.encode_log(d + (step << shift), shift) == (exponent << 4) | 1
+    assert model.encode_log(260100, 0) == 0xEF
+    assert model.encode_log(260100, 9) == 0x5F
+    assert model.encode_log(260100, 15) == 0x07
+
+
+def test_largest_distance():
+    corners = [tuple(-128 if (index >> c) & 1 else 127 for c in range(4)) for index in range(16)]
+    largest = max(model.distance(a, b) for a in corners for b in corners)
+    assert largest == make_cases.LARGEST == 4 * 255 ** 2 == 260100 < 1 << 18
+    assert model.unpack_hit(model.pack_hit(0, (-128,) * 4))[1] == (-128,) * 4
+    assert model.unpack_hit(model.pack_hit(0, (127,) * 4))[1] == (127,) * 4
+
+
+@in_code("log")
+def test_log_code_empty_entries():
+    entries = [(0, 7), (260100, 9), (model.EMPTY_DISTANCE, 5), (model.EMPTY_DISTANCE, 5)]
+    assert model.encode_list(5, entries, 0) == [(0x00, 7), (0xEF, 9), (EMPTY, 5), (EMPTY, 5)]
+    word = model.merge_entries(5, [(EMPTY, 5), (0xEF, 9), (0x00, 7), (0xEF, 9)])
+    assert word == [(0x00, 7), (0xEF, 9)] + [(EMPTY, 5)] * 6
+
+
+@in_code("log")
+def test_log_code_ties_broken_by_id():
+    lists = model.encode_list(0, [(64, 4), (65, 3), (66, 2), (67, 1)], 0)
+    assert lists == [(0x30, 4), (0x30, 3), (0x30, 2), (0x30, 1)]
+    assert [n for _, n in model.merge_entries(0, lists)[:4]] == [1, 2, 3, 4]
+
+
+@in_code("log")
+def test_random_events_match_brute_force_in_log_code():
+    rng = random.Random(41)
+    for trial in range(48):
+        hits, config = random_event(rng, shift=trial % 16)
+        pairs = model.event_words(hits, config)
+        mismatches = compare_event(hits, config, [w for w, _ in pairs], [m for _, m in pairs], rng)
+        assert mismatches == 0, "trial %d: %d mismatches" % (trial, mismatches)
+
+
+@in_code("log")
+def test_distance_code_case():
+    events, text = make_cases.case_distance_code(random.Random(12))
+    assert "8'hEF" in text
+
+    def hit0(event, code):
+        return make_cases.words_in_code(event.hits, event.config, code)[0]
+
+    assert neighbor_ids(hit0(events[2], "linear"))[:4] == [1, 2, 3, 4]
+    assert neighbor_ids(hit0(events[2], "log"))[:4] == [4, 3, 2, 1]
+    assert neighbor_ids(hit0(events[3], "linear"))[:4] == [4, 3, 2, 1]
+    assert neighbor_ids(hit0(events[3], "log"))[:4] == [1, 2, 3, 4]
+    assert neighbor_ids(hit0(events[35], "log"))[:4] == [1, 2, 3, 4]
+    assert model.unpack_adjacency(hit0(events[1], "log"))[1][0] == (0xEF, 1)
+
+    seen = set()
+    for event in events[4:34]:
+        shift = event.config[0]
+        _, entries = model.unpack_adjacency(hit0(event, "log"))
+        coords = dict(event.hits)
+        for code, n in entries:
+            if n != 0:
+                d = model.distance(coords[0], coords[n])
+                assert code == brute_log(d, shift)
+                seen.add((shift, d))
+    for shift, top in ((0, 14), (3, 11), (9, 5)):
+        for exponent in range(1, top + 1):
+            d = (16 << (exponent - 1)) << shift
+            assert (shift, d - 1) in seen and (shift, d + 1) in seen, (shift, exponent)
+            assert (shift, d) in seen or d == 131072, (shift, exponent)
+
+    for event in events[-2:]:
+        order, members, _ = make_cases.code_changes(event.hits, event.config)
+        assert order > 0 and members > 0
 
 
 def test_hash_weights():
@@ -379,6 +571,18 @@ def copy_inputs(name, scratch):
     for suffix in (".hits.hex", ".cfg.hex"):
         shutil.copy(os.path.join(CASE_DIRECTORY, name + suffix), os.path.join(scratch, name + suffix))
     return os.path.join(scratch, name)
+
+
+def test_code_option():
+    with tempfile.TemporaryDirectory() as scratch, code_in_use(model.CODE):
+        prefix = copy_inputs("line5", scratch)
+        assert run_cli([prefix, "--code", "linear"]) == 0
+        linear = model.read_hex(prefix + ".adj.hex")
+        assert run_cli([prefix, "--code", "log"]) == 0
+        log = model.read_hex(prefix + ".adj.hex")
+        assert neighbor_ids(linear[0])[:4] == [1, 2, 3, 4]
+        assert neighbor_ids(log[0])[:4] == [3, 1, 4, 2]
+        assert run_cli([prefix, "--code", "cubic"]) != 0
 
 
 def test_lanes_do_not_change_output():
