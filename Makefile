@@ -11,7 +11,10 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include $(wildcard checks/*.mk)
+include $(wildcard eco/*.mk)
+include flow/eco.mk
 
 VERILATOR ?= verilator
 PYTHON    ?= python3
@@ -34,6 +37,7 @@ help:
 	@echo "make synth       synthesis of every level"
 	@echo "make place       layout through detailed placement"
 	@echo "make signoff     every level to GDS, then the sign-off command"
+	@echo "make handoff     hand-off views of the frozen and ECO databases"
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -49,20 +53,22 @@ cases:
 # Top-level testbench
 # ----------------------------------------------------------------------------
 BENCH_DIR := $(BUILD)/bench_rtl
-BENCH_SRC := tb/lsh_builder_tb.sv $(wildcard tb/*.svh) $(RTL_FILES) $(RTL_INCS) $(wildcard sim/*.v)
+BENCH_SRC := tb/lsh_builder_tb.sv tb/lsh_merge_queue_check.sv $(wildcard tb/*.svh) $(RTL_FILES) $(RTL_INCS) \
+             $(wildcard sim/*.v)
 
+# The project's own build also binds the merge event queue check.
 $(BENCH_DIR)/lsh_builder_tb: $(BENCH_SRC)
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb -Irtl \
 	    --top-module lsh_builder_tb -Mdir $(BENCH_DIR) -o lsh_builder_tb -j 4 \
-	    tb/lsh_builder_tb.sv $(RTL_FILES) $(wildcard sim/*.v) > $(BENCH_DIR)/build.log 2>&1
+	    tb/lsh_builder_tb.sv tb/lsh_merge_queue_check.sv $(RTL_FILES) $(wildcard sim/*.v) > $(BENCH_DIR)/build.log 2>&1
 
 .PHONY: bench
 bench: $(BENCH_DIR)/lsh_builder_tb
 	@pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
-	    if $(BENCH_DIR)/lsh_builder_tb $$args +period_ns=0.89286 > $(BENCH_DIR)/$$run.log 2>&1 \
+	    if $(BENCH_DIR)/lsh_builder_tb $$args +queue_check +period_ns=0.89286 > $(BENCH_DIR)/$$run.log 2>&1 \
 	       && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
 	        pass=$$((pass + 1)); echo "pass  $$run"; \
 	    else \
@@ -130,19 +136,27 @@ check-tests: $(BUILD)/lsh_tile/3_place.odb
 	tests/checks/run_tests.sh
 	PNR="$(PNR)" tests/gate/run_tests.sh
 	$(MAKE) read-latency-tests
+	tests/eco/run_tests.sh
 
+# The databases are read, so that dont_touch is checked too.
 checks: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.odb)
-	checks/run_checks.sh $(LEVELS)
+	OPENROAD="$(PNR)" LAYOUT=odb checks/run_checks.sh $(LEVELS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
+ECO_CONFIGS  := lsh_tile_eco lsh_builder_eco
+ECO_CI_CHECKS ?= lock,design,bench
+
 .PHONY: signoff-ci signoff-early
-signoff-ci:
+signoff-ci: eco-src
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/ci/$$level || exit 1; \
+	done
+	for config in $(ECO_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --only $(ECO_CI_CHECKS) --out $(BUILD)/ci/$$config || exit 1; \
 	done
 
 # Each level is judged on its placed layout, where the scan chains are
@@ -170,18 +184,21 @@ ci:
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS, each level's whole sign-off run (partitions first, one
-# run at a time) and the project's own checks. Runs outside CI.
-.PHONY: signoff signoff-runs project-checks
+# Every level to GDS, the late change on the routed tile and top, each
+# configuration's whole sign-off run (partitions first, one run at a time)
+# and the project's own checks on both databases. Runs outside CI.
+.PHONY: signoff signoff-runs project-checks eco-project-checks release
 signoff:
 	$(MAKE) gds final-images
+	$(MAKE) eco
 	$(MAKE) signoff-runs
 	$(MAKE) project-checks
+	$(MAKE) eco-project-checks
 
 signoff-runs:
 	status=0; \
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	for config in $(LEVELS) $(ECO_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml || status=1; \
 	done; \
 	exit $$status
 
@@ -190,25 +207,46 @@ project-checks:
 	for target in flat-timing scan-shift read-latency bench-4state ir-sum; do \
 	    $(MAKE) $$target || { status=1; echo "project check $$target failed"; }; \
 	done; \
-	checks/run_checks.sh $(LEVELS) || status=1; \
+	OPENROAD="$(PNR)" LAYOUT=odb checks/run_checks.sh $(LEVELS) || status=1; \
 	exit $$status
 
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# The top's own block views, made as the partitions' are.
-$(foreach c,$(CORNERS),$(eval $(call corner_view,lsh_builder,$(c))))
+# The same checks with the changed tile in all four places, the patched
+# sources and the ECO's sign-off reports. The merge is the frozen one,
+# reached through its link in the ECO folder.
+ECO_CHECKS := eco-flat-timing eco-scan-shift eco-read-latency eco-bench-4state eco-ir-sum \
+              eco-except-check eco-frame-check
 
-HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: $(ECO_CHECKS)
+eco-project-checks:
+	status=0; \
+	for target in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "ECO project check $$target failed"; }; \
+	done; \
+	exit $$status
 
-.PHONY: handoff
-handoff: gds $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(foreach c,$(CORNERS),$(BUILD)/$(l)/$(l)_$(c).lib))
-	for level in $(LEVELS); do \
-	    mkdir -p $(HANDOFF_DIR)/$$level; \
-	    cp $(BUILD)/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-	    cp $(BUILD)/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-	    cp $(BUILD)/$$level/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
-	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
-	    cp constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
-	done
-	@ls -R $(HANDOFF_DIR)
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing TILE_DIR=$(ECO_TILE) MERGE_DIR=$(ECO_DIR)/lsh_merge \
+	    TOP_DIR=$(ECO_TOP) FLAT_DIR=$(ECO_DIR)/flat_timing
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLISTS=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan_shift
+
+eco-read-latency: $(ECO_SRC)/.stamp
+	$(MAKE) --no-print-directory read-latency RTL_FILES="$(ECO_RTL_FILES)" \
+	    LATENCY_BENCH=$(ECO_SRC)/tb/unit/lsh_read_latency_tb.sv LATENCY_DIR=$(ECO_DIR)/read_latency
+
+eco-bench-4state: $(ECO_SRC)/.stamp
+	$(MAKE) --no-print-directory bench-4state RTL_FILES="$(ECO_RTL_FILES)" SIM_DIR=$(ECO_DIR)/bench_4state \
+	    SIM_BENCH=$(ECO_SRC)/tb/lsh_builder_tb.sv SIM_INC=$(ECO_SRC)/tb SIM_PLUSARGS=+case_dir=$(ECO_SRC)/tests/cases/
+
+eco-ir-sum:
+	$(MAKE) --no-print-directory ir-sum \
+	    IR_LEVELS="--level lsh_tile=$(BUILD)/signoff/lsh_tile_eco --level lsh_builder=$(BUILD)/signoff/lsh_builder_eco"
+
+# Release: every configuration against the release bars, after make signoff.
+release:
+	status=0; \
+	for config in $(LEVELS) $(ECO_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --release --out $(BUILD)/release/$$config || status=1; \
+	done; \
+	exit $$status

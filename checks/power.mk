@@ -21,7 +21,7 @@ IR_REPORTS ?= $(BUILD)/signoff
 
 .PHONY: ir-sum ir-sum-test
 ir-sum:
-	$(PYTHON) checks/ir_sum.py --reports $(IR_REPORTS)
+	$(PYTHON) checks/ir_sum.py --reports $(IR_REPORTS) $(IR_LEVELS)
 
 ir-sum-test:
 	tests/ir_sum/run_tests.sh

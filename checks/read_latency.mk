@@ -3,8 +3,8 @@
 # Result read latency of the top-level RTL
 # ============================================================================
 
-LATENCY_DIR   := $(BUILD)/read_latency
-LATENCY_BENCH := tb/unit/lsh_read_latency_tb.sv
+LATENCY_DIR   ?= $(BUILD)/read_latency
+LATENCY_BENCH ?= tb/unit/lsh_read_latency_tb.sv
 LATENCY_SRC   := $(LATENCY_BENCH) $(RTL_FILES) $(wildcard sim/*.v)
 
 .PHONY: read-latency read-latency-tests
