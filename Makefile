@@ -63,19 +63,25 @@ $(BENCH_DIR)/lsh_builder_tb: $(BENCH_SRC)
 	    --top-module lsh_builder_tb -Mdir $(BENCH_DIR) -o lsh_builder_tb -j 4 \
 	    tb/lsh_builder_tb.sv tb/lsh_merge_queue_check.sv $(RTL_FILES) $(wildcard sim/*.v) > $(BENCH_DIR)/build.log 2>&1
 
-.PHONY: bench
-bench: $(BENCH_DIR)/lsh_builder_tb
-	@pass=0; fail=0; \
+# $(call run_bench,BINARY,LOG_DIR,NAME,WORK_DIR) runs every bench run. A run
+# passes on its own BENCH PASS line with no BENCH FAIL.
+define run_bench
+	@cd $(4) || exit 1; pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
-	    if $(BENCH_DIR)/lsh_builder_tb $$args +queue_check +period_ns=0.89286 > $(BENCH_DIR)/$$run.log 2>&1 \
-	       && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+	    if $(1) $$args +queue_check +period_ns=0.89286 > $(2)/$$run.log 2>&1 \
+	       && grep -qx "BENCH PASS" $(2)/$$run.log && ! grep -q "BENCH FAIL" $(2)/$$run.log; then \
 	        pass=$$((pass + 1)); echo "pass  $$run"; \
 	    else \
-	        fail=$$((fail + 1)); echo "FAIL  $$run (see $(BENCH_DIR)/$$run.log)"; \
+	        fail=$$((fail + 1)); echo "FAIL  $$run (see $(2)/$$run.log)"; \
 	    fi; \
 	done; \
-	echo "bench: $$pass passed, $$fail failed"; test $$fail -eq 0
+	echo "$(3): $$pass passed, $$fail failed"; test $$fail -eq 0
+endef
+
+.PHONY: bench
+bench: $(BENCH_DIR)/lsh_builder_tb
+	$(call run_bench,$(abspath $<),$(abspath $(BENCH_DIR)),bench,.)
 
 # ----------------------------------------------------------------------------
 # Unit testbenches
@@ -100,10 +106,10 @@ UNIT_BINARIES := $(foreach l,$(UNIT_WINDOW_LANES),$(UNIT_DIR)/window_$(l)/lsh_wi
                  $(UNIT_DIR)/lsh_tile/lsh_tile_tb $(UNIT_DIR)/lsh_merge/lsh_merge_tb \
                  $(UNIT_DIR)/lsh_ring/lsh_ring_tb $(UNIT_DIR)/lsh_read_latency/lsh_read_latency_tb
 
-.PHONY: unit
-unit: $(UNIT_BINARIES)
-	@pass=0; fail=0; \
-	for binary in $(UNIT_BINARIES); do \
+# $(call run_units,BINARIES,NAME,WORK_DIR) runs each unit bench at seeds 1 to 3.
+define run_units
+	@cd $(3) || exit 1; pass=0; fail=0; \
+	for binary in $(1); do \
 	    for seed in 1 2 3; do \
 	        log=$$(dirname $$binary)/seed$$seed.log; \
 	        if $$binary +seed=$$seed > $$log 2>&1 && grep -Eq "^(BENCH )?PASS" $$log && ! grep -q "FAIL" $$log; then \
@@ -113,7 +119,12 @@ unit: $(UNIT_BINARIES)
 	        fi; \
 	    done; \
 	done; \
-	echo "unit: $$pass passed, $$fail failed"; test $$fail -eq 0
+	echo "$(2): $$pass passed, $$fail failed"; test $$fail -eq 0
+endef
+
+.PHONY: unit
+unit: $(UNIT_BINARIES)
+	$(call run_units,$(abspath $(UNIT_BINARIES)),unit,.)
 
 # ----------------------------------------------------------------------------
 # Integration gate

@@ -61,17 +61,7 @@ $(ECO_BENCH_DIR)/lsh_builder_tb: $(ECO_SRC)/.stamp
 
 .PHONY: eco-bench
 eco-bench: $(ECO_BENCH_DIR)/lsh_builder_tb
-	@cd $(ECO_SRC) || exit 1; pass=0; fail=0; \
-	for run in $(BENCH_RUNS); do \
-	    args=$$(echo $$run | tr ',' ' '); \
-	    if $< $$args +queue_check +period_ns=0.89286 > $(ECO_BENCH_DIR)/$$run.log 2>&1 \
-	       && grep -qx "BENCH PASS" $(ECO_BENCH_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(ECO_BENCH_DIR)/$$run.log; then \
-	        pass=$$((pass + 1)); echo "pass  $$run"; \
-	    else \
-	        fail=$$((fail + 1)); echo "FAIL  $$run (see $(ECO_BENCH_DIR)/$$run.log)"; \
-	    fi; \
-	done; \
-	echo "eco-bench: $$pass passed, $$fail failed"; test $$fail -eq 0
+	$(call run_bench,$<,$(ECO_BENCH_DIR),eco-bench,$(ECO_SRC))
 
 # ----------------------------------------------------------------------------
 # Unit testbenches
@@ -97,15 +87,4 @@ ECO_UNIT_BINARIES := $(foreach l,3 4 6,$(ECO_UNIT_DIR)/window_$(l)/lsh_window_tb
 
 .PHONY: eco-unit
 eco-unit: $(ECO_UNIT_BINARIES)
-	@cd $(ECO_SRC) || exit 1; pass=0; fail=0; \
-	for binary in $(ECO_UNIT_BINARIES); do \
-	    for seed in 1 2 3; do \
-	        log=$$(dirname $$binary)/seed$$seed.log; \
-	        if $$binary +seed=$$seed > $$log 2>&1 && grep -Eq "^(BENCH )?PASS" $$log && ! grep -q "FAIL" $$log; then \
-	            pass=$$((pass + 1)); \
-	        else \
-	            fail=$$((fail + 1)); echo "FAIL  $$binary +seed=$$seed (see $$log)"; \
-	        fi; \
-	    done; \
-	done; \
-	echo "eco-unit: $$pass passed, $$fail failed"; test $$fail -eq 0
+	$(call run_units,$(ECO_UNIT_BINARIES),eco-unit,$(ECO_SRC))
