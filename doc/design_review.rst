@@ -18,7 +18,7 @@ fixes.
 
 Tests are named by the run of the top-level testbench ``lsh_builder_tb``
 (``workload``, ``random``, ``cases``, ``config``, ``resets``,
-``random_start``, ``status``) or by the unit bench (``lsh_window_tb`` at 3, 4
+``random_start``, ``status``, ``stall``) or by the unit bench (``lsh_window_tb`` at 3, 4
 and 6 lanes, ``lsh_tile_tb``, ``lsh_merge_tb``, ``lsh_ring_tb``).
 
 The findings of the review are listed in the following table.
@@ -122,9 +122,9 @@ The findings of the review are listed in the following table.
      - medium
      - Each bump is modelled as its 16 um pad footprint (about 1.5%
        expected), and the macro grid's M5 straps stand about 2 um apart.
-     - The sign-off IR check of each level, which has not been run yet, and
-       the project's script that sums the levels' drops, which is not written
-       yet.
+     - The sign-off IR check of each level, and ``make ir-sum``, which sums
+       the top's drop and the worst partition's against 3% and fails on a
+       missing report (tests in ``tests/ir_sum``).
 
 The review recomputed these budgets and found them to close: the 433 by 173 um
 die at 2.5:1 with channels of about 6.5 um, the tile at 53% with 3,184 um2 of
@@ -177,3 +177,81 @@ following table.
        Interface Specification states it.
      - Run ``resets``: a full configuration loaded from the 4th edge, with
        end bits that differ from the defaults.
+
+Closure and late change
+=======================
+
+The closure of the frozen design and the late change added the cases in the
+following table. They were found by reading the sign-off results, the
+surviving mutants and the layout, and by running the late change's ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 12
+     - The output stage's event queue bound was never reached with reads in
+       flight, so a queue one event deeper (``event_room`` with ``<=``) passed
+       every run.
+     - low
+     - None in the design. The testbench gets a stall at the bound.
+     - Run ``stall``: ``adj_ready`` held low until the queue holds four events
+       with reads in flight, released in each of 49 cycles around the bound.
+   * - 13
+     - A third event announced to the merge while two are queued would be
+       lost. The protocol excludes it, so no run exercised the term that
+       handles it.
+     - low
+     - None in the design. The bound is checked in every run.
+     - ``make bench`` binds a check of ``lsh_merge_issue`` into every run
+       (``+queue_check``). No run trips it.
+   * - 14
+     - The tile had no spare cells for the late change and later metal-only
+       fixes, only a strip at half density.
+     - medium
+     - 32 groups of 13 spare cells, 20 of them in the strip beside the
+       result banks (Chital-LSH Specification, section "Spare cells").
+     - The ``spares`` group of the floorplan check, with faulty inputs (no
+       spares, spares outside the strip, an open input, a flop off the clock,
+       a wrong mix, a gate not dont_touch).
+   * - 15
+     - The SRAM clock pins join the register tree after it is built, so their
+       skew to the registers around them was not reported anywhere.
+     - medium
+     - Flat timing reports insertion delay to registers and SRAM clock pins,
+       register skew, the skew of each SRAM to its registers and the latency
+       at each partition's clock pin.
+     - ``make flat-timing`` and ``make level-timing``; ``tests/flat_timing``
+       case ``cut_tree`` fails on a missing section.
+   * - 16
+     - The first form of the new encoder (a barrel shift ahead of the
+       leading-one search) missed setup by 48 to 91 ps after the ECO, because
+       the shifted value fed a chain of 14 gates.
+     - high
+     - Each place of the leading one is decoded apart from the shift and a
+       one-hot leading bit selects it. The cone's inputs get a buffer beside
+       their registers.
+     - Sign-off of ``lsh_tile_eco`` (``slack``) and the run record of the late
+       change.
+   * - 17
+     - A new code whose monotonic order or empty rule breaks the merge.
+     - high
+     - The code is defined with its exponent boundaries, and the merge is
+       unchanged.
+     - ``make model-test`` (exhaustive against a second formulation),
+       ``make eco-bench`` with case ``distance_code``, sign-off of
+       ``lsh_tile_eco`` and ``lsh_builder_eco``.
+   * - 18
+     - The ECO tile's views could differ from the frozen tile's in outline or
+       pins, or remove cells that its sign-off does not except.
+     - medium
+     - The changed LEF's frame is compared with the frozen one, and the
+       removed cells are listed from the ECO's change list.
+     - ``make eco-frame-check`` and ``make eco-except-check``, with faulty
+       inputs in ``tests/eco``; sign-off ``frozen`` of ``lsh_tile_eco``.
+

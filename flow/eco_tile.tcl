@@ -482,11 +482,13 @@ read_spef $build/6_final.spef
 
 report_encoder after
 
+set added 0
 set stream [open $build/eco_changes.txt w]
 foreach name [lsort $removed] { puts $stream "removed $name" }
 foreach inst [$block getInsts] {
     if {![dict exists $start_insts [$inst getName]] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
         puts $stream "added [$inst getName] [[$inst getMaster] getName]"
+        incr added
     }
 }
 foreach spare $used { puts $stream "spare [join $spare { }]" }
@@ -499,7 +501,9 @@ close $stream
 
 set report_stage final
 set stage_figures [dict create \
-    eco_cells_added [llength $new_insts] \
+    eco_cone_cells [llength $new_insts] \
+    eco_leaf_buffers [llength $leaf_buffers] \
+    eco_cells_added $added \
     eco_spares_used [llength $used] \
     eco_cells_removed [llength $removed] \
     eco_nets_rerouted $rerouted \
