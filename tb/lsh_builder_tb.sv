@@ -1451,6 +1451,43 @@ module lsh_builder_tb;
     wait_idle(1);
   endtask
 
+  // Hyperplane 0 takes x0 with weight +1 in every tile, so hit 1 (x0 = 0) is
+  // alone in bucket 0 and sorts ahead of hit 0. Hit 10 meets hit 1 in the
+  // first phase of its window and hit 0 in the second, both at d = 100, and
+  // hits 4 to 6 in the third phase are nearer. The tie must go to the lower
+  // ID through the window's merge of phases, so hit 10 keeps hit 0 in its
+  // fourth place and drops hit 1.
+  localparam logic [31:0] TIE_COORDS [11] = '{
+    32'h0000_00EC, 32'h0000_0000, 32'h0000_14F6, 32'h0014_00F6,
+    32'h0000_01F6, 32'h0002_00F6, 32'h0300_00F6, 32'h0000_ECF6,
+    32'h00EC_00F6, 32'hEC00_00F6, 32'h0000_00F6
+  };
+
+  task automatic window_tie_event();
+    lsh_event    ev;
+    logic [7:0]  expected_ids [8];
+
+    load_and_commit(make_config(4'd0, 48'h1, 48'h1, 48'h1, 48'h1));
+    ev        = new();
+    ev.number = events_created;
+    ev.size   = 11;
+    events_created++;
+    for (int i = 0; i < ev.size; i++)
+      ev.hit[i] = {8'(i), TIE_COORDS[i]};
+    send_exact(ev);
+    wait_idle(1);
+
+    expected_ids = '{8'd4, 8'd5, 8'd6, 8'd0, 8'd10, 8'd10, 8'd10, 8'd10};
+    if (!ev.done)
+      fail("window tie event not delivered");
+    else
+      for (int k = 0; k < 8; k++)
+        if (ev.word[10][16*k + 8 +: 8] !== expected_ids[k]) begin
+          fail($sformatf("window tie: hit 10 gives %s, expected IDs 4, 5, 6, 0", entry_text(ev.word[10])));
+          break;
+        end
+  endtask
+
   task automatic run_config();
     load_and_commit(random_config(3));
     for (int delay = 0; delay < 12; delay += 4)
@@ -1460,6 +1497,7 @@ module lsh_builder_tb;
     ready_mode = READY_MIXED;
     random_commits(8);
     ready_mode = READY_ALWAYS;
+    window_tie_event();
   endtask
 
   // --------------------------------------------------------------------------
