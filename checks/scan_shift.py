@@ -36,6 +36,8 @@ BUFFER_CELL = re.compile(r"^(BUF|HB)")
 INVERTER_CELL = re.compile(r"^(INV|CKINVDC)")
 SCAN_FLOP_CELL = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP_CELL = re.compile(r"^(DFF|DHL|DLL|ASYNC)")
+# Spare flops of the tile stand outside the chains until an ECO uses them.
+SPARE_FLOP = re.compile(r"(^|[./\\])spare_g\d+_flop_\d+$")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
 
 
@@ -400,7 +402,8 @@ def check_level(design, level):
     group_flops = {}
     for index, (cell_type, name, _) in enumerate(design.cells):
         if PLAIN_FLOP_CELL.match(cell_type):
-            level_errors.append(f"flop {name} ({cell_type}) is not a scan flop")
+            if not SPARE_FLOP.search(name):
+                level_errors.append(f"flop {name} ({cell_type}) is not a scan flop")
             continue
         if not SCAN_FLOP_CELL.match(cell_type):
             continue
@@ -540,8 +543,9 @@ def prepare(arguments):
     sources = [*arguments.models, out_dir / "physical.v", *arguments.netlists, out_dir / "scan_shift_tb.sv"]
     (out_dir / "files.f").write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
     scan_flops = sum(1 for cell in design.cells if SCAN_FLOP_CELL.match(cell[0]))
+    spare_flops = sum(1 for cell in design.cells if PLAIN_FLOP_CELL.match(cell[0]) and SPARE_FLOP.search(cell[1]))
     print(f"{arguments.level:<12} {len(design.cells)} cells, {scan_flops} scan flops, "
-          f"{len(chains)} chains traced, {cycles} shift cycles")
+          f"{spare_flops} spare flops off the chains, {len(chains)} chains traced, {cycles} shift cycles")
     return 0
 
 

@@ -38,7 +38,7 @@ def set_pins(text, changes):
 def main():
     parser = argparse.ArgumentParser(description="Write a faulty copy of a final netlist")
     parser.add_argument("fault", choices=["copy", "cut", "bypass", "splice", "scan_enable",
-                                          "gate_off", "truncated", "mixed_clocks"])
+                                          "gate_off", "truncated", "mixed_clocks", "plain_flop"])
     parser.add_argument("level", choices=scan_shift.LEVELS)
     parser.add_argument("source", help="folder of the LEVEL/6_final.v netlists")
     parser.add_argument("out", help="folder for the faulty netlists")
@@ -68,6 +68,9 @@ def main():
     elif arguments.fault == "gate_off":
         gates = [name for cell_type, name, _ in design.cells if scan_shift.CLOCK_GATE_CELL.match(cell_type)]
         text = set_pins(text, [(gates[0], "ENA", "1'b0"), (gates[0], "SE", "1'b0")])
+    elif arguments.fault == "plain_flop":
+        # A spare flop renamed like a function register must count as unscanned.
+        text = re.sub(r"\bspare_g00_flop_0\b", "u_plain_flop", text, count=1)
     elif arguments.fault == "truncated":
         text = text[: len(text) // 2]
     elif arguments.fault == "mixed_clocks":

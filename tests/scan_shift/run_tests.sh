@@ -55,6 +55,7 @@ case_run splice        splice       lsh_tile    "chain  0 .*FAIL .*too long" "ch
 case_run scan_enable   scan_enable  lsh_tile    "chain  3 .*FAIL .*pattern not returned"
 case_run gate_off      gate_off     lsh_tile    "chain .*FAIL .*pattern not returned"
 case_run truncated     truncated    lsh_tile    "lsh_tile .*netlist unreadable"
+case_run plain_flop    plain_flop   lsh_tile    "FAIL  flop u_plain_flop .* is not a scan flop"
 
 # Top with the partitions linked in
 case_run top_good      copy         lsh_builder pass
