@@ -225,7 +225,7 @@ project-checks:
 # sources and the ECO's sign-off reports. The merge is the frozen one,
 # reached through its link in the ECO folder.
 ECO_CHECKS := eco-flat-timing eco-scan-shift eco-read-latency eco-bench-4state eco-ir-sum \
-              eco-except-check eco-frame-check
+              eco-except-check eco-frame-check eco-top-layout-check
 
 .PHONY: $(ECO_CHECKS)
 eco-project-checks:

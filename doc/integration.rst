@@ -10,10 +10,10 @@ The graph builder ``lsh_builder`` is delivered to the chip as a hard macro of
 the round tile ``lsh_tile`` and one merge ``lsh_merge`` as hardened partitions,
 and each level is handed off with its own views. Two databases are handed off.
 The frozen database is the signed-off design. The ECO database carries the late
-change to the distance code, which rebuilds the tile and the top and leaves the
-merge as it is. Ports, protocols and registers are those of the Chital-LSH
-Interface Specification, and budgets and floorplan are derived in the
-Chital-LSH Specification.
+change to the distance code, which changes the tile, gives the top the changed
+tile's views and leaves the merge as it is. Ports, protocols and registers are
+those of the Chital-LSH Interface Specification, and budgets and floorplan are
+derived in the Chital-LSH Specification.
 
 Hand-off views
 ==============
@@ -215,6 +215,36 @@ the pin. In func mode the partitions' scan inputs and outputs are false paths.
 The top is timed against the partitions' views, and flat timing across the
 levels checks each path as a whole.
 
+Worst slack
+-----------
+
+The worst slack of each level is given in the following table, setup at SS
+and hold at FF. The levels' figures come from their whole sign-off runs, on
+the layout of commit 823cb8e for the frozen database and on its ECO for the
+ECO database. The flat figures come from the project's flat timing
+(``make flat-timing``) of the same layouts. Total negative slack is zero
+throughout.
+
+===============  =====  ============  ============  ============  ============
+Level            Mode   Frozen setup  Frozen hold   ECO setup     ECO hold
+                        (ps)          (ps)          (ps)          (ps)
+===============  =====  ============  ============  ============  ============
+``lsh_tile``     func   +10.7         +2.6          +8.3          +4.9
+``lsh_tile``     shift  +5,717        +2.6          +5,717        +4.9
+``lsh_merge``    func   +30.1         +9.5          +30.1         +9.5
+``lsh_merge``    shift  +5,800        +9.5          +5,800        +9.5
+``lsh_builder``  func   +112.1        +14.1         +112.1        +14.1
+``lsh_builder``  shift  +4,747        +4.6          +4,747        +4.6
+flat             func   +30.1         +9.9          +30.1         +9.9
+flat             shift  +4,711        +5.9          +4,711        +5.9
+===============  =====  ============  ============  ============  ============
+
+The tile's worst paths are inputs held to the 670 ps partition budget
+(``bc_data[4]`` for setup and ``bc_data[1]`` for hold in the frozen tile,
+``cfg_proj[19]`` for setup in the ECO tile). In place, the same paths keep
+at least +155 ps of setup and +37 ps of hold. Flat, the worst setup paths
+lie in the merge's sort network and the worst hold paths are scan hops.
+
 Clocks
 ======
 
@@ -223,53 +253,100 @@ Insertion delay of each level
 
 Each partition has its own clock tree, and the top's tree reaches a
 partition's clock pin earlier than the top's own registers by the partition's
-insertion delay. The figures of each level alone are given in the following
-table. They come from the sign-off reports of the ``make signoff`` run of
-commit 4003043, at SS in func mode, over the level's own registers.
+insertion delay. Every figure below is the late arrival of the rising clock
+edge at a pin, counted from the level's clock port with the constraints'
+derates, in func mode. The figures come from the clock figures of the
+project's timing checks (``make clock-figures``) on the layout of commit
+823cb8e, the frozen database. The tile's registers include its 32 spare
+flops. The figures of each level alone are given in the following table.
 
-===============  ============  =========================  =========  =========================
-Level            Clock         Mean insertion delay (ps)  Skew (ps)  Spread of port registers
-                                                                     (ps)
-===============  ============  =========================  =========  =========================
-``lsh_tile``     ``clk``       190.8                      13.2       4.4
-``lsh_merge``    ``clk``       156.6                      8.0        2.5
-``lsh_builder``  ``clk``       291.5                      11.9       6.1
-``lsh_builder``  ``ring_clk``  216.3                                 2.2
-===============  ============  =========================  =========  =========================
+===============  ============  ======  =========  ===========  =========  =========
+Level            Clock         Corner  Registers  Range (ps)   Mean (ps)  Skew (ps)
+===============  ============  ======  =========  ===========  =========  =========
+``lsh_tile``     ``clk``       SS      5,738      199.2-211.5  204.4      12.4
+``lsh_merge``    ``clk``       SS      5,108      169.5-176.7  173.4      7.2
+``lsh_builder``  ``clk``       SS      2,322      283.8-293.7  290.2      9.9
+``lsh_builder``  ``ring_clk``  SS      441        197.5-207.6  202.2      10.1
+``lsh_tile``     ``clk``       FF      5,738      120.4-132.5  125.6      12.1
+``lsh_merge``    ``clk``       FF      5,108      95.8-104.1   100.5      8.4
+``lsh_builder``  ``clk``       FF      2,322      161.3-170.8  166.0      9.5
+``lsh_builder``  ``ring_clk``  FF      441        124.7-130.2  127.2      5.5
+===============  ============  ======  =========  ===========  =========  =========
 
-The spread of port registers is the largest distance of a port register's
-arrival from the mean, which the sign-off command limits to 5% of the period.
+The tile's SRAM clock pins are reached at 201.4 to 208.5 ps at SS and 123.0
+to 128.8 ps at FF. The sign-off command times the same trees with its own
+timer and gives mean arrivals about 17 ps earlier at SS (188.4 ps for the
+tile, 156.6 ps for the merge, 273.0 ps for the top's ``clk`` registers and
+194.9 ps for ``ring_clk``), with register skews of 12.0, 8.0 and 10.9 ps. It
+also limits the spread of port registers, the largest distance of a port
+register's arrival from the mean, to 5% of the period (44.6 ps). At SS the
+spread is 5.7 ps for the tile, 2.5 ps for the merge, and 3.5 ps and 4.4 ps
+for the top's ``clk`` and ``ring_clk`` ports.
 
 Flat latencies and skew
 -----------------------
 
 Flat timing reads the three levels' netlists and parasitics together. The
-clock arrivals at the registers of the worst paths that it reports are given
-in the following table. They come from the flat-timing reports
-``shift_SS.rpt`` and ``func_FF.rpt`` of the same ``make signoff`` run of
-commit 4003043. The ``func_SS`` report of that run has since been overwritten,
-so the SS figures are read from shift mode, whose clock tree is the same.
-Early and late arrivals include the 5% OCV derate, and the skew is the capture
-arrival less the launch arrival after removal of the common path's pessimism,
-on the worst hold paths.
+latency at each partition's clock pin is given in the following table, for
+the top alone against the partitions' views and flat.
 
-============  ==========================  ======  ===========  ===========  =========
-Clock         Registers                   Corner  Early (ps)   Late (ps)    Skew (ps)
-============  ==========================  ======  ===========  ===========  =========
-``clk``       ``u_merge``                 SS      265.7-266.8  311.7-312.9  0.4-1.1
-``clk``       ``u_tile2``, ``u_tile3``    SS      260.1-267.6  304.8-313.0
-``clk``       ``u_tile0`` to ``u_tile3``  FF      156.1-166.3  178.0-189.7  4.7-4.8
-``clk``       ``u_merge``                 FF      161.6        188.5        1.2
-``ring_clk``  top ring stations           SS      193.0-196.0  223.0-225.3  6.2-13.5
-``ring_clk``  top ring stations           FF      122.7-124.0  140.7-143.3  4.2-8.0
-============  ==========================  ======  ===========  ===========  =========
+============  ========  ========  ========  ========
+Pin           Alone SS  Flat SS   Alone FF  Flat FF
+============  ========  ========  ========  ========
+u_tile0/clk   93.0      89.8      57.7      54.5
+u_tile1/clk   81.1      79.8      45.4      44.0
+u_tile2/clk   94.9      92.6      59.8      57.4
+u_tile3/clk   98.6      96.3      63.3      60.8
+u_merge/clk   123.9     114.6     72.1      63.9
+============  ========  ========  ========  ========
 
-At SS the midpoint of early and late arrival at the partitions' registers lies
-between about 282 and 290 ps, against the mean of 291.5 ps at the top's own
-registers in the table before, so the top's tree matches the partitions'
-insertion delay. The top's own ``clk`` registers lie on none of the reported
-paths. The table covers only the worst paths and will be replaced by the full
-insertion delay and skew of every level once flat timing reports them.
+The arrivals of ``clk`` at the registers and SRAM clock pins of each place,
+flat, are given in the following table. The top's registers give the same
+figures as alone, and so does ``ring_clk``.
+
+===============  ======  ===========  =========  =========  ===========
+Registers        Corner  Range (ps)   Mean (ps)  Skew (ps)  SRAMs (ps)
+===============  ======  ===========  =========  =========  ===========
+top              SS      283.8-293.7  290.2      9.9
+``u_tile0``      SS      285.3-297.6  290.5      12.4       287.5-294.6
+``u_tile1``      SS      272.5-284.8  277.7      12.4       274.7-281.8
+``u_tile2``      SS      286.5-298.8  291.7      12.4       288.7-295.8
+``u_tile3``      SS      290.3-302.6  295.5      12.4       292.5-299.6
+``u_merge``      SS      270.4-277.6  274.3      7.2
+all 30,382       SS      270.4-302.6  286.5      32.2       274.7-299.6
+top              FF      161.3-170.8  166.0      9.5
+``u_tile0``      FF      175.5-187.6  180.7      12.1       178.1-183.9
+``u_tile1``      FF      162.4-174.4  167.5      12.1       164.9-170.7
+``u_tile2``      FF      177.2-189.3  182.4      12.1       179.8-185.6
+``u_tile3``      FF      180.7-192.8  185.9      12.1       183.3-189.1
+``u_merge``      FF      160.8-169.2  165.5      8.3
+all 30,382       FF      160.8-192.8  175.8      31.9       164.9-189.1
+===============  ======  ===========  =========  =========  ===========
+
+The mean arrivals of the partitions' registers lie between 274.3 ps
+(``u_merge``) and 295.5 ps (``u_tile3``) at SS, against 290.2 ps at the top's
+own registers, so the top's tree matches the partitions' insertion delay to
+within 16 ps. The skew of all registers flat lies between the places, while
+each copy keeps its own skew. Flat timing covers these offsets on every path
+that crosses a boundary, and its worst crossings are +155.6 ps for setup at
+SS and +33.9 ps for hold at FF, both from the top into ``u_tile3``.
+
+Each SRAM's clock pin is compared with the registers that drive its address,
+data and enable pins and with the registers that its read data reaches. The
+following table gives the register's arrival less the SRAM's at SS, for the
+tile alone. Flat, every copy shows the same offsets.
+
+=================================  ==========  ============  ============
+SRAM                               Clock (ps)  Drivers (ps)  Fed (ps)
+=================================  ==========  ============  ============
+u_arrival.u_bank.u_macro           201.4       -0.7 to +3.9  -2.2 to +4.4
+u_result.bank[0].u_sram.u_macro    205.5       -3.4 to +4.3  +1.8 to +4.8
+u_result.bank[1].u_sram.u_macro    204.7       -2.6 to +5.0  +2.6 to +5.6
+u_sorted.bank[0].u_sram.u_macro    208.5       -7.0 to +1.0  -7.0 to -3.2
+u_sorted.bank[1].u_sram.u_macro    202.8       -1.3 to +6.7  -1.3 to +2.5
+=================================  ==========  ============  ============
+
+The ECO database's clock figures are given in section "Late change".
 
 Configuration ring
 ==================
@@ -307,11 +384,11 @@ may be asserted together.
 Scan
 ====
 
-Every flop is a scan flop, and the chains are stitched in the layout. The
-builder has 23 chains on the west-edge ports ``scan_in[22:0]`` and
+Every flop of the function is a scan flop, and the chains are stitched in the
+layout. The builder has 23 chains on the west-edge ports ``scan_in[22:0]`` and
 ``scan_out[22:0]``. The chains are given in the following table, with the
-lengths and polarities measured by the scan shift check of the ``make
-signoff`` run of commit 4003043.
+lengths and polarities measured by the project's scan shift check. The tile's
+spare flops have no scan input and lie on no chain.
 
 ==========  ===============  ============  ================  ==========
 Bits        Owner            Clock         Flops per chain   Polarity
@@ -383,23 +460,25 @@ IR drop
 
 The static IR limit is 3% per rail, split into 1% inside each partition and
 2% in the top, and the drops of the levels add. The drops are given in the
-following table. They come from the sign-off reports of the ``make signoff``
-run of commit 4003043 at TT with the workload activity, and the sum from the
-project's IR sum check on the same reports, which adds the top's drop to the
-worse partition's.
+following table. They come from the whole sign-off runs at TT with the
+workload activity, on the layout of commit 823cb8e for the frozen database
+and on its ECO for the ECO database. The sum is that of the project's IR sum
+check on the same reports, which adds the top's drop to the worse
+partition's.
 
-===============  ==========  ==========  ===========
-Level            VDD         VSS         Limit
-===============  ==========  ==========  ===========
-``lsh_tile``     0.404%      0.429%      1%
-``lsh_merge``    0.326%      0.406%      1%
-``lsh_builder``  0.778%      0.894%      2%
-sum              1.181%      1.322%      3%
-===============  ==========  ==========  ===========
+===============  ==========  ==========  ==========  ==========  ===========
+Level            Frozen VDD  Frozen VSS  ECO VDD     ECO VSS     Limit
+===============  ==========  ==========  ==========  ==========  ===========
+``lsh_tile``     0.413%      0.416%      0.415%      0.417%      1%
+``lsh_merge``    0.326%      0.406%      0.326%      0.406%      1%
+``lsh_builder``  0.777%      0.893%      0.778%      0.894%      2%
+sum              1.191%      1.310%      1.193%      1.311%      3%
+===============  ==========  ==========  ==========  ==========  ===========
 
 The same reports give the power of each level at TT: 47.1 mW for a tile,
-9.7 mW for the merge and 203.2 mW for the builder. The macros account for
-74 mW of the builder's power, which is an estimate.
+9.7 mW for the merge and 203.1 mW for the builder in the frozen database,
+and 47.2 mW and 203.2 mW for the tile and the builder in the ECO database.
+The macros account for 74 mW of the builder's power, which is an estimate.
 
 Keep-outs
 =========
@@ -429,37 +508,140 @@ merge            none beyond the outline
 Partitions route on M1 to M6 and the top on M1 to M7. Clocks use M4 and up,
 and signals M2 and up.
 
+Spare cells
+===========
+
+The tile carries spare cells for the late change and for later metal-only
+fixes, in 32 groups of 13 cells (Chital-LSH Specification, section "Spare
+cells"). The cells of the frozen tile are given in the following table.
+
+==========================  =========  ========  ==========================================
+Cell                        Per group  In tile   Use
+==========================  =========  ========  ==========================================
+``DFFHQNx1``                1          32        register, on no scan chain
+``NAND2x1``, ``NOR2x1``     2 each     64 each   gates
+``AOI21x1``, ``OAI21x1``    1 each     32 each   gates
+``AOI22x1``                 1          32        gate
+``AO22x1``                  1          32        2:1 multiplexer with one of the inverters
+``INVx1``                   2          64        inverters
+``BUFx2``                   1          32        buffer
+``TIELOx1``                 1          32        ties every input of the group low
+==========================  =========  ========  ==========================================
+
+Twenty groups stand in the strip west of the result banks, ten beside each
+bank in two columns of five, and twelve on a 3 by 4 grid over the logic
+between the SRAM columns. Two groups of the grid's eastern column also fall
+inside the strip, so 286 of the 416 cells lie there. The spares were placed
+after timing-driven global placement and legalized with the rest. Gates and
+tie cells are dont_touch. The spare flops are clocked from ``clk`` and belong
+to the tile's clock tree, so the tile's clock figures count 5,738 registers.
+The ECO uses 20 spares from the strip (17 ``INVx1``, one each of ``NAND2x1``,
+``NOR2x1`` and ``OAI21x1``), 5 of them resized, and leaves 396.
+
 Late change
 ===========
 
-The late change replaces the saturating linear distance code by a monotonic
-code with a 4-bit exponent and a 4-bit mantissa. It is an ECO on the
-signed-off tile, which rebuilds the tile and the top. The merge is unchanged,
-and its views in the ECO database are the frozen ones, file for file.
+Change
+------
 
-The ECO database's views stand beside the frozen ones, in
-``build/handoff/eco``, with the same file names. A chip team integrates one
-database or the other as a whole. The ECO keeps the outline and pins of the
-tile and of the top. ``make handoff-eco`` compares each ECO LEF with the
-frozen one, obstructions left out, and fails on any difference in outline or
-pins, supply pins included. The ECO's own sign-off holds the ports, pins, pin
-order, outline, placement and clock tree of the frozen tile and top.
+The late change replaces the saturating linear distance code by a monotonic
+code with a 4-bit exponent and a 4-bit mantissa (Chital-LSH Specification,
+section "Distance code"). It is an ECO on the routed, signed-off tile of
+commit 823cb8e and changes only the tile's distance encoder. The changes are
+given in the following table.
+
+==========================  ======  =========================================
+Change                      Count   Cells
+==========================  ======  =========================================
+cells added                 682     566 encoder gates, 116 input buffers
+spare cells used            20      taken from the strip, 5 of them resized
+cells removed               329     old encoder gates and repair buffers
+cells moved                 0
+nets rerouted               1,375
+==========================  ======  =========================================
+
+The tile keeps its ports, pins, pin order, outline, placement and clock
+tree, which the ECO's sign-off checks against the frozen tile, and its LEF
+is byte-identical to the frozen one. The top takes the changed tile's views
+as they stand, so its own layout (its DEF) is byte-identical to the frozen
+top's, and a layout comparison (``make eco-top-layout-check``) stands in for
+the sign-off's check against the frozen top. The merge is unchanged.
+
+ECO database
+------------
+
+The ECO's results are in ``build/eco``. The views of the changed tile (GDS,
+LEF, Liberty at SS, TT and FF, netlist and SPEF) are in
+``build/eco/lsh_tile``, the top's layout, netlist and SPEF in
+``build/eco/lsh_builder``, and ``build/eco/lsh_merge`` links to the frozen
+merge. ``make handoff-eco`` writes the ECO database from them to
+``build/handoff/eco``, beside the frozen database and with the same file
+names. A chip team integrates one database or the other as a whole. The
+hand-off compares each ECO LEF with the frozen one, obstructions left out,
+and fails on any difference in outline or pins, supply pins included.
+
+The sign-off figures that the ECO changes are given in the following table.
+Both tiles give SIGNOFF PASS. The top's and the merge's slack, and flat
+timing, are those of the frozen database (section "Worst slack").
+
+===============================  ===========  ===========
+Figure                           Frozen       ECO
+===============================  ===========  ===========
+tile setup slack, func SS        +10.7 ps     +8.3 ps
+tile hold slack, func FF         +2.6 ps      +4.9 ps
+tile clock skew                  12.0 ps      15.5 ps
+tile spread of port registers    5.7 ps       9.9 ps
+tile placed cells                30,188       30,541
+tile cell area                   4,713.9 um2  4,749.2 um2
+tile wire length                 202,943 um   211,715 um
+tile power at TT                 47.13 mW     47.17 mW
+builder power at TT              203.09 mW    203.23 mW
+tile DRC and router violations   0            0
+===============================  ===========  ===========
+
+The ECO's clock figures differ from the frozen ones only inside the tile,
+because the top's tree and the merge are unchanged. The partition clock
+pins keep the latencies of section "Flat latencies and skew". The changed
+figures are given in the following table, from ``make clock-figures`` on the
+ECO database.
+
+===============  ======  ===========  =========  =========  ===========
+Registers        Corner  Range (ps)   Mean (ps)  Skew (ps)  SRAMs (ps)
+===============  ======  ===========  =========  =========  ===========
+tile alone       SS      199.6-216.4  205.2      16.7       201.9-209.3
+``u_tile0``      SS      285.7-302.5  291.3      16.7       288.0-295.4
+``u_tile1``      SS      272.9-289.7  278.5      16.7       275.2-282.6
+``u_tile2``      SS      286.9-303.7  292.5      16.7       289.2-296.6
+``u_tile3``      SS      290.7-307.5  296.3      16.7       293.1-300.4
+all 30,382       SS      270.4-307.5  287.1      37.0       275.2-300.4
+tile alone       FF      120.7-133.5  126.1      12.8       123.3-129.3
+``u_tile0``      FF      175.8-188.5  181.1      12.8       178.4-184.4
+``u_tile1``      FF      162.6-175.4  168.0      12.8       165.2-171.2
+``u_tile2``      FF      177.5-190.3  182.9      12.8       180.1-186.1
+``u_tile3``      FF      181.0-193.8  186.4      12.8       183.6-189.6
+all 30,382       FF      160.8-193.8  176.2      32.9       165.2-189.6
+===============  ======  ===========  =========  =========  ===========
+
+The latest register of the tile is now a register of the window's list,
+4.9 ps later at SS than before. The result banks' clock pins moved to
+208.2 and 208.0 ps at SS, and their registers now lie -5.5 to +6.7 ps from
+them on the driving side and -0.2 to +6.8 ps on the side they feed. The
+other SRAMs moved by less than 1 ps. Flat, the worst crossings are +151.9 ps
+for setup and +34.7 ps for hold at FF, both from the top into ``u_tile3``.
 
 Open items
 ==========
 
 The following items are open.
 
-* The ECO database has not been built, so ``make handoff-eco`` and
-  ``make handoff`` stop at the missing ECO results. The ECO's timing before
-  and after the change is open with it.
-* The clock table of flat timing covers only the worst reported paths, and
-  its SS figures come from shift mode. It will be replaced once flat timing
-  reports the insertion delay and skew of every level.
+* The ECO database has not yet been written to ``build/handoff/eco`` from
+  these results.
+* The scan chain lengths were last measured on the netlists before the spare
+  cells. The spare flops have no scan input, so the lengths hold, but the
+  scan shift check has not been repeated on the current netlists.
 * Two mutants survive the testbench. One is a term in the merge's event queue
   that only a third pending event reaches, which the protocol excludes. The
   other is a queue bound in the top's adjacency output that no stall tried so
   far reaches.
-* The comparator function of the window search is repeated in four files.
 * Timing through the SRAMs and the macros' power remain estimates until the
   macros have views at SS and FF.

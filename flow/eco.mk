@@ -86,7 +86,7 @@ eco:      eco-tile eco-top
 # the ECO stage's change list, and must match it.
 ECO_EXCEPT := signoff/lsh_tile_eco.frozen.toml
 
-.PHONY: eco-except eco-except-check eco-frame-check
+.PHONY: eco-except eco-except-check eco-frame-check eco-top-layout-check
 eco-except: $(ECO_TILE)/eco_changes.txt
 	$(PYTHON) flow/eco_except.py $< $(ECO_EXCEPT)
 
@@ -96,3 +96,7 @@ eco-except-check: $(ECO_TILE)/eco_changes.txt
 # The changed tile's LEF must give the frozen outline and pins exactly.
 eco-frame-check: $(ECO_TILE)/lsh_tile.lef $(BUILD)/lsh_tile/lsh_tile.lef
 	flow/lef_frame_check.sh $(BUILD)/lsh_tile/lsh_tile.lef $(ECO_TILE)/lsh_tile.lef $(ECO_TILE)/lef_frame.diff
+
+# The ECO top is the frozen top's layout with new views, byte for byte.
+eco-top-layout-check: $(ECO_TOP)/6_final.def $(BUILD)/lsh_builder/6_final.def
+	flow/same_layout_check.sh $(BUILD)/lsh_builder/6_final.def $(ECO_TOP)/6_final.def

@@ -62,5 +62,14 @@ for case in good moved empty; do
     expect frame_$case $wanted flow/lef_frame_check.sh "$work/frozen/lsh_tile.lef" "$work/$case/lsh_tile.lef"
 done
 
+# Same top layout
+printf 'VERSION 5.8 ;\nDESIGN lsh_builder ;\nDIEAREA ( 0 0 ) ( 444312 177660 ) ;\nEND DESIGN\n' > "$work/top.def"
+cp "$work/top.def" "$work/top_same.def"
+sed 's/444312/444313/' "$work/top.def" > "$work/top_moved.def"
+: > "$work/top_empty.def"
+expect layout_same  pass flow/same_layout_check.sh "$work/top.def" "$work/top_same.def"
+expect layout_moved fail flow/same_layout_check.sh "$work/top.def" "$work/top_moved.def"
+expect layout_empty fail flow/same_layout_check.sh "$work/top_empty.def" "$work/top_empty.def"
+
 echo "eco tests: $failures failed"
 [ $failures -eq 0 ]
