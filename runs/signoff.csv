@@ -10,14 +10,33 @@ lsh_builder,die_area_um2,78936.5
 lsh_builder,event_overhead_cycles,0
 lsh_builder,excepted_endpoints,1042
 lsh_builder,exceptions,10
-lsh_builder,hold_slack_ns,0.012049
+lsh_builder,hold_slack_ns,0.004564
 lsh_builder,max_delays_ns,10.8929
 lsh_builder,period_ns,0.892857
 lsh_builder,power_mw,203.202
-lsh_builder,setup_slack_ns,0.076908
+lsh_builder,setup_slack_ns,0.112137
 lsh_builder,synth_cells,7838
 lsh_builder,timed_endpoints,12735
 lsh_builder,wire_length_um,118159
+lsh_builder_eco,bench_cycles,14578
+lsh_builder_eco,bench_cycles_per_event,1024
+lsh_builder_eco,bench_lanes,3
+lsh_builder_eco,bench_traffic_end_ns,12999
+lsh_builder_eco,bench_traffic_start_ns,4905
+lsh_builder_eco,cell_area_um2,1997.17
+lsh_builder_eco,core_area_um2,77597.7
+lsh_builder_eco,die_area_um2,78936.5
+lsh_builder_eco,event_overhead_cycles,0
+lsh_builder_eco,excepted_endpoints,1042
+lsh_builder_eco,exceptions,10
+lsh_builder_eco,hold_slack_ns,0.004564
+lsh_builder_eco,max_delays_ns,10.8929
+lsh_builder_eco,period_ns,0.892857
+lsh_builder_eco,power_mw,203.231
+lsh_builder_eco,setup_slack_ns,0.112137
+lsh_builder_eco,synth_cells,7838
+lsh_builder_eco,timed_endpoints,12735
+lsh_builder_eco,wire_length_um,118943
 lsh_merge,bench_cycles,14578
 lsh_merge,bench_cycles_per_event,1024
 lsh_merge,bench_lanes,3
@@ -52,3 +71,20 @@ lsh_tile,setup_slack_ns,0.0057
 lsh_tile,synth_cells,26772
 lsh_tile,timed_endpoints,23544
 lsh_tile,wire_length_um,205663
+lsh_tile_eco,bench_cycles,14578
+lsh_tile_eco,bench_cycles_per_event,1024
+lsh_tile_eco,bench_lanes,3
+lsh_tile_eco,bench_traffic_end_ns,12999
+lsh_tile_eco,bench_traffic_start_ns,4905
+lsh_tile_eco,cell_area_um2,4749.2
+lsh_tile_eco,core_area_um2,13560.5
+lsh_tile_eco,die_area_um2,14086.2
+lsh_tile_eco,excepted_endpoints,8
+lsh_tile_eco,exceptions,4
+lsh_tile_eco,hold_slack_ns,0.004904
+lsh_tile_eco,period_ns,0.892857
+lsh_tile_eco,power_mw,47.167
+lsh_tile_eco,setup_slack_ns,0.008254
+lsh_tile_eco,synth_cells,27064
+lsh_tile_eco,timed_endpoints,23544
+lsh_tile_eco,wire_length_um,211715
