@@ -75,7 +75,7 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_TILE)/6_final.gds $(BUILD)/
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: eco eco-tile eco-top
-eco-tile: $(ECO_TILE)/6_final.gds $(ECO_TILE_VIEWS) $(ECO_TILE)/6_final.png
+eco-tile: $(ECO_TILE)/6_final.gds $(ECO_TILE_VIEWS) $(ECO_TILE)/6_final.png $(ECO_TILE)/eco_strip.png
 eco-top:  $(ECO_TOP)/6_final.gds
 eco:      eco-tile eco-top
 
@@ -100,3 +100,12 @@ eco-frame-check: $(ECO_TILE)/lsh_tile.lef $(BUILD)/lsh_tile/lsh_tile.lef
 # The ECO top is the frozen top's layout with new views, byte for byte.
 eco-top-layout-check: $(ECO_TOP)/6_final.def $(BUILD)/lsh_builder/6_final.def
 	flow/same_layout_check.sh $(BUILD)/lsh_builder/6_final.def $(ECO_TOP)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+IMAGE_GUI_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -gui
+
+$(ECO_TILE)/eco_strip.png: $(ECO_TILE)/6_final.def flow/image_eco.tcl
+	BUILD_DIR=$(ECO_TILE) $(IMAGE_GUI_RUN) flow/image_eco.tcl > $(ECO_TILE)/image_eco.log 2>&1
+	@test -s $@

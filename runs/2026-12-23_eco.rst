@@ -81,6 +81,15 @@ Run 5 is the ECO as committed:
 4. The change
 =============
 
+The picture below shows the east half of the ECO tile beside the two result
+banks, drawn by ``flow/image_eco.tcl`` from the ECO tile's DEF: the added
+cells in green and the spare cells in yellow. The cone stands in the strip
+between the banks' write data pins, and the input buffers lie beside the
+list registers to the west.
+
+.. image:: lsh_tile_eco_strip.png
+   :width: 60%
+
 The ECO's changes are given in the following table. The sign-off
 ``frozen`` check counted them on the final layout, and the ECO stage's
 change list gives the kinds.
