@@ -807,16 +807,21 @@ truncation ties in the new one.
 Sign-off
 ========
 
-The sign-off levels are listed in the following table. Each has its sign-off
-configuration with locked limits, and the late change later adds one of its own.
+The sign-off configurations are listed in the following table. Each has
+locked limits. The two configurations of the late change hold the same
+limits as the frozen levels, with a ``[frozen]`` table that keeps ports,
+pins, pin order, outline, placement and the clock tree of their start
+database.
 
-===============  ==============================  ===================
-Level            Modes                           Clocks
-===============  ==============================  ===================
-``lsh_tile``     ``func``, ``shift``             ``clk``
-``lsh_merge``    ``func``, ``shift``             ``clk``
-``lsh_builder``  ``func``, ``shift``             ``clk``, ``ring_clk``
-===============  ==============================  ===================
+===================  ===================  =====================  ======================
+Configuration        Modes                Clocks                 Start database
+===================  ===================  =====================  ======================
+``lsh_tile``         ``func``, ``shift``  ``clk``                none
+``lsh_merge``        ``func``, ``shift``  ``clk``                none
+``lsh_builder``      ``func``, ``shift``  ``clk``, ``ring_clk``  none
+``lsh_tile_eco``     ``func``, ``shift``  ``clk``                frozen ``lsh_tile``
+``lsh_builder_eco``  ``func``, ``shift``  ``clk``, ``ring_clk``  frozen ``lsh_builder``
+===================  ===================  =====================  ======================
 
 The project's own scripts measure what the sign-off command does not:
 
@@ -829,4 +834,9 @@ The project's own scripts measure what the sign-off command does not:
 * the SLVT share,
 * the result read latency,
 * the sum of the levels' IR drops,
-* the throughput goal, from the workload run's figures.
+* the throughput goal, from the workload run's figures,
+* the spare cells' count, mix, places and ties,
+* the worst paths and the clock figures of each level and flat,
+* for the late change, the ECO tile's LEF frame against the frozen tile's,
+  the ECO top's layout against the frozen top's, and the removed cells
+  against the sign-off's exceptions.
