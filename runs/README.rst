@@ -10,24 +10,28 @@ ideal clocks. Figures are the flow's own reports (``build/LEVEL/reports``)
 unless the sign-off command is named. Area is standard-cell area without
 macros.
 
-==========  ========  ===========  ==========  ========  ========  ========  =====  ========  =============================
-Commit      Level     Stage        WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC    Area um2  Record
-==========  ========  ===========  ==========  ========  ========  ========  =====  ========  =============================
-b5f2596     tile      synthesis    -87.9       -16,677   n/a       n/a       n/a    n/a       2026-12-22_lane_count
-edbb3e9     tile      placement    +41.6       0         n/a       n/a       n/a    4,574     2026-12-22_first_placement
-edbb3e9     merge     placement    +16.6       0         n/a       n/a       n/a    3,288     2026-12-22_first_placement
-edbb3e9     top       placement    +84.2       0         n/a       n/a       n/a    1,747     2026-12-22_first_placement
-8b9719b     tile      placement    +39.6       0         n/a       n/a       n/a    4,568     2026-12-22_first_placement
-8b9719b     merge     placement    +12.3       0         n/a       n/a       n/a    3,288     2026-12-22_first_placement
-8b9719b     top       placement    +168.8      0         n/a       n/a       n/a    1,747     2026-12-22_first_placement
-69e3f46     tile      final        +9.5        0         +5.1      0         5      4,697     2026-12-23_first_full_pass
-69e3f46     merge     final        +28.5       0         +9.9      0         0      3,387     2026-12-23_first_full_pass
-69e3f46     top       final        -1.1        -1.1      +10.0     0         0      1,956     2026-12-23_first_full_pass
-6f3de25     tile      final        +7.4        0         +3.6      0         0      4,661     2026-12-23_first_full_pass
-6f3de25     merge     final        +28.5       0         +9.9      0         0      3,387     2026-12-23_first_full_pass
-6f3de25     top       final        +40.3       0         +12.7     0         0      1,973     2026-12-23_first_full_pass
-3a61116     top       final        +102.9      0         +14.1     0         0      1,979     2026-12-23_top_grid
-==========  ========  ===========  ==========  ========  ========  ========  =====  ========  =============================
+==========  ========  ===========  ==========  ========  =========  ========  =====  ========  =============================
+Commit      Level     Stage        WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area um2  Record
+==========  ========  ===========  ==========  ========  =========  ========  =====  ========  =============================
+b5f2596     tile      synthesis    -87.9       -16,677   n/a        n/a       n/a    n/a       2026-12-22_lane_count
+edbb3e9     tile      placement    +41.6       0         n/a        n/a       n/a    4,574     2026-12-22_first_placement
+edbb3e9     merge     placement    +16.6       0         n/a        n/a       n/a    3,288     2026-12-22_first_placement
+edbb3e9     top       placement    +84.2       0         n/a        n/a       n/a    1,747     2026-12-22_first_placement
+8b9719b     tile      placement    +39.6       0         n/a        n/a       n/a    4,568     2026-12-22_first_placement
+8b9719b     merge     placement    +12.3       0         n/a        n/a       n/a    3,288     2026-12-22_first_placement
+8b9719b     top       placement    +168.8      0         n/a        n/a       n/a    1,747     2026-12-22_first_placement
+69e3f46     tile      final        +9.5        0         +5.1       0         5      4,697     2026-12-23_first_full_pass
+69e3f46     merge     final        +28.5       0         +9.9       0         0      3,387     2026-12-23_first_full_pass
+69e3f46     top       final        -1.1        -1.1      +10.0      0         0      1,956     2026-12-23_first_full_pass
+6f3de25     tile      final        +7.4        0         +3.6       0         0      4,661     2026-12-23_first_full_pass
+6f3de25     merge     final        +28.5       0         +9.9       0         0      3,387     2026-12-23_first_full_pass
+6f3de25     top       final        +40.3       0         +12.7      0         0      1,973     2026-12-23_first_full_pass
+3a61116     top       final        +102.9      0         +14.1      0         0      1,979     2026-12-23_top_grid
+a4d7ced     tile      final        +12.3       0         +1.0       0         0      4,671     2026-12-23_spare_cells
+a4d7ced     top       final        +106.9      0         +14.5      0         0      1,997     2026-12-23_spare_cells
+823cb8e     tile ECO  ECO          +9.7        0         +2.5       n/a       0      4,706     2026-12-23_eco
+823cb8e     top ECO   ECO          +106.9      0         +14.5      n/a       0      1,997     2026-12-23_eco
+==========  ========  ===========  ==========  ========  =========  ========  =====  ========  =============================
 
 RTL freeze
 ==========
@@ -35,6 +39,9 @@ RTL freeze
 The RTL is frozen from commit b1dacdb on. Every later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a failing
 test, and is made on a copy as a patch where it belongs to the late change.
+Since then only commit 36d6357 changed the text of ``rtl/``: it moved the
+window's comparator function into one included file, and synthesis gives
+byte-identical netlists of all three levels before and after.
 The outlines that the frozen RTL gives at the specification's starting
 utilization (53% in the tile, 50% in the merge) and 2.5:1 are listed in the
 following table. They are measured on the final layouts.
@@ -78,3 +85,39 @@ the floorplan, scan and SLVT checks of all three levels and the IR sum
 levels (28, 27 and 30 checks, the record check now included) and passed
 every one of the project's checks, in 28 minutes on 8 threads. The excerpt
 is in ``2026-12-23_make_signoff.txt``.
+
+Closure and late change
+=======================
+
+The frozen tile got its spare cells (``2026-12-23_spare_cells``), the late
+change was taken as an ECO on it (``2026-12-23_eco``), and the worst paths
+and clock figures of both databases were recorded
+(``2026-12-23_worst_paths``). ``make signoff`` was then run in one piece from
+a clean checkout of commit fe2c2db (tag ``v1.0``), followed by ``make handoff`` and
+``make release``. Its verdicts are given in the following table, and the
+excerpt is in ``2026-12-23_release.txt``.
+
+===================  ================  ===================  ==========  =========  =========  =======
+Configuration        make signoff      --release            Setup (ps)  Hold (ps)  Power      IR drop
+===================  ================  ===================  ==========  =========  =========  =======
+``lsh_tile``         PASS (29)         PASS                 +10.7       +2.6       47.13 mW   0.42%
+``lsh_merge``        PASS (28)         PASS                 +30.1       +9.5       9.74 mW    0.41%
+``lsh_builder``      OPEN (29 passed)  FAIL: goals          +112.1      +4.6       203.09 mW  0.89%
+``lsh_tile_eco``     PASS (30)         PASS                 +8.3        +4.9       47.17 mW   0.42%
+``lsh_builder_eco``  OPEN (29 passed)  FAIL: frozen, goals  +112.1      +4.6       203.23 mW  0.89%
+===================  ================  ===================  ==========  =========  =========  =======
+
+The top-level configurations stay open on two items of ``signoff/pending``.
+The locked aspect-ratio goal names the figures ``width_um`` and
+``height_um``, which the sign-off command does not measure, so it errors; the
+die is 2.501:1 by the floorplan check. The frozen check of the ECO top stops
+because its DEF equals the frozen top's byte for byte, which
+``make eco-top-layout-check`` confirms. A release run allows no open item, so
+both top-level configurations fail it on those items alone. Every project
+check passed on both databases: flat timing (func SS setup +30.1 ps, FF hold
++9.9 ps, shift FF hold +5.9 ps), scan shift through all 23 chains, read
+latency 4 cycles, the four-state runs, the IR sums (1.19% and 1.31% frozen,
+1.19% and 1.31% with the ECO tile), the floorplan, scan, spare and SLVT
+checks, the ECO's exception list, the ECO tile's LEF frame and the ECO top's
+layout.
+

@@ -16,81 +16,119 @@ with 20 SRAM macros, as a top with two hardened partition types.
 ![Placed top level](runs/lsh_builder_layout.png)
 
 The specification is in `doc/` (reStructuredText): `spec.rst` (function,
-schedule, floorplan, clocking, power, budgets), `interface.rst` (ports,
-protocols and registers), `design_review.rst` (the review table).
+distance codes, schedule, floorplan, spare cells, clocking, power, budgets,
+late change), `interface.rst` (ports, protocols and registers),
+`design_review.rst` (the review table) and `integration.rst` (the
+integration notes of the hand-off).
 
 ## Status
 
-The frozen design is signed off: `make signoff` from a clean checkout of
-commit 4003043 rebuilt every level to GDS, and the whole run of the sign-off
-command gave SIGNOFF PASS at `lsh_tile`, `lsh_merge` and `lsh_builder`, with
-every one of the project's own checks passing (excerpt in
-`runs/2026-12-23_make_signoff.txt`). The RTL is frozen from commit b1dacdb
-(section "RTL freeze" of `runs/README.rst`). The late change to the distance code (an ECO on the
-signed-off tile) has not been started, so the hand-off's second database and
-the ECO's timing before and after are still open.
+Release 1.0 is commit fe2c2db (tag `v1.0`). `make signoff` from a clean
+checkout of it rebuilt every level to GDS, the late change's ECO included,
+and ran the whole sign-off of all five configurations and every one of the project's
+checks on both databases, in 50 minutes on 8 threads. `make handoff` and
+`make release` followed in the same checkout (excerpt in
+`runs/2026-12-23_release.txt`). The figures below come from that run. The
+commits after fe2c2db change only documents, run records, the tool notes
+and the ECO picture's rule.
 
-| Level | Whole sign-off run | Open items |
+| Configuration | Verdict | Open items |
 |---|---|---|
 | `lsh_tile` | SIGNOFF PASS | none |
 | `lsh_merge` | SIGNOFF PASS | none |
-| `lsh_builder` | SIGNOFF PASS | none |
+| `lsh_builder` | SIGNOFF OPEN | `goals:aspect_ratio`, a locked goal that names unmeasured figures |
+| `lsh_tile_eco` | SIGNOFF PASS | none |
+| `lsh_builder_eco` | SIGNOFF OPEN | `goals:aspect_ratio` as above; `frozen`, a fault of the sign-off command |
 
-The figures below come from the whole sign-off runs and the project's own
-checks on the build of commit e3ddf40 (the freeze's RTL and flow; the top's
-run was repeated after the testbench fix of commit f6c009a). The clean
-`make signoff` of commit 4003043 gave the same slack, power and drop figures
-within the 2% of `runs/signoff.csv`.
+So the partitions are signed off in both databases, and the two top-level
+configurations are not: each passes every check but the items that stand in
+`signoff/pending`.
 
-Open items besides the late change:
+- The locked aspect-ratio goal divides the figures `width_um` and
+  `height_um`, which the sign-off command does not measure (it gives
+  `die_width_um` and `die_height_um`), so the goal cannot be evaluated.
+  The die is 444.312 x 177.660 um, 2.501:1, which the project's floorplan
+  check measures and passes.
+- The ECO top takes the changed tile's views as they stand, so its DEF
+  equals the frozen top's byte for byte, and the sign-off's frozen check
+  stops with "frozen.start is the final layout itself" instead of
+  comparing. `make eco-top-layout-check` stands in and finds the two DEFs
+  identical.
 
-- Two mutants survive the testbench: in the merge's event queue a term that
-  only a third pending event reaches, which the protocol excludes, and in the
-  top's adjacency output a queue bound that no stall tried so far reaches.
-- The comparator function of the window search is repeated in four files.
+The RTL is frozen from commit b1dacdb. Since then its text changed only
+where the window's comparator moved into one included file (commit 36d6357),
+which leaves every level's netlist byte-identical. The late change is the
+patch set in `eco/`, applied by make to a copy in `build/eco/src`.
+
+Open items besides the pending rows:
+
+- Ten mutants of the sign-off runs survive (four in the tile, one in the
+  merge, five more at the top), above every mutation limit. Nine change
+  nothing that the ports show under the interface protocol: two only move
+  the cycle in which `hit_ready` rises (the input skid's count), and seven
+  change registers whose values are unused or flushed (a reset value
+  overwritten before use, a read-data register loaded outside the merge's
+  read cycles, a second commit that loads the core copies one cycle
+  earlier, a redundant last-hit test). The tenth, in the merge's event
+  queue, is reached only by a third pending event, which the protocol
+  excludes; `make bench` binds a check into every run that no such event
+  occurs, and it never fires.
+- Macro timing and power rest on the SRAMs' typical-only views, derated by
+  10%, so those figures are estimates.
 
 ## Targets and results
 
-Each target of the statement of work is listed with its measured result.
+Each target of the statement of work is listed with its measured result,
+for the frozen database and, where the late change moves it, for the ECO.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core clock, setup at SS with OCV | 892.857 ps (1.12 GHz) | tile +5.7 ps, merge +30.1 ps, top +76.9 ps, flat +30.1 ps | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF | 8 ps uncertainty | tile +3.1 ps, merge +9.5 ps, top +12.0 ps, flat +9.5 ps | sign-off `slack`; `make flat-timing` |
-| ring clock and scan shift | 20 ns and 10 ns | met in every mode and corner | sign-off `slack` |
-| I/O budgets | 400 ps in, 450 ps out, 9 ns ring | constrained as stated | sign-off `sdc` |
-| outline | 2.5:1 | 444.3 x 177.7 um, 2.501:1 | `checks/floorplan_targets.tcl` |
-| starting utilization | tile 53%, merge 50% | 53.0% and 50.0% at the floorplan | `checks/floorplan_targets.tcl` |
-| channels between partitions | at most 12 um | 6.48 to 6.74 um | `checks/floorplan_targets.tcl` |
-| pins | frozen order north, ring and scan west | 181 stream pins in order on the north edge, ring and scan pins on the west edge | `checks/floorplan_targets.tcl` |
-| routing layers | partitions M1-M6, top M7, M8/M9 power | held | sign-off `routing` |
-| SLVT share | at most 25% | tile 3.9%, merge 4.4%, top 5.0% | `checks/slvt_share.tcl` |
-| static IR drop per rail | 1% per partition, 2% top, 3% in all | tile 0.43%, merge 0.41%, top 0.89%, top plus tile 1.32% | sign-off `ir`; `checks/ir_sum.py` |
-| result read latency | at most 6 cycles | 4 cycles | `tb/unit/lsh_read_latency_tb.sv` |
-| throughput | cycles per event - 3072/LANES at most 32 | 1,024 cycles at 3 lanes, overhead 0 | testbench `workload` run |
-| scan chains | about 1,500 flops each | 23 chains, 441 to 1,427 flops | `checks/scan_shift.py` |
-| size | about 125,000 cells, 20 SRAMs | 133,869 cells at synthesis (tile 26,772, merge 18,943, top 7,838), 20 SRAMs | sign-off `size` |
+| Target | Limit | Frozen | ECO | Source |
+|---|---|---|---|---|
+| core clock, setup at SS with OCV | 892.857 ps (1.12 GHz) | tile +10.7 ps, merge +30.1 ps, top +112.1 ps, flat +30.1 ps | tile +8.3 ps, top +112.1 ps, flat +30.1 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF | 8 ps uncertainty | tile +2.6 ps, merge +9.5 ps, top +4.6 ps, flat +5.9 ps | tile +4.9 ps, top +4.6 ps, flat +5.9 ps | sign-off `slack`; `make flat-timing` |
+| encoder paths into the result banks | met | +177.3 ps | +101.6 ps | ECO stage report |
+| ring clock and scan shift | 20 ns and 10 ns | met in every mode and corner | met | sign-off `slack` |
+| I/O budgets | 400 ps in, 450 ps out, 9 ns ring | constrained as stated | same | sign-off `sdc` |
+| outline | die area goals, 2.5:1 | top 78,936 um2 (at most 78,940), tile 14,086 (14,090), merge 6,020 (6,025); 444.3 x 177.7 um, 2.501:1 | unchanged, LEF and top DEF byte-identical | sign-off `goals`; `checks/floorplan_targets.tcl` |
+| starting utilization | tile 53%, merge 50% | 53.0% and 50.0% at the floorplan | unchanged | `checks/floorplan_targets.tcl` |
+| channels between partitions | at most 12 um | 6.48 to 6.74 um | unchanged | `checks/floorplan_targets.tcl` |
+| pins | frozen order north, ring and scan west | 181 stream pins in order on the north edge, ring and scan pins on the west edge | unchanged | `checks/floorplan_targets.tcl`; sign-off `frozen` |
+| routing layers | partitions M1-M6, top M7, M8/M9 power | held | held | sign-off `routing` |
+| SLVT share | at most 25% | tile 5.8%, merge 4.4%, top 4.6% | tile 6.2% | stage reports of the final layouts |
+| static IR drop per rail | 1% per partition, 2% top, 3% in all | tile 0.42%, merge 0.41%, top 0.89%, top plus tile 1.31% | tile 0.42%, top 0.89%, sum 1.31% | sign-off `ir`; `checks/ir_sum.py` |
+| power at TT | none | tile 47.13 mW, merge 9.74 mW, top 203.09 mW | tile 47.17 mW, top 203.23 mW | sign-off `power` |
+| result read latency | at most 6 cycles | 4 cycles | 4 cycles | `tb/unit/lsh_read_latency_tb.sv` |
+| throughput | cycles per event - 3072/LANES at most 32 | 1,024 cycles at 3 lanes, overhead 0 | same | testbench `workload` run |
+| scan chains | about 1,500 flops each | 23 chains, 441 to 1,427 flops | same | `checks/scan_shift.py` |
+| size | about 125,000 cells, 20 SRAMs | 133,869 function cells at synthesis (tile 26,772, merge 18,943, top 7,838), 20 SRAMs | tile 27,064 | sign-off `size` |
+| spare cells | 1 to 2% of the tile | 416 per tile (1.4%), 286 in the strip beside the result banks | 20 used by the ECO | `checks/floorplan_targets.tcl` |
 
-Macro timing and power rest on the SRAMs' typical-only views, derated by
-10%, so those figures are estimates.
+The ECO added 682 cells to each tile (566 encoder gates and 116 input
+buffers), used 20 spares, removed the old encoder's 329 cells and moved no
+other cell (`runs/2026-12-23_eco.rst`).
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model test,
-the sign-off command's lock, design and bench checks on each level, the tile
-through placement with the integration gate, equivalence of the placed tile
-against the RTL, the early sign-off of every level, and the project's own
-floorplan, scan and SLVT checks with their tests on faulty inputs.
+the sign-off command's lock, design, bench, coverage and mutant checks on
+each level and its lock, design and bench checks on the two ECO
+configurations, the tile through placement with the integration gate,
+equivalence of the placed tile against the RTL, the early sign-off of every
+level, and the project's own floorplan, scan, SLVT and ECO checks with their
+tests on faulty inputs.
 
 | Command | What it does |
 |---|---|
 | `make model-test` | reference model against its second formulation |
-| `make bench` | every run of the top-level testbench, two-state |
+| `make bench` | every run of the top-level testbench, two-state, with the merge queue check bound in |
 | `make bench-4state` | testbench runs in the four-state simulator |
-| `make unit` | unit testbenches (window at 3, 4 and 6 lanes, tile, merge, ring) |
+| `make unit` | unit testbenches (window at 3, 4 and 6 lanes, tile, merge, ring, read latency) |
 | `make synth` / `place` | synthesis and layout of each level through placement |
-| `make signoff` | every level to GDS, each level's whole sign-off run, the project's checks |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make eco-src`, `eco-bench` | the late change's patched sources in `build/eco/src` and their testbench runs |
+| `make eco` | the ECO on the routed tile and the top with the changed tile, to GDS and views |
+| `make signoff` | every level to GDS, the ECO, all five sign-off runs, the project's checks on both databases |
+| `make release` | every configuration against the sign-off's release bars, after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC per mode of each level and database in `build/handoff/{frozen,eco}/` |
+| `make worst-paths`, `clock-figures` | worst paths and clock figures of each level and flat |
 | `make ci` | the checks of continuous integration |
 
 The project needs the sign-off command `signoff` (its checks decide what is
@@ -103,14 +141,16 @@ simulation and equivalence tools and their versions are listed in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog RTL, one module per file |
+| `rtl/` | Verilog RTL, one module per file, and the window's shared comparator |
 | `sim/` | behavioural models of the SRAM macros and the clock-gate cell |
-| `tb/` | top-level testbench; `tb/unit/` unit testbenches |
+| `tb/` | top-level testbench and the merge queue check; `tb/unit/` unit testbenches |
 | `model/` | reference model and the generator of the test cases |
 | `tests/` | test cases (`cases/`) and the inputs of the project's own checks |
 | `constraints/` | SDC per level, for the func and shift modes |
-| `flow/` | layout stages (OpenROAD commands) and their make rules |
-| `checks/` | the project's own floorplan, scan and SLVT checks |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations per level |
-| `runs/` | run table, run records and layout pictures |
+| `flow/` | layout stages, the spare cells, the ECO stages and hand-off views (OpenROAD commands), and their make rules |
+| `eco/` | the late change's patches and the rules of its source copy |
+| `checks/` | the project's own floorplan, scan, SLVT, timing, clock and IR checks |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations, with the pending list |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | tool commands, synthesis script and tool versions |
