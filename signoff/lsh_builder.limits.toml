@@ -65,6 +65,6 @@ max = 78940
 
 [[goal]]
 figure = "aspect_ratio"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 2.49
 max = 2.51

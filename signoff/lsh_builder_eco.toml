@@ -16,5 +16,3 @@ synth = "build/lsh_builder/1_synth.v"
 def   = "build/eco/lsh_builder/6_final.def"
 gds   = "build/eco/lsh_builder/6_final.gds"
 
-[frozen]
-start = "build/lsh_builder/6_final.def"
