@@ -195,13 +195,14 @@ ci:
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS, the late change on the routed tile and top, each
-# configuration's whole sign-off run (partitions first, one run at a time)
-# and the project's own checks on both databases. Runs outside CI.
+# Every level to GDS, the late change on the routed tile and top, the spare
+# inventory of both tiles, each configuration's whole sign-off run
+# (partitions first, one run at a time) and the project's own checks on both
+# databases. Runs outside CI.
 .PHONY: signoff signoff-runs project-checks eco-project-checks release
 signoff:
 	$(MAKE) gds final-images
-	$(MAKE) eco
+	$(MAKE) eco spare-inventory
 	$(MAKE) signoff-runs
 	$(MAKE) project-checks
 	$(MAKE) eco-project-checks

@@ -102,6 +102,22 @@ eco-top-layout-check: $(ECO_TOP)/6_final.def $(BUILD)/lsh_builder/6_final.def
 	flow/same_layout_check.sh $(BUILD)/lsh_builder/6_final.def $(ECO_TOP)/6_final.def
 
 # ----------------------------------------------------------------------------
+# Spare inventory
+# ----------------------------------------------------------------------------
+# Spare cells used and free, by cell type and by place, in the frozen tile
+# and in the changed one (what a later metal-only fix can still take).
+SPARE_INVENTORIES := $(BUILD)/lsh_tile/reports/spare_inventory.rpt $(ECO_TILE)/reports/spare_inventory.rpt
+
+.PHONY: spare-inventory
+spare-inventory: $(SPARE_INVENTORIES)
+
+$(BUILD)/lsh_tile/reports/spare_inventory.rpt: $(BUILD)/lsh_tile/6_final.odb flow/spare_inventory.tcl flow/setup.tcl
+	$(call pnr_stage,lsh_tile,flow/spare_inventory.tcl,spare_inventory.log)
+
+$(ECO_TILE)/reports/spare_inventory.rpt: $(ECO_TILE)/6_final.odb flow/spare_inventory.tcl flow/setup.tcl
+	$(call eco_stage,lsh_tile,flow/spare_inventory.tcl,spare_inventory.log)
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 IMAGE_GUI_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -gui

@@ -36,7 +36,18 @@ if {$all_scenes} {
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set counts  [dict create cells 0 flops 0 slvt 0 taps 0 macros 0 spares 0]
+# A spare cell whose output drives a net has been taken into the function
+# (by a metal-only change): it counts as a function cell and as a used spare.
+# Tie cells always drive their group's tie net and stay spares.
+proc spare_in_use {inst} {
+    if {[string match *_tie [$inst getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
+set counts  [dict create cells 0 flops 0 slvt 0 taps 0 macros 0 spares 0 spares_used 0]
 set area    [dict create cells 0.0 macros 0.0 taps 0.0 spares 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -50,10 +61,11 @@ foreach inst [$block getInsts] {
     } elseif {[string match TAPCELL* $name]} {
         dict incr counts taps
         dict set area taps [expr {[dict get $area taps] + $size}]
-    } elseif {[string match spare_* [$inst getName]]} {
+    } elseif {[string match spare_* [$inst getName]] && ![spare_in_use $inst]} {
         dict incr counts spares
         dict set area spares [expr {[dict get $area spares] + $size}]
     } else {
+        if {[string match spare_* [$inst getName]]} { dict incr counts spares_used }
         dict incr counts cells
         dict set area cells [expr {[dict get $area cells] + $size}]
         if {[string match SDF* $name]} { dict incr counts flops }
@@ -72,6 +84,7 @@ puts $summary [format "%-24s %.1f" slvt_share_pct [expr {100.0 * [dict get $coun
 puts $summary [format "%-24s %d" macros [dict get $counts macros]]
 puts $summary [format "%-24s %.1f" cell_area_um2 [dict get $area cells]]
 puts $summary [format "%-24s %d" spare_cells [dict get $counts spares]]
+puts $summary [format "%-24s %d" spare_cells_used [dict get $counts spares_used]]
 puts $summary [format "%-24s %.1f" spare_area_um2 [dict get $area spares]]
 puts $summary [format "%-24s %.1f" macro_area_um2 [dict get $area macros]]
 puts $summary [format "%-24s %.1f" core_area_um2 $core_area]

@@ -1,0 +1,121 @@
+# ============================================================================
+# spare_inventory.tcl
+# Spare cells of a routed tile: used and free, by cell type and by place
+# ============================================================================
+# Writes reports/spare_inventory.rpt of the tile in BUILD_DIR. A spare is
+# used once its output drives a net; its tie cell then still ties the group's
+# other cells. The place is the strip when the cell lies wholly inside the
+# strip west of a result bank (2.5 to 12.5 um out, over the span of its write
+# data pins, as the floorplan check reads it), and the grid otherwise. All
+# four tiles of the top are placements of this one tile.
+
+source flow/setup.tcl
+
+read_db $build/6_final.odb
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Strip zones
+# ----------------------------------------------------------------------------
+set zones {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *result* [$inst getName]]} continue
+    set pin_low  {}
+    set pin_high {}
+    foreach iterm [$inst getITerms] {
+        if {![string match wd_in* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        if {$pin_low eq "" || [$box yMin] < $pin_low} { set pin_low [$box yMin] }
+        if {$pin_high eq "" || [$box yMax] > $pin_high} { set pin_high [$box yMax] }
+    }
+    set west [[$inst getBBox] xMin]
+    lappend zones [list [expr {$west - round(12.5 * $dbu)}] $pin_low [expr {$west - round(2.5 * $dbu)}] $pin_high]
+}
+if {[llength $zones] != 2} {
+    error "spare inventory: found [llength $zones] result banks, expected 2"
+}
+
+proc place_of {inst} {
+    global zones
+    set box [$inst getBBox]
+    foreach zone $zones {
+        lassign $zone x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            return strip
+        }
+    }
+    return grid
+}
+
+proc in_use {inst} {
+    if {[string match *_tie [$inst getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------------
+# Count
+# ----------------------------------------------------------------------------
+# Cells are counted by their kind (the master without its threshold-voltage
+# suffix), since a used spare may have been resized to another voltage.
+set table [dict create]
+set used_names {}
+set total 0
+foreach inst [$block getInsts] {
+    if {![string match spare_g* [$inst getName]]} continue
+    incr total
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} kind
+    set place [place_of $inst]
+    set state free
+    if {[in_use $inst]} {
+        set state used
+        lappend used_names "[$inst getName] [[$inst getMaster] getName] $place"
+    }
+    dict incr table [list $kind $place $state]
+}
+if {$total == 0} {
+    error "spare inventory: no spare cells in $build/6_final.odb"
+}
+
+set kinds [lsort -unique [lmap key [dict keys $table] { lindex $key 0 }]]
+proc count {kind place state} {
+    global table
+    set key [list $kind $place $state]
+    if {[dict exists $table $key]} { return [dict get $table $key] }
+    return 0
+}
+
+set reports $build/reports
+file mkdir $reports
+set stream [open $reports/spare_inventory.rpt w]
+puts $stream "# Spare cells of $design in $build/6_final.odb (flow/spare_inventory.tcl)"
+puts $stream [format "%-14s %6s %6s %6s %6s %6s %6s %6s" kind strip used free grid used free "free all"]
+set sums [dict create strip 0 strip_used 0 grid 0 grid_used 0]
+foreach kind $kinds {
+    set row [list $kind]
+    set free_all 0
+    foreach place {strip grid} {
+        set used [count $kind $place used]
+        set free [count $kind $place free]
+        lappend row [expr {$used + $free}] $used $free
+        incr free_all $free
+        dict incr sums $place [expr {$used + $free}]
+        dict incr sums ${place}_used $used
+    }
+    lappend row $free_all
+    puts $stream [format "%-14s %6d %6d %6d %6d %6d %6d %6d" {*}$row]
+}
+set strip_all [dict get $sums strip]
+set strip_used [dict get $sums strip_used]
+set grid_all [dict get $sums grid]
+set grid_used [dict get $sums grid_used]
+puts $stream [format "%-14s %6d %6d %6d %6d %6d %6d %6d" total \
+    $strip_all $strip_used [expr {$strip_all - $strip_used}] \
+    $grid_all $grid_used [expr {$grid_all - $grid_used}] \
+    [expr {$total - $strip_used - $grid_used}]]
+foreach name [lsort $used_names] { puts $stream "used $name" }
+close $stream
+puts [exec cat $reports/spare_inventory.rpt]
