@@ -538,6 +538,50 @@ to the tile's clock tree, so the tile's clock figures count 5,738 registers.
 The ECO uses 20 spares from the strip (17 ``INVx1``, one each of ``NAND2x1``,
 ``NOR2x1`` and ``OAI21x1``), 5 of them resized, and leaves 396.
 
+Spares free after the late change
+---------------------------------
+
+All four tiles of the top are placements of the one changed tile, so each
+tile has the same spares free. ``make spare-inventory`` writes the count of
+each tile database to ``reports/spare_inventory.rpt`` (in ``build/lsh_tile``
+and ``build/eco/lsh_tile``), by cell type and by place, with the used cells
+by name. A spare counts as used once its output drives a net. It counts
+under the strip when it lies wholly inside the strip west of a result bank
+(2.5 to 12.5 um out, over the span of the bank's write data pins), and under
+the grid otherwise. The two groups of the grid that fall inside the strip
+therefore count under the strip. The following table gives the ECO tile's
+inventory, from the clean run of release 1.0.1.
+
+==============  ===========  ==========  ==========  ==========
+Cell            Strip, used  Strip free  Grid, used  Grid free
+==============  ===========  ==========  ==========  ==========
+``DFFHQNx1``    0            22          0           10
+``NAND2x1``     1            43          0           20
+``NOR2x1``      1            43          0           20
+``AOI21x1``     0            22          0           10
+``OAI21x1``     1            21          0           10
+``AOI22x1``     0            22          0           10
+``AO22x1``      0            22          0           10
+``INVx1``       17           27          0           20
+``BUFx2``       0            22          0           10
+``TIELOx1``     0            22          0           10
+all             20           266         0           130
+==============  ===========  ==========  ==========  ==========
+
+So 396 spares stay free in each tile: 266 in the strip beside the result
+banks and 130 over the logic, 32 of them tie cells. The used spares are
+``spare_g12`` to ``spare_g19`` and ``spare_g30`` cells, all in the strip.
+Five of them were resized to the low threshold voltage (``INVx1`` of
+``spare_g15``, ``spare_g18`` and ``spare_g19``). The inverters are the
+scarcest free cell of the strip: 27 of its 44 remain.
+
+The stage reports (``reports/*_summary.rpt``) count a used spare as a
+function cell: ``spare_cells`` gives the free spares and tie cells, 396 in
+the ECO tile, and ``spare_cells_used`` the 20 used ones. The sign-off's
+[frozen] figures of the ECO tile give 5 resized cells, which are the five
+resized spares; the other used spares keep their names, cell types and
+places, and only their connections changed.
+
 Late change
 ===========
 
@@ -564,8 +608,7 @@ The tile keeps its ports, pins, pin order, outline, placement and clock
 tree, which the ECO's sign-off checks against the frozen tile, and its LEF
 is byte-identical to the frozen one. The top takes the changed tile's views
 as they stand, so its own layout (its DEF) is byte-identical to the frozen
-top's, and a layout comparison (``make eco-top-layout-check``) stands in for
-the sign-off's check against the frozen top. The merge is unchanged.
+top's, which ``make eco-top-layout-check`` checks. The merge is unchanged.
 
 ECO database
 ------------

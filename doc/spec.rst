@@ -809,9 +809,12 @@ Sign-off
 
 The sign-off configurations are listed in the following table. Each has
 locked limits. The two configurations of the late change hold the same
-limits as the frozen levels, with a ``[frozen]`` table that keeps ports,
-pins, pin order, outline, placement and the clock tree of their start
-database.
+limits as the frozen levels. The changed tile's configuration adds a
+``[frozen]`` table that keeps the ports, pins, pin order, outline, placement
+and clock tree of the frozen tile, with the ECO's removed cells as its only
+exceptions. The change lies inside the tile, so the top with the changed
+tile freezes nothing of its own; its layout is the frozen top's, which a
+project check compares byte for byte.
 
 ===================  ===================  =====================  ======================
 Configuration        Modes                Clocks                 Start database
@@ -820,7 +823,7 @@ Configuration        Modes                Clocks                 Start database
 ``lsh_merge``        ``func``, ``shift``  ``clk``                none
 ``lsh_builder``      ``func``, ``shift``  ``clk``, ``ring_clk``  none
 ``lsh_tile_eco``     ``func``, ``shift``  ``clk``                frozen ``lsh_tile``
-``lsh_builder_eco``  ``func``, ``shift``  ``clk``, ``ring_clk``  frozen ``lsh_builder``
+``lsh_builder_eco``  ``func``, ``shift``  ``clk``, ``ring_clk``  none
 ===================  ===================  =====================  ======================
 
 The project's own scripts measure what the sign-off command does not:
@@ -835,7 +838,8 @@ The project's own scripts measure what the sign-off command does not:
 * the result read latency,
 * the sum of the levels' IR drops,
 * the throughput goal, from the workload run's figures,
-* the spare cells' count, mix, places and ties,
+* the spare cells' count, mix, places and ties, and after the late change
+  the spares used and free by cell type and place,
 * the worst paths and the clock figures of each level and flat,
 * for the late change, the ECO tile's LEF frame against the frozen tile's,
   the ECO top's layout against the frozen top's, and the removed cells

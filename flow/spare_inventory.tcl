@@ -21,16 +21,15 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set zones {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match *result* [$inst getName]]} continue
-    set pin_low  {}
-    set pin_high {}
+    set spans {}
     foreach iterm [$inst getITerms] {
-        if {![string match wd_in* [[$iterm getMTerm] getName]]} continue
-        set box [$iterm getBBox]
-        if {$pin_low eq "" || [$box yMin] < $pin_low} { set pin_low [$box yMin] }
-        if {$pin_high eq "" || [$box yMax] > $pin_high} { set pin_high [$box yMax] }
+        if {[string match wd_in* [[$iterm getMTerm] getName]]} {
+            lappend spans [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]
+        }
     }
     set west [[$inst getBBox] xMin]
-    lappend zones [list [expr {$west - round(12.5 * $dbu)}] $pin_low [expr {$west - round(2.5 * $dbu)}] $pin_high]
+    lappend zones [list [expr {$west - round(12.5 * $dbu)}] [tcl::mathfunc::min {*}$spans] \
+                        [expr {$west - round(2.5 * $dbu)}] [tcl::mathfunc::max {*}$spans]]
 }
 if {[llength $zones] != 2} {
     error "spare inventory: found [llength $zones] result banks, expected 2"
