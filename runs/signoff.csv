@@ -1,10 +1,11 @@
 name,figure,value
+lsh_builder,aspect_ratio,2.50091
 lsh_builder,bench_cycles,14578
 lsh_builder,bench_cycles_per_event,1024
 lsh_builder,bench_lanes,3
 lsh_builder,bench_traffic_end_ns,12999
 lsh_builder,bench_traffic_start_ns,4905
-lsh_builder,cell_area_um2,2004.91
+lsh_builder,cell_area_um2,1997.17
 lsh_builder,core_area_um2,77597.7
 lsh_builder,die_area_um2,78936.5
 lsh_builder,event_overhead_cycles,0
@@ -13,11 +14,12 @@ lsh_builder,exceptions,10
 lsh_builder,hold_slack_ns,0.004564
 lsh_builder,max_delays_ns,10.8929
 lsh_builder,period_ns,0.892857
-lsh_builder,power_mw,203.202
+lsh_builder,power_mw,203.086
 lsh_builder,setup_slack_ns,0.112137
 lsh_builder,synth_cells,7838
 lsh_builder,timed_endpoints,12735
-lsh_builder,wire_length_um,118159
+lsh_builder,wire_length_um,118943
+lsh_builder_eco,aspect_ratio,2.50091
 lsh_builder_eco,bench_cycles,14578
 lsh_builder_eco,bench_cycles_per_event,1024
 lsh_builder_eco,bench_lanes,3
