@@ -15,6 +15,12 @@ tile's views and leaves the merge as it is. Ports, protocols and registers are
 those of the Chital-LSH Interface Specification, and budgets and floorplan are
 derived in the Chital-LSH Specification.
 
+These notes are those of release 1.0.1, commit e3cf014 (tag ``v1.0.1``),
+whose clean ``make signoff`` run signed off both databases at every level.
+Its layouts equal those of release 1.0 byte for byte. A figure that names
+another commit was measured on that commit's layout. Section "Open items"
+lists what remains open.
+
 Hand-off views
 ==============
 
@@ -675,16 +681,23 @@ for setup and +34.7 ps for hold at FF, both from the top into ``u_tile3``.
 Open items
 ==========
 
-The following items are open.
+Release 1.0.1 (commit e3cf014) gives SIGNOFF PASS at all five sign-off
+configurations, frozen and ECO, and passes the release bars of all five.
+Every project check passed on both databases in the same run: flat timing,
+scan shift through all 23 chains on the final netlists with the spare cells,
+read latency, the four-state runs, the IR sums, the floorplan, scan, spare
+and SLVT checks, and the ECO's exception list, LEF frame and top layout.
+``make handoff`` wrote the views of both databases to ``build/handoff``.
+The following items remain open.
 
-* The ECO database has not yet been written to ``build/handoff/eco`` from
-  these results.
-* The scan chain lengths were last measured on the netlists before the spare
-  cells. The spare flops have no scan input, so the lengths hold, but the
-  scan shift check has not been repeated on the current netlists.
-* Two mutants survive the testbench. One is a term in the merge's event queue
-  that only a third pending event reaches, which the protocol excludes. The
-  other is a queue bound in the top's adjacency output that no stall tried so
-  far reaches.
+* Ten mutants survive the sign-off's mutation runs, four in the tile, one in
+  the merge and five more at the top, all above the mutation limits. Nine
+  change nothing that the ports show under the interface protocol. The tenth
+  is a term in the merge's event queue that only a third pending event
+  reaches, which the protocol excludes; the testbench binds a check that no
+  such event occurs, and it never fires.
 * Timing through the SRAMs and the macros' power remain estimates until the
   macros have views at SS and FF.
+* The clock figures of section "Insertion delay of each level" and the worst
+  paths come from the layout tool's timer, which reads clock arrivals 16 to
+  17 ps later than the sign-off does.

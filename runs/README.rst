@@ -121,3 +121,58 @@ latency 4 cycles, the four-state runs, the IR sums (1.19% and 1.31% frozen,
 checks, the ECO's exception list, the ECO tile's LEF frame and the ECO top's
 layout.
 
+
+Release 1.0.1
+=============
+
+The specification's limits were corrected after release 1.0. The top's
+aspect-ratio goal now divides ``die_width_um`` by ``die_height_um``, the
+figures that the sign-off measures, and it binds the top with the changed
+tile through its include. The top with the changed tile freezes nothing of
+its own, since the late change lies inside the tile, whose frame, placement
+and clock tree the changed tile's configuration freezes. The lock was copied
+anew, the ECO top's ``[frozen]`` table was removed, and ``signoff/pending``
+went with its three rows (commit 28b1c0a). The stage reports now count a
+used spare as a function cell, and ``make spare-inventory`` counts the
+spares used and free in both tiles (commit 09b0846).
+
+A first clean ``make signoff``, of commit b9e4506, passed every check of
+both tops but ``record``, since the new figure ``aspect_ratio`` was not yet
+in ``signoff.csv``. ``signoff run --record`` of both tops on that build wrote
+it (2.50091), and lsh_builder's cell area, power and wire length took that
+run's values, which are release 1.0's; the old rows were recorded at the
+sign-off at freeze and lay within 1% (commit e3cf014). Every project check
+also passed on that build.
+
+``make signoff`` was then run from a clean checkout of commit e3cf014 (tag
+``v1.0.1``), with THREADS=8 on a 15-core machine, and took 48 minutes;
+``make release`` and ``make handoff`` followed in the same checkout. The
+verdicts are given in the following table, and the excerpt is in
+``2026-12-23_release_1.0.1.txt``.
+
+===================  ============  ==========  ==========  =========  =========  =======
+Configuration        make signoff  --release   Setup (ps)  Hold (ps)  Power      IR drop
+===================  ============  ==========  ==========  =========  =========  =======
+``lsh_tile``         PASS (29)     PASS        +10.7       +2.6       47.13 mW   0.42%
+``lsh_merge``        PASS (28)     PASS        +30.1       +9.5       9.74 mW    0.41%
+``lsh_builder``      PASS (30)     PASS        +112.1      +4.6       203.09 mW  0.89%
+``lsh_tile_eco``     PASS (30)     PASS        +8.3        +4.9       47.17 mW   0.42%
+``lsh_builder_eco``  PASS (30)     PASS        +112.1      +4.6       203.23 mW  0.89%
+===================  ============  ==========  ==========  =========  =========  =======
+
+The design and the layout scripts are those of release 1.0, but for the
+stage reports' count of used spares, and every figure above equals release
+1.0's. The final DEFs of all three levels and of the ECO tile and
+top, and the ECO's change list, equal those of the development build, which
+release 1.0's clean run had equalled, byte for byte. The aspect goal gives
+2.5009 at both tops, and ``frozen`` is not applicable at both. The changed
+tile's stage report now gives 30,145 cells (30,125 before), 396 free spares
+and 20 used. Every project check passed on both databases, with the figures
+of release 1.0: flat timing (func SS setup +30.1 ps, FF hold +9.9 ps, shift
+FF hold +5.9 ps), scan shift through all 23 chains, read latency 4 cycles,
+the four-state runs, the IR sums (1.191% and 1.310% frozen, 1.193% and 1.311%
+with the ECO tile), the floorplan, scan, spare and SLVT checks, the ECO's
+exception list, the ECO tile's LEF frame and the ECO top's layout. The
+layout pictures ``lsh_builder_layout.png``, ``lsh_tile_layout.png`` and
+``lsh_merge_layout.png`` are this run's final pictures (``make
+final-images``), scaled down.

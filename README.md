@@ -23,44 +23,37 @@ integration notes of the hand-off).
 
 ## Status
 
-Release 1.0 is commit fe2c2db (tag `v1.0`). `make signoff` from a clean
-checkout of it rebuilt every level to GDS, the late change's ECO included,
-and ran the whole sign-off of all five configurations and every one of the project's
-checks on both databases, in 50 minutes on 8 threads. `make handoff` and
-`make release` followed in the same checkout (excerpt in
-`runs/2026-12-23_release.txt`). The figures below come from that run. The
-commits after fe2c2db change only documents, run records, the tool notes
-and the ECO picture's rule.
+Release 1.0.1 is commit e3cf014 (tag `v1.0.1`). `make signoff` from a
+clean checkout of it rebuilt every level to GDS, the late change's ECO
+included, wrote the spare inventory of both tiles, and ran the whole
+sign-off of all five configurations and every one of the project's checks on
+both databases, in 48 minutes with THREADS=8 on a 15-core machine
+(run times vary with the machine). `make release` and `make handoff` followed
+in the same checkout (excerpt in `runs/2026-12-23_release_1.0.1.txt`). The
+figures below come from that run. The commits after e3cf014 change only
+documents, run records and pictures.
 
-| Configuration | Verdict | Open items |
+| Configuration | `make signoff` | `make release` |
 |---|---|---|
-| `lsh_tile` | SIGNOFF PASS | none |
-| `lsh_merge` | SIGNOFF PASS | none |
-| `lsh_builder` | SIGNOFF OPEN | `goals:aspect_ratio`, a locked goal that names unmeasured figures |
-| `lsh_tile_eco` | SIGNOFF PASS | none |
-| `lsh_builder_eco` | SIGNOFF OPEN | `goals:aspect_ratio` as above; `frozen`, a fault of the sign-off command |
+| `lsh_tile` | SIGNOFF PASS (29 checks) | PASS |
+| `lsh_merge` | SIGNOFF PASS (28 checks) | PASS |
+| `lsh_builder` | SIGNOFF PASS (30 checks) | PASS |
+| `lsh_tile_eco` | SIGNOFF PASS (30 checks) | PASS |
+| `lsh_builder_eco` | SIGNOFF PASS (30 checks) | PASS |
 
-So the partitions are signed off in both databases, and the two top-level
-configurations are not: each passes every check but the items that stand in
-`signoff/pending`.
-
-- The locked aspect-ratio goal divides the figures `width_um` and
-  `height_um`, which the sign-off command does not measure (it gives
-  `die_width_um` and `die_height_um`), so the goal cannot be evaluated.
-  The die is 444.312 x 177.660 um, 2.501:1, which the project's floorplan
-  check measures and passes.
-- The ECO top takes the changed tile's views as they stand, so its DEF
-  equals the frozen top's byte for byte, and the sign-off's frozen check
-  stops with "frozen.start is the final layout itself" instead of
-  comparing. `make eco-top-layout-check` stands in and finds the two DEFs
-  identical.
+Every level is signed off in both databases, and nothing stands in
+`signoff/pending`. The top's aspect-ratio goal gives 2.5009 (2.49 to 2.51) at
+both tops. The top with the changed tile freezes nothing of its own, since
+the change lies inside the tile, whose frame, placement and clock tree the
+changed tile's configuration freezes; `make eco-top-layout-check` checks
+that the top's layout (its DEF) equals the frozen top's byte for byte.
 
 The RTL is frozen from commit b1dacdb. Since then its text changed only
 where the window's comparator moved into one included file (commit 36d6357),
 which leaves every level's netlist byte-identical. The late change is the
 patch set in `eco/`, applied by make to a copy in `build/eco/src`.
 
-Open items besides the pending rows:
+Open items:
 
 - Ten mutants of the sign-off runs survive (four in the tile, one in the
   merge, five more at the top), above every mutation limit. Nine change
@@ -75,11 +68,17 @@ Open items besides the pending rows:
   occurs, and it never fires.
 - Macro timing and power rest on the SRAMs' typical-only views, derated by
   10%, so those figures are estimates.
+- The worst-path and clock-figure scripts use the layout tool's timer, which
+  reads clock arrivals 16 to 17 ps later than the sign-off does; the
+  sign-off's own figures are the ones given below.
 
 ## Targets and results
 
 Each target of the statement of work is listed with its measured result,
 for the frozen database and, where the late change moves it, for the ECO.
+Every figure comes from the clean `make signoff` run of release 1.0.1
+(commit e3cf014): the sign-off reports, the stage reports and the project's
+checks of that run.
 
 | Target | Limit | Frozen | ECO | Source |
 |---|---|---|---|---|
@@ -88,7 +87,7 @@ for the frozen database and, where the late change moves it, for the ECO.
 | encoder paths into the result banks | met | +177.3 ps | +101.6 ps | ECO stage report |
 | ring clock and scan shift | 20 ns and 10 ns | met in every mode and corner | met | sign-off `slack` |
 | I/O budgets | 400 ps in, 450 ps out, 9 ns ring | constrained as stated | same | sign-off `sdc` |
-| outline | die area goals, 2.5:1 | top 78,936 um2 (at most 78,940), tile 14,086 (14,090), merge 6,020 (6,025); 444.3 x 177.7 um, 2.501:1 | unchanged, LEF and top DEF byte-identical | sign-off `goals`; `checks/floorplan_targets.tcl` |
+| outline | die area goals, 2.5:1 | top 78,936 um2 (at most 78,940), tile 14,086 (14,090), merge 6,020 (6,025); 444.3 x 177.7 um, aspect goal 2.5009 | unchanged, LEF and top DEF byte-identical | sign-off `goals`; `checks/floorplan_targets.tcl` |
 | starting utilization | tile 53%, merge 50% | 53.0% and 50.0% at the floorplan | unchanged | `checks/floorplan_targets.tcl` |
 | channels between partitions | at most 12 um | 6.48 to 6.74 um | unchanged | `checks/floorplan_targets.tcl` |
 | pins | frozen order north, ring and scan west | 181 stream pins in order on the north edge, ring and scan pins on the west edge | unchanged | `checks/floorplan_targets.tcl`; sign-off `frozen` |
@@ -100,7 +99,7 @@ for the frozen database and, where the late change moves it, for the ECO.
 | throughput | cycles per event - 3072/LANES at most 32 | 1,024 cycles at 3 lanes, overhead 0 | same | testbench `workload` run |
 | scan chains | about 1,500 flops each | 23 chains, 441 to 1,427 flops | same | `checks/scan_shift.py` |
 | size | about 125,000 cells, 20 SRAMs | 133,869 function cells at synthesis (tile 26,772, merge 18,943, top 7,838), 20 SRAMs | tile 27,064 | sign-off `size` |
-| spare cells | 1 to 2% of the tile | 416 per tile (1.4%), 286 in the strip beside the result banks | 20 used by the ECO | `checks/floorplan_targets.tcl` |
+| spare cells | 1 to 2% of the tile | 416 per tile (1.4%), 286 in the strip beside the result banks | 20 used by the ECO (all in the strip), 396 free: 266 in the strip, 130 over the logic | `checks/floorplan_targets.tcl`; `make spare-inventory` |
 
 The ECO added 682 cells to each tile (566 encoder gates and 116 input
 buffers), used 20 spares, removed the old encoder's 329 cells and moved no
@@ -125,7 +124,8 @@ tests on faulty inputs.
 | `make synth` / `place` | synthesis and layout of each level through placement |
 | `make eco-src`, `eco-bench` | the late change's patched sources in `build/eco/src` and their testbench runs |
 | `make eco` | the ECO on the routed tile and the top with the changed tile, to GDS and views |
-| `make signoff` | every level to GDS, the ECO, all five sign-off runs, the project's checks on both databases |
+| `make signoff` | every level to GDS, the ECO, the spare inventory, all five sign-off runs, the project's checks on both databases |
+| `make spare-inventory` | spare cells used and free by cell type and place, in the frozen and the changed tile |
 | `make release` | every configuration against the sign-off's release bars, after `make signoff` |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC per mode of each level and database in `build/handoff/{frozen,eco}/` |
 | `make worst-paths`, `clock-figures` | worst paths and clock figures of each level and flat |
@@ -150,7 +150,7 @@ simulation and equivalence tools and their versions are listed in
 | `flow/` | layout stages, the spare cells, the ECO stages and hand-off views (OpenROAD commands), and their make rules |
 | `eco/` | the late change's patches and the rules of its source copy |
 | `checks/` | the project's own floorplan, scan, SLVT, timing, clock and IR checks |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations, with the pending list |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | tool commands, synthesis script and tool versions |
