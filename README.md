@@ -41,8 +41,8 @@ documents, run records and pictures.
 | `lsh_tile_eco` | SIGNOFF PASS (30 checks) | PASS |
 | `lsh_builder_eco` | SIGNOFF PASS (30 checks) | PASS |
 
-Every level is signed off in both databases, and nothing stands in
-`signoff/pending`. The top's aspect-ratio goal gives 2.5009 (2.49 to 2.51) at
+Every level is signed off in both databases, and no item is pending (there is
+no `signoff/pending`). The top's aspect-ratio goal gives 2.5009 (2.49 to 2.51) at
 both tops. The top with the changed tile freezes nothing of its own, since
 the change lies inside the tile, whose frame, placement and clock tree the
 changed tile's configuration freezes; `make eco-top-layout-check` checks
