@@ -11,6 +11,14 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Power and IR drop are judged on traffic at the full event rate: the
+# workload run's back-to-back events, from the first hit offered to the
+# last adjacency word taken.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -68,3 +76,10 @@ figure = "aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 2.49
 max = 2.51
+
+# Power at the full event rate, in the window above: at most 179 mW, 15%
+# below the 210.5 mW that release 1.0.1 draws there (top 5.09, four round
+# tiles of 48.82, merge 10.17). It binds the top with the changed tile too.
+[[goal]]
+figure = "power_mw"
+max = 179

@@ -11,7 +11,13 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# Power and IR drop are judged on traffic at the full event rate: the
+# workload run's back-to-back events, from the first hit offered to the
+# last adjacency word taken.
 [power]
+workload = "test=workload,seed=1"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram7_256x34 = 2.5
 
