@@ -148,6 +148,7 @@ check-tests: $(BUILD)/lsh_tile/3_place.odb
 	PNR="$(PNR)" tests/gate/run_tests.sh
 	$(MAKE) read-latency-tests
 	tests/eco/run_tests.sh
+	tests/power_breakdown/run_tests.sh
 
 # The databases are read, so that dont_touch is checked too.
 checks: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.odb)

@@ -1,6 +1,6 @@
 # ============================================================================
 # power.mk
-# Top bump sources and the IR drop sum
+# Top bump sources, IR drop sum and power breakdown
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -25,3 +25,17 @@ ir-sum:
 
 ir-sum-test:
 	tests/ir_sum/run_tests.sh
+
+# ----------------------------------------------------------------------------
+# Power by level, group and unit
+# ----------------------------------------------------------------------------
+# POWER_REPORTS names the folder of the levels' sign-off folders.
+POWER_REPORTS   ?= $(BUILD)/signoff
+POWER_BREAKDOWN ?= $(BUILD)/power_breakdown.csv
+
+.PHONY: power-breakdown power-breakdown-test
+power-breakdown:
+	$(PYTHON) checks/power_breakdown.py --reports $(POWER_REPORTS) --out $(POWER_BREAKDOWN)
+
+power-breakdown-test:
+	tests/power_breakdown/run_tests.sh

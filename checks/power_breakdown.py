@@ -21,7 +21,7 @@ LEVELS = ("lsh_tile", "lsh_merge", "lsh_builder")
 COPIES = {"lsh_tile": 4, "lsh_merge": 1, "lsh_builder": 1}
 GROUPS = ("macro clock pins", "macro fixed estimate", "flops", "clock gates",
           "clock tree", "combinational", "leakage")
-NO_UNIT = "(no unit: logic, clock tree, buffers)"
+NO_UNIT = "(no unit: glue logic and buffers)"
 # The instance table's sum and the sign-off's power_mw may differ only by
 # rounding.
 TOLERANCE = 0.005
@@ -78,7 +78,7 @@ def read_level(folder, level, estimates):
         figures = json.loads(report.read_text())["figures"]
         power_mw = float(figures["power_mw"])
         partitions_mw = float(figures["macro_power_mw"])
-    except (ValueError, KeyError) as error:
+    except (ValueError, KeyError, TypeError) as error:
         raise Missing(f"{report}: no power_mw ({error})") from None
 
     groups = dict.fromkeys(GROUPS, 0.0)
