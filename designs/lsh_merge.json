@@ -6,7 +6,8 @@
     "rtl/lsh_merge_keys.v",
     "rtl/lsh_sort16.v",
     "rtl/lsh_merge_compact.v",
-    "rtl/lsh_merge_fifo.v"
+    "rtl/lsh_merge_fifo.v",
+    "rtl/lsh_clock_gate.v"
   ],
   "inc": [],
   "clocks": [

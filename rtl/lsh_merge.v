@@ -57,6 +57,20 @@ module lsh_merge (
 
   always @(posedge clk) begin
     event_last_q <= seq_event_last;
+  end
+
+  // Read data register, loaded only when a read's words arrive
+  wire read_capture;
+  wire read_data_clk;
+
+  lsh_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_capture),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always @(posedge read_data_clk) begin
     read_data_q <= rd_data;
   end
 
@@ -89,14 +103,16 @@ module lsh_merge (
   wire [271:0] keys;
 
   lsh_merge_keys u_keys (
-    .clk         (clk),
-    .rst_n       (reset_n_q),
-    .read_enable (rd_en),
-    .read_addr   (rd_addr),
-    .read_data   (read_data_q),
-    .key_valid   (key_valid),
-    .key_own     (key_own),
-    .keys        (keys)
+    .clk          (clk),
+    .rst_n        (reset_n_q),
+    .scan_en      (scan_en),
+    .read_enable  (rd_en),
+    .read_addr    (rd_addr),
+    .read_data    (read_data_q),
+    .read_capture (read_capture),
+    .key_valid    (key_valid),
+    .key_own      (key_own),
+    .keys         (keys)
   );
 
   wire         sorted_valid;
@@ -109,6 +125,7 @@ module lsh_merge (
   ) u_sort (
     .clk       (clk),
     .rst_n     (reset_n_q),
+    .scan_en   (scan_en),
     .in_valid  (key_valid),
     .in_tag    (key_own),
     .in_keys   (keys),
@@ -123,6 +140,7 @@ module lsh_merge (
   lsh_merge_compact u_compact (
     .clk          (clk),
     .rst_n        (reset_n_q),
+    .scan_en      (scan_en),
     .sorted_valid (sorted_valid),
     .sorted_own   (sorted_own),
     .sorted_keys  (sorted_keys),
@@ -148,6 +166,7 @@ module lsh_merge (
   ) u_fifo (
     .clk         (clk),
     .rst_n       (reset_n_q),
+    .scan_en     (scan_en),
     .write_valid (word_valid),
     .write_data  (word),
     .pop         (word_popped),
@@ -163,10 +182,17 @@ module lsh_merge (
     end
   end
 
-  always @(posedge clk) begin
-    if (word_popped) begin
-      adj_data <= fifo_head;
-    end
+  wire adj_data_clk;
+
+  lsh_clock_gate u_adj_data_gate (
+    .clk         (clk),
+    .enable      (word_popped),
+    .test_enable (scan_en),
+    .gated_clk   (adj_data_clk)
+  );
+
+  always @(posedge adj_data_clk) begin
+    adj_data <= fifo_head;
   end
 
 endmodule

@@ -6,6 +6,7 @@
 module lsh_merge_compact (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         sorted_valid,
   input  wire [7:0]   sorted_own,
   input  wire [271:0] sorted_keys,
@@ -48,7 +49,16 @@ module lsh_merge_compact (
     end
   end
 
-  always @(posedge clk) begin
+  wire marked_clk;
+
+  lsh_clock_gate u_marked_gate (
+    .clk         (clk),
+    .enable      (sorted_valid),
+    .test_enable (scan_en),
+    .gated_clk   (marked_clk)
+  );
+
+  always @(posedge marked_clk) begin
     marked_own <= sorted_own;
     marked_survive <= survive_next;
     marked_entries <= entries_next;
@@ -111,7 +121,16 @@ module lsh_merge_compact (
     end
   end
 
-  always @(posedge clk) begin
+  wire ranked_clk;
+
+  lsh_clock_gate u_ranked_gate (
+    .clk         (clk),
+    .enable      (marked_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ranked_clk)
+  );
+
+  always @(posedge ranked_clk) begin
     ranked_own <= marked_own;
     ranked_entries <= marked_entries;
     ranked_survive <= marked_survive;
@@ -125,7 +144,7 @@ module lsh_merge_compact (
       localparam WIDTH = (entry >= 8) ? 4 : (entry >= 4) ? 3 : (entry >= 2) ? 2 : 1;
       reg [WIDTH-1:0] rank_q;
 
-      always @(posedge clk) begin
+      always @(posedge ranked_clk) begin
         rank_q <= rank_next[entry*4 +: WIDTH];
       end
     end
@@ -186,7 +205,16 @@ module lsh_merge_compact (
     end
   end
 
-  always @(posedge clk) begin
+  wire word_clk;
+
+  lsh_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (ranked_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk) begin
     word <= {slots_next, ranked_own};
   end
 

@@ -10,6 +10,7 @@ module lsh_merge_fifo #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             scan_en,
   input  wire             write_valid,
   input  wire [WIDTH-1:0] write_data,
   input  wire             pop,
@@ -53,11 +54,26 @@ module lsh_merge_fifo #(
     end
   end
 
-  always @(posedge clk) begin
-    if (write_valid) begin
-      entries[write_ptr] <= write_data;
+  // Entry clock gates
+  genvar entry;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : entry_gate
+      localparam [PTR_WIDTH-1:0] INDEX = entry;
+
+      wire entry_clk;
+
+      lsh_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_valid && write_ptr == INDEX),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entries[entry] <= write_data;
+      end
     end
-  end
+  endgenerate
 
   assign not_empty = (count != {(PTR_WIDTH+1){1'b0}});
   assign head = entries[read_ptr];

@@ -6,9 +6,11 @@
 module lsh_merge_keys (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         read_enable,
   input  wire [7:0]   read_addr,
   input  wire [255:0] read_data,
+  output wire         read_capture,
   output reg          key_valid,
   output reg  [7:0]   key_own,
   output reg  [271:0] keys
@@ -31,12 +33,26 @@ module lsh_merge_keys (
     end
   end
 
-  always @(posedge clk) begin
+  // The line shifts only while a read enters it or stands in its first
+  // three stages. Otherwise the last stage holds an ID already used.
+  wire line_clk;
+
+  lsh_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (read_enable || valid_line[2:0] != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always @(posedge line_clk) begin
     id_line <= {id_line[23:0], read_addr};
   end
 
   wire       data_valid = valid_line[3];
   wire [7:0] data_own = id_line[31:24];
+
+  // Load of the read data input register
+  assign read_capture = valid_line[2];
 
   // ---------------------------------------------------------------------------
   // Keys {empty, code, id}
@@ -60,7 +76,16 @@ module lsh_merge_keys (
     end
   end
 
-  always @(posedge clk) begin
+  wire key_clk;
+
+  lsh_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always @(posedge key_clk) begin
     key_own <= data_own;
     keys <= keys_next;
   end

@@ -9,6 +9,7 @@ module lsh_sort16 #(
 ) (
   input  wire                    clk,
   input  wire                    rst_n,
+  input  wire                    scan_en,
   input  wire                    in_valid,
   input  wire [TAG_WIDTH-1:0]    in_tag,
   input  wire [16*KEY_WIDTH-1:0] in_keys,
@@ -83,7 +84,16 @@ module lsh_sort16 #(
             end
           end
 
-          always @(posedge clk) begin
+          wire stage_clk;
+
+          lsh_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (layer_valid[LAYER]),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk)
+          );
+
+          always @(posedge stage_clk) begin
             keys_q <= layer_out;
             tag_q <= layer_tag[LAYER*TAG_WIDTH +: TAG_WIDTH];
           end
