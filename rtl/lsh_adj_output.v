@@ -7,6 +7,7 @@ module lsh_adj_output (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         port_rst_n,
+  input  wire         scan_en,
 
   input  wire         merge_valid,
   input  wire [135:0] merge_data,
@@ -33,6 +34,7 @@ module lsh_adj_output (
 
   reg         in_valid;
   reg [135:0] in_data;
+  wire        input_clk;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -42,7 +44,16 @@ module lsh_adj_output (
     end
   end
 
-  always @(posedge clk) begin
+  // The register loads only with merge_valid, because the FIFO takes in_data
+  // only with in_valid. The enable comes straight from the merge's port flop.
+  lsh_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (merge_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always @(posedge input_clk) begin
     in_data <= merge_data;
   end
 
@@ -50,23 +61,35 @@ module lsh_adj_output (
   // Skid FIFO
   // ---------------------------------------------------------------------------
 
-  reg  [135:0] entry [0:DEPTH-1];
-  reg  [2:0]   write_pointer;
-  reg  [2:0]   read_pointer;
-  reg  [3:0]   count;
-  reg          out_valid;
-  reg  [135:0] out_data;
-  wire         transfer;
-  wire         pop;
+  reg  [135:0]     entry [0:DEPTH-1];
+  reg  [2:0]       write_pointer;
+  reg  [2:0]       read_pointer;
+  reg  [3:0]       count;
+  reg              out_valid;
+  reg  [135:0]     out_data;
+  wire             transfer;
+  wire             pop;
+  wire [DEPTH-1:0] entry_clk;
 
   assign transfer = out_valid & adj_ready;
   assign pop      = (count != 4'd0) & (~out_valid | adj_ready);
 
-  always @(posedge clk) begin
-    if (in_valid) begin
-      entry[write_pointer] <= in_data;
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_entry
+      lsh_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (in_valid & (write_pointer == slot)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[slot])
+      );
+
+      always @(posedge entry_clk[slot]) begin
+        entry[slot] <= in_data;
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -107,12 +130,37 @@ module lsh_adj_output (
     end
   end
 
-  // Loading an empty FIFO head is harmless and keeps the count out of the
-  // enable, which adj_ready drives late in the cycle.
+  // adj_data still follows the FIFO head whenever ~out_valid | adj_ready, also
+  // with the FIFO empty. Such a load can change the register only after the
+  // head has moved or been written, which head_changed records, and the gate
+  // opens only then.
+  wire [2:0] read_next;
+  reg        head_changed;
+  wire       output_load;
+  wire       output_clk;
+
+  assign read_next = read_pointer + {2'b00, pop};
+
   always @(posedge clk) begin
-    if (~out_valid | adj_ready) begin
-      out_data <= entry[read_pointer];
+    if (!rst_n) begin
+      head_changed <= 1'b1;
+    end else begin
+      head_changed <= pop | (in_valid & (write_pointer == read_next)) |
+                      (head_changed & out_valid & ~adj_ready);
     end
+  end
+
+  assign output_load = head_changed & (~out_valid | adj_ready);
+
+  lsh_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always @(posedge output_clk) begin
+    out_data <= entry[read_pointer];
   end
 
   assign adj_valid = out_valid & port_rst_n;
@@ -127,14 +175,20 @@ module lsh_adj_output (
   reg [1:0] event_read;
   reg [2:0] event_count;
   wire      event_end;
+  wire      event_clk;
 
   assign event_end  = transfer & (event_count != 3'd0) & (out_data[7:0] == event_entry[event_read]);
   assign event_room = (event_count + {2'b00, event_push}) < EVENT_DEPTH;
 
-  always @(posedge clk) begin
-    if (event_push) begin
-      event_entry[event_write] <= event_last;
-    end
+  lsh_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_push),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always @(posedge event_clk) begin
+    event_entry[event_write] <= event_last;
   end
 
   always @(posedge clk) begin

@@ -135,6 +135,7 @@ module lsh_builder (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .port_rst_n  (core_port_rst_n),
+    .scan_en     (scan_en),
     .hit_valid   (hit_valid),
     .hit_last    (hit_last),
     .hit_data    (hit_data),
@@ -149,6 +150,7 @@ module lsh_builder (
   lsh_hit_broadcast u_hit_broadcast (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .in_valid (stream_valid),
     .in_last  (stream_last),
     .in_data  (stream_data),
@@ -197,6 +199,7 @@ module lsh_builder (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .port_rst_n  (core_port_rst_n),
+    .scan_en     (scan_en),
     .merge_valid (merge_adj_valid),
     .merge_data  (merge_adj_data),
     .merge_ready (merge_adj_ready),

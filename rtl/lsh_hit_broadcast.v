@@ -6,6 +6,7 @@
 module lsh_hit_broadcast (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        in_valid,
   input  wire        in_last,
@@ -38,11 +39,18 @@ module lsh_hit_broadcast (
     end
   end
 
-  always @(posedge clk) begin
-    if (in_take) begin
-      bc_last <= in_last;
-      bc_data <= in_data;
-    end
+  wire hit_clk;
+
+  lsh_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (in_take),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always @(posedge hit_clk) begin
+    bc_last <= in_last;
+    bc_data <= in_data;
   end
 
 endmodule

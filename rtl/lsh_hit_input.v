@@ -7,6 +7,7 @@ module lsh_hit_input (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        port_rst_n,
+  input  wire        scan_en,
 
   input  wire        hit_valid,
   input  wire        hit_last,
@@ -90,17 +91,29 @@ module lsh_hit_input (
   // Skid FIFO
   // ---------------------------------------------------------------------------
 
-  reg [40:0] entry [0:DEPTH-1];
-  reg [1:0]  write_pointer;
-  reg [1:0]  read_pointer;
-  reg [2:0]  count;
-  wire [2:0] count_next;
+  reg  [40:0]      entry [0:DEPTH-1];
+  reg  [1:0]       write_pointer;
+  reg  [1:0]       read_pointer;
+  reg  [2:0]       count;
+  wire [2:0]       count_next;
+  wire [DEPTH-1:0] entry_clk;
 
-  always @(posedge clk) begin
-    if (in_valid) begin
-      entry[write_pointer] <= {in_end, in_data};
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_entry
+      lsh_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (in_valid & (write_pointer == slot)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[slot])
+      );
+
+      always @(posedge entry_clk[slot]) begin
+        entry[slot] <= {in_end, in_data};
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -149,17 +162,23 @@ module lsh_hit_input (
   reg  [7:0]  largest;
   reg         repeat_seen;
   wire [7:0]  largest_next;
+  wire        seen_clk;
   integer     index;
 
   assign largest_next = (in_first || in_id > largest) ? in_id : largest;
 
-  always @(posedge clk) begin
-    if (in_valid) begin
-      for (index = 0; index < 256; index = index + 1) begin
-        seen[index] <= (seen[index] & ~in_first) | (in_id == index[7:0]);
-      end
-      largest <= largest_next;
+  lsh_clock_gate u_seen_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (seen_clk)
+  );
+
+  always @(posedge seen_clk) begin
+    for (index = 0; index < 256; index = index + 1) begin
+      seen[index] <= (seen[index] & ~in_first) | (in_id == index[7:0]);
     end
+    largest <= largest_next;
   end
 
   always @(posedge clk) begin
