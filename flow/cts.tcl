@@ -25,17 +25,23 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # The SRAMs leave the clock net while the tree is built. Left on it, the
 # tree builder gives them a macro tree of their own, clocked well before
-# the registers, which costs hold buffers at every SRAM input.
+# the registers, which costs hold buffers at every SRAM input. An SRAM
+# behind its own clock gate leaves with the gate, whose clock pin is taken
+# off the net instead.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] in $partitions} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm getSigType] eq "CLOCK"} {
-            lappend macro_clocks $iterm $net
-            $iterm disconnect
+        if {$net eq "NULL" || [$iterm getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm CLK]
+            set net [$iterm getNet]
         }
+        lappend macro_clocks $iterm $net
+        $iterm disconnect
     }
 }
 
@@ -92,6 +98,7 @@ proc leaf_drivers {} {
 
 set leaves [leaf_drivers]
 set count 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach {iterm root} $macro_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
@@ -106,8 +113,13 @@ foreach {iterm root} $macro_clocks {
     }
     set parent [[$nearest findITerm A] getNet]
     $iterm connect $parent
+    # A clock gate beside the SRAM takes the place of the leaf buffer, whose
+    # delay it about matches. A bare clock pin gets a leaf buffer of its own.
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        incr count
+        continue
+    }
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $pin \
         -location [list [expr {double($pin_x) / $dbu - 2.0}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name macro_clock_buffer_$count -net_name macro_clock_net_$count

@@ -31,53 +31,24 @@ puts [format "Measured area: cells %.1f um2, macros %.1f um2" $cell_area $macro_
 # ----------------------------------------------------------------------------
 # Partition die
 # ----------------------------------------------------------------------------
-# Both partitions have one height, which is chosen so that the top keeps its
-# 2.5:1 outline with a north strip of 14 um. It follows from the synthesized
-# areas of tile and merge at their starting utilizations (53% and 50%), the
-# 6.48 um channels and the margins. Each partition then takes its width from
-# its own measured area. The right margin makes the die width 24 nm past a
-# multiple of the M5 pitch, so the pins of a copy mirrored about its
-# vertical axis stay on the top's M5 tracks.
+# The outline was set at RTL freeze from the synthesized areas of tile and
+# merge (7,119.0 and 2,800.0 um2) at their starting utilizations (53% and
+# 50%), in a 2.5:1 top with a north strip of 14 um, and is held since. Both
+# partitions have 563 rows. Each takes its width in sites, and the right
+# margin makes the die width 24 nm past a multiple of the M5 pitch, so the
+# pins of a copy mirrored about its vertical axis stay on the top's tracks.
 proc on_grid {value pitch} {
     expr {floor($value / $pitch + 1e-6) * $pitch}
 }
 
-proc synthesized_area {level} {
-    global build
-    set report [open [file dirname $build]/$level/synth_results.rpt]
-    set text [read $report]
-    close $report
-    regexp -line {^area ([0-9.]+)} $text -> area
-    return $area
-}
-
-proc partition_rows {} {
-    set strip   14.0
-    set channel 6.48
-    set margin  1.08
-    set tiles   [expr {4 * [synthesized_area lsh_tile] / 0.53}]
-    set merge   [expr {[synthesized_area lsh_merge] / 0.50}]
-
-    # Die width is area / core height + fixed parts, die height is core
-    # height + fixed parts; width = 2.5 x height gives a quadratic.
-    set a [expr {$tiles + $merge}]
-    set b [expr {5 * 2 * $margin + 6 * $channel}]
-    set c [expr {3 * $margin + $channel + $strip}]
-    set k [expr {2.5 * $c - $b}]
-    set core_height [expr {(-$k + sqrt($k * $k + 10.0 * $a)) / 5.0}]
-    expr {int(round($core_height / 0.27))}
-}
-
-proc partition_die {utilization} {
-    global cell_area macro_area platform
+proc partition_die {sites} {
+    global platform
     set site_width 0.054
     set row_height 0.27
     set margin     1.08
-    set rows       [partition_rows]
+    set rows       563
 
     set core_height [expr {$rows * $row_height}]
-    set core_width  [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-    set sites       [expr {int(ceil($core_width / $site_width))}]
     set width_nm    [expr {round(1000 * (2 * $margin + $sites * $site_width))}]
     set extra_nm    [expr {(24 - $width_nm % 48 + 48) % 48}]
     set die_width   [expr {($width_nm + $extra_nm) / 1000.0}]
@@ -113,6 +84,76 @@ tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master  TAPCELL_ASAP7_75t_R \
     -halo_width_x 2.0 -halo_width_y 2.0
+
+# ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+# Each SRAM takes its clock through a gate of its own, which stands in the
+# first free sites beside the macro's clock pin, on the logic side, and is
+# fixed there. The gated clock net is then a few microns long.
+# Rows are cut around the macros' halos, so the nearest row in height that
+# reaches the wanted x is taken.
+proc row_near {x width y} {
+    set found ""
+    set best 1e30
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $x || [$box xMax] < $x + $width} continue
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set found $row
+        }
+    }
+    return $found
+}
+
+proc overlaps_placed {row x width} {
+    set box [$row getBBox]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        set other [$inst getBBox]
+        if {[$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} continue
+        if {[$other xMax] <= $x || [$other xMin] >= $x + $width} continue
+        return 1
+    }
+    return 0
+}
+
+set sram_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $partitions} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        set gate  [$driver getInst]
+        set width [[$gate getMaster] getWidth]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set macro [$inst getBBox]
+        # The halo of taps beside a macro is 2 um; the gate starts past it.
+        set gap [expr {round(2.5 * $dbu)}]
+        if {$pin_x < ([$macro xMin] + [$macro xMax]) / 2} {
+            set x [expr {[$macro xMin] - $gap - $width}]
+            set toward -1
+        } else {
+            set x [expr {[$macro xMax] + $gap}]
+            set toward 1
+        }
+        set row  [row_near $x $width $pin_y]
+        set site [[$row getSite] getWidth]
+        set step [expr {$toward * $site}]
+        lassign [$row getOrigin] row_x row_y
+        set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+        while {[overlaps_placed $row $x $width]} { incr x $step }
+        $gate setOrient [$row getOrient]
+        $gate setLocation $x $row_y
+        $gate setPlacementStatus FIRM
+        incr sram_gates
+    }
+}
+puts "SRAM clock gates placed beside their macros: $sram_gates"
 
 # ----------------------------------------------------------------------------
 # Power grid

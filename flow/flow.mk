@@ -53,9 +53,7 @@ $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef \
                        $(foreach c,$(CORNERS),$(BUILD)/$(p)/$(p)_$(c).lib))
 $(BUILD)/lsh_builder/2_floorplan.odb: $(PARTITION_VIEWS) flow/pdn_top.tcl
-# Both partitions take their common height from both synthesized areas.
-$(BUILD)/lsh_tile/2_floorplan.odb $(BUILD)/lsh_merge/2_floorplan.odb: \
-    $(BUILD)/lsh_tile/1_synth.v $(BUILD)/lsh_merge/1_synth.v flow/pdn_partition.tcl
+$(BUILD)/lsh_tile/2_floorplan.odb $(BUILD)/lsh_merge/2_floorplan.odb: flow/pdn_partition.tcl
 
 # ----------------------------------------------------------------------------
 # Partition views

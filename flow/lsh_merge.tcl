@@ -6,7 +6,7 @@
 # ----------------------------------------------------------------------------
 # Die
 # ----------------------------------------------------------------------------
-lassign [partition_die 0.50] die_width die_height core_lx core_ly core_ux core_uy
+lassign [partition_die 683] die_width die_height core_lx core_ly core_ux core_uy
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -8,7 +8,7 @@
 # ----------------------------------------------------------------------------
 # Die
 # ----------------------------------------------------------------------------
-lassign [partition_die 0.53] die_width die_height core_lx core_ly core_ux core_uy
+lassign [partition_die 1652] die_width die_height core_lx core_ly core_ux core_uy
 
 # ----------------------------------------------------------------------------
 # SRAM columns

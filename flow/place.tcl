@@ -25,6 +25,37 @@ global_placement -timing_driven -incremental -density $place_density
 save_stage 3_2_global
 
 # ----------------------------------------------------------------------------
+# Register clock gates
+# ----------------------------------------------------------------------------
+# A gate of a register group moves to the centre of the registers it
+# clocks, so that its tree starts among them. Legal placement then takes it
+# to the nearest free sites. The SRAMs' gates are fixed by the floorplan.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    if {$sinks == 0} continue
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$sum_x / $sinks - $width / 2}] [expr {$sum_y / $sinks - $height / 2}]
+    incr moved
+}
+puts "Register clock gates moved to their registers: $moved"
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 if {$design eq "lsh_tile"} {

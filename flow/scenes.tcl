@@ -14,6 +14,14 @@ proc read_modes {} {
     foreach mode {func shift} {
         set ::env(SIGNOFF_MODE) $mode
         read_sdc -mode $mode constraints/$design.sdc
+        # A clock gate whose test enable is held at 1 passes no clock edge
+        # here, which would leave the registers behind it untimed in shift
+        # mode. The flow leaves scan_en free instead, and sign-off, which
+        # times through the held gates, keeps the case analysis.
+        if {$mode eq "shift"} {
+            set_mode shift
+            unset_case_analysis [get_ports scan_en]
+        }
         if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             set_mode $mode
             set_propagated_clock [all_clocks]
