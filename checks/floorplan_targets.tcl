@@ -50,7 +50,7 @@ proc run_group {name body} {
     }
 }
 
-set all_groups {read utilization outline keepouts pins macros scan spares layers}
+set all_groups {read utilization outline keepouts pins macros scan spares clock_gates layers}
 set groups $all_groups
 if {[info exists ::env(CHECKS)]} { set groups [concat read $::env(CHECKS)] }
 foreach group $groups {
@@ -115,6 +115,12 @@ set spare_clock    clk
 set spare_mix {
     DFFHQN 1  NAND2 2  NOR2 2  AOI21 1  OAI21 1  AOI22 1  AO22 1  INV 2  BUF 1  TIELO 1
 }
+
+# The floorplan fixes the gate of each SRAM in the first free sites beside
+# the macro's clock pin, 2.5 um past its edge. The placer puts a register
+# group's gate among the flops it clocks.
+set macro_gate_reach    10.0
+set register_gate_reach 30.0
 
 # ----------------------------------------------------------------------------
 # Geometry
@@ -927,6 +933,165 @@ run_group spares {
         set figure "[llength $off] off, [lindex $off 0]"
     }
     report "spare mix" [expr {[llength $off] == 0}] $figure "each group [join $spare_mix { }]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Scan shift must force every gate open, so its SE pin comes from scan_en
+# through buffers and an even count of inverters.
+proc from_scan_enable {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [expr {[$bterm getName] eq "scan_en" && !$inverted}] }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![is_path_cell $master]} { return 0 }
+        if {[regexp {^(INV|CKINV)} $master]} { set inverted [expr {!$inverted}] }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+# Flops clocked from a net, through clock buffers, inverters and gates.
+proc clock_sinks {net} {
+    set flops {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[is_flop $inst]} {
+                if {$pin eq "CLK"} { lappend flops $inst }
+            } elseif {[is_path_cell $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+proc manhattan {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+run_group clock_gates {
+    set gates [lmap inst $function { if {![string match ICG* [[$inst getMaster] getName]]} continue; set inst }]
+    if {[llength $gates] == 0} {
+        note "clock gates" "none at this level"
+        return
+    }
+
+    # Scan enable
+    set wrong {}
+    foreach inst $gates {
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL" || ![from_scan_enable $net]} { lappend wrong [$inst getName] }
+    }
+    report "gate scan enable" [expr {[llength $wrong] == 0}] \
+        [expr {[llength $wrong] ? [first_names "[llength $wrong] of [llength $gates] off" $wrong] : "[llength $gates] gates from scan_en"}] \
+        "scan_en through buffers, inverter pairs"
+
+    # SRAM gates by their clock pin, the others by the flops they clock
+    set macro_gates    {}
+    set register_gates {}
+    set macro_far      {}
+    set register_far   {}
+    set idle           {}
+    set macro_worst    0.0
+    set register_worst 0.0
+    set gated          {}
+    foreach inst $gates {
+        set position [center [box [$inst getBBox]]]
+        set net [[$inst findITerm GCLK] getNet]
+        set pins {}
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] && [$master getName] ni {lsh_tile lsh_merge} && [[$iterm getMTerm] getName] eq "clk"} {
+                    lappend pins $iterm
+                }
+            }
+        }
+
+        if {[llength $pins]} {
+            lappend macro_gates $inst
+            set farthest 0.0
+            foreach iterm $pins {
+                lappend gated [[$iterm getInst] getName]
+                set farthest [expr {max($farthest, [manhattan $position [center [box [$iterm getBBox]]]])}]
+            }
+            set macro_worst [expr {max($macro_worst, $farthest)}]
+            if {$farthest > $macro_gate_reach} { lappend macro_far [$inst getName] }
+            continue
+        }
+
+        lappend register_gates $inst
+        set flops [expr {$net eq "NULL" ? {} : [clock_sinks $net]}]
+        if {[llength $flops] == 0} {
+            lappend idle [$inst getName]
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach flop $flops {
+            lassign [center [box [$flop getBBox]]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centroid [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+        set distance [manhattan $position $centroid]
+        set register_worst [expr {max($register_worst, $distance)}]
+        if {$distance > $register_gate_reach} { lappend register_far [$inst getName] }
+    }
+
+    set macro_pins 0
+    set ungated {}
+    foreach inst $macros {
+        set master [$inst getMaster]
+        if {[$master getName] in {lsh_tile lsh_merge} || [$inst findITerm clk] eq "NULL"} continue
+        incr macro_pins
+        if {[$inst getName] ni $gated} { lappend ungated [$inst getName] }
+    }
+    if {[llength $macro_gates]} {
+        set figure [format "%d gates, worst %.2f um" [llength $macro_gates] $macro_worst]
+        if {[llength $macro_far]} { set figure "[first_names "[llength $macro_far] far" $macro_far], worst [format %.2f $macro_worst] um" }
+        report "macro clock gates" [expr {[llength $macro_far] == 0}] $figure \
+            [format "within %.0f um of the macro clock pin" $macro_gate_reach]
+    }
+    if {[llength $ungated]} {
+        note "macro clock gates" [first_names "[llength $ungated] of $macro_pins macros ungated" $ungated]
+    }
+
+    if {[llength $register_gates] == 0} return
+    if {$stage eq "floorplan"} {
+        note "register clock gates" "[llength $register_gates] placed with the cells, not yet"
+        return
+    }
+    if {[llength $idle]} {
+        set figure [first_names "[llength $idle] without flops" $idle]
+    } elseif {[llength $register_far]} {
+        set figure "[first_names "[llength $register_far] far" $register_far], worst [format %.2f $register_worst] um"
+    } else {
+        set figure [format "%d gates, worst %.2f um" [llength $register_gates] $register_worst]
+    }
+    report "register clock gates" [expr {[llength $idle] == 0 && [llength $register_far] == 0}] $figure \
+        [format "within %.0f um of their flops' centroid" $register_gate_reach]
 }
 
 # ----------------------------------------------------------------------------

@@ -65,6 +65,15 @@ OUTPUT=$logs "$OPENROAD" -exit -no_init tests/checks/make_databases.tcl > "$logs
 case_run good_db      floorplan_targets pass               ODB=$logs/tile_good.odb
 case_run spare_loose  floorplan_targets "spare dont_touch" ODB=$logs/tile_spare_loose.odb
 
+# Clock gates, on the same databases
+case_run gates        floorplan_targets pass                   ODB=$logs/tile_gates.odb
+case_run gate_tied    floorplan_targets "gate scan enable"     ODB=$logs/tile_gate_tied.odb
+case_run gate_other   floorplan_targets "gate scan enable"     ODB=$logs/tile_gate_other.odb
+case_run gate_odd     floorplan_targets "gate scan enable"     ODB=$logs/tile_gate_inverted.odb
+case_run macro_far    floorplan_targets "macro clock gates"    ODB=$logs/tile_macro_gate_far.odb
+case_run gate_far     floorplan_targets "register clock gates" ODB=$logs/tile_gate_far.odb
+case_run gate_idle    floorplan_targets "register clock gates" ODB=$logs/tile_gate_idle.odb
+
 # Top level, with small partition abstracts
 case_run top_good     floorplan_targets pass               DESIGN=lsh_builder BLOCK_DIR=$inputs/blocks DEF=$inputs/top_good.def
 case_run top_order    floorplan_targets "frozen pin order" DESIGN=lsh_builder BLOCK_DIR=$inputs/blocks DEF=$inputs/top_order.def
