@@ -89,10 +89,12 @@ bench: $(BENCH_DIR)/lsh_builder_tb
 UNIT_DIR := $(BUILD)/unit
 UNIT_WINDOW_LANES := 3 4 6
 
-$(UNIT_DIR)/window_%/lsh_window_tb: tb/unit/lsh_window_tb.sv $(wildcard rtl/lsh_window*.v) $(RTL_INCS)
+WINDOW_SRC := $(wildcard rtl/lsh_window*.v) rtl/lsh_clock_gate.v sim/ICGx1_ASAP7_75t_R.v
+
+$(UNIT_DIR)/window_%/lsh_window_tb: tb/unit/lsh_window_tb.sv $(WINDOW_SRC) $(RTL_INCS)
 	mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -Wno-fatal -Irtl -GLANES=$* --top-module lsh_window_tb -Mdir $(@D) \
-	    -o lsh_window_tb tb/unit/lsh_window_tb.sv $(wildcard rtl/lsh_window*.v) > $(@D)/build.log 2>&1
+	    -o lsh_window_tb tb/unit/lsh_window_tb.sv $(WINDOW_SRC) > $(@D)/build.log 2>&1
 
 define unit_bench
 $$(UNIT_DIR)/$(1)/$(1)_tb: tb/unit/$(1)_tb.sv $$(RTL_FILES) $$(RTL_INCS) $$(wildcard sim/*.v)

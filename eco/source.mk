@@ -71,7 +71,7 @@ ECO_UNIT_DIR := $(abspath $(ECO_DIR))/unit
 $(ECO_UNIT_DIR)/window_%/lsh_window_tb: $(ECO_SRC)/.stamp
 	mkdir -p $(@D)
 	cd $(ECO_SRC) && $(VERILATOR) --binary --timing -Wno-fatal -Irtl -GLANES=$* --top-module lsh_window_tb -Mdir $(@D) \
-	    -o lsh_window_tb tb/unit/lsh_window_tb.sv rtl/lsh_window*.v > $(@D)/build.log 2>&1
+	    -o lsh_window_tb tb/unit/lsh_window_tb.sv rtl/lsh_window*.v rtl/lsh_clock_gate.v sim/ICGx1_ASAP7_75t_R.v > $(@D)/build.log 2>&1
 
 define eco_unit_bench
 $$(ECO_UNIT_DIR)/$(1)/$(1)_tb: $$(ECO_SRC)/.stamp

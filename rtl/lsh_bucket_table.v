@@ -6,6 +6,7 @@
 module lsh_bucket_table (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         count_valid,
   input  wire [5:0]   count_bucket,
   input  wire         take_valid,
@@ -37,11 +38,23 @@ module lsh_bucket_table (
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : group
+      // Reset and clear are part of the enable
+      wire group_load = load_valid && load_group == g;
+      wire group_step = step_valid && step_bucket[5:4] == g;
+      wire group_clk;
+
+      lsh_clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (!rst_n || clear || group_load || group_step),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
       for (j = 0; j < 16; j = j + 1) begin : bucket
-        always @(posedge clk) begin
+        always @(posedge group_clk) begin
           if (!rst_n || clear) begin
             value[16*g+j] <= 8'd0;
-          end else if (load_valid && load_group == g) begin
+          end else if (group_load) begin
             value[16*g+j] <= load_offsets[8*j +: 8];
           end else if (step_valid && step_bucket == 16*g+j) begin
             value[16*g+j] <= incremented;

@@ -5,14 +5,26 @@
 
 module lsh_hash (
   input  wire        clk,
+  input  wire        scan_en,
+  input  wire        enable,
   input  wire [31:0] coords,
   input  wire [47:0] proj,
   output wire [5:0]  code
 );
 
-  // The code follows coords and proj by one cycle. A negative weight flips
-  // the bits of its coordinate, and the ones that each flip leaves out are
-  // counted and added back beside the last add, which only needs its sign.
+  // The code is that of coords and proj in the last cycle with enable high.
+  // A negative weight flips the bits of its coordinate, and the ones that
+  // each flip leaves out are counted and added back beside the last add,
+  // which only needs its sign.
+  wire pair_clk;
+
+  lsh_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
   genvar k;
   genvar c;
 
@@ -34,7 +46,7 @@ module lsh_hash (
       reg signed [9:0] pair_high;
       reg        [2:0] ones;
 
-      always @(posedge clk) begin
+      always @(posedge pair_clk) begin
         pair_low <= term[0] + term[1];
         pair_high <= term[2] + term[3];
         ones <= {2'b00, flipped[0]} + {2'b00, flipped[1]} + {2'b00, flipped[2]} + {2'b00, flipped[3]};

@@ -6,6 +6,7 @@
 module lsh_prefix (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         count_valid,
   input  wire [5:0]   count_bucket,
   input  wire         start,
@@ -78,7 +79,16 @@ module lsh_prefix (
     end
   endgenerate
 
-  always @(posedge clk) begin
+  wire partial_clk;
+
+  lsh_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always @(posedge partial_clk) begin
     partial <= level[383:256];
   end
 

@@ -6,6 +6,7 @@
 module lsh_read_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        rd_en,
   input  wire        rd_bank,
   input  wire [7:0]  rd_addr,
@@ -40,12 +41,35 @@ module lsh_read_port (
     data_bank <= read_bank;
   end
 
-  // Output register holds its word between reads, so undefined macro data
-  // never reaches the pin.
+  // Output register holds its word between reads, so only the word of a
+  // read reaches the pin.
+  wire data_clk;
+
+  lsh_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    rd_data <= data_bank ? bank1_data : bank0_data;
+  end
+
+  // Read data check
+`ifndef SYNTHESIS
+  reg [1:0] bank_read;
+
+  always @(posedge clk) begin
+    bank_read <= {read_valid & read_bank, read_valid & ~read_bank};
+  end
+
   always @(posedge clk) begin
     if (data_valid) begin
-      rd_data <= data_bank ? bank1_data : bank0_data;
+      assert (bank_read[data_bank])
+        else $error("result bank %0d: read data taken without a read", data_bank);
     end
   end
+`endif
 
 endmodule

@@ -6,6 +6,7 @@
 module lsh_result_banks (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         lst_valid,
   input  wire         lst_bank,
   input  wire [7:0]   lst_id,
@@ -47,7 +48,16 @@ module lsh_result_banks (
     end
   end
 
-  always @(posedge clk) begin
+  wire write_clk;
+
+  lsh_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (lst_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
     write_bank <= lst_bank;
     write_addr <= lst_id;
     word <= code_word;
@@ -68,6 +78,7 @@ module lsh_result_banks (
 
       lsh_sram_256x64 u_sram (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (read | write),
         .we_in   (write),
         .addr_in (read ? read_addr : write_addr),

@@ -137,11 +137,36 @@ module lsh_sort (
     end
   end
 
-  always @(posedge clk) begin
+  wire hash_clk;
+
+  lsh_clock_gate u_hash_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hash_clk)
+  );
+
+  always @(posedge hash_clk) begin
     hash_end <= access_end;
     hash_id <= access_id;
     hash_coords <= read_data[31:0];
   end
+
+  // Read data check
+`ifndef SYNTHESIS
+  reg bank_read;
+
+  always @(posedge clk) begin
+    bank_read <= read_valid;
+  end
+
+  always @(posedge clk) begin
+    if (access_valid) begin
+      assert (bank_read)
+        else $error("arrival bank: read data taken without a read");
+    end
+  end
+`endif
 
   // The arrival bank is free two cycles earlier, but the next event's first
   // count must wait for this event's last offset to be taken.
@@ -152,10 +177,12 @@ module lsh_sort (
   wire [5:0] code;
 
   lsh_hash u_hash (
-    .clk    (clk),
-    .coords (read_data[31:0]),
-    .proj   (sort_proj),
-    .code   (code)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (access_valid),
+    .coords  (read_data[31:0]),
+    .proj    (sort_proj),
+    .code    (code)
   );
 
   // ---------------------------------------------------------------------------
@@ -176,7 +203,16 @@ module lsh_sort (
     end
   end
 
-  always @(posedge clk) begin
+  wire take_clk;
+
+  lsh_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (hash_valid),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always @(posedge take_clk) begin
     take_end <= hash_end;
     take_code <= code;
     take_id <= hash_id;
@@ -203,7 +239,16 @@ module lsh_sort (
     end
   end
 
-  always @(posedge clk) begin
+  wire store_clk;
+
+  lsh_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (take_pending),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always @(posedge store_clk) begin
     store_end <= take_end;
     store_addr <= take_offset;
     store_data <= {24'd0, take_id, take_coords};

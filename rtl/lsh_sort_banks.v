@@ -5,6 +5,7 @@
 
 module lsh_sort_banks (
   input  wire        clk,
+  input  wire        scan_en,
   input  wire        write_valid,
   input  wire        write_bank,
   input  wire [7:0]  write_addr,
@@ -31,6 +32,7 @@ module lsh_sort_banks (
 
       lsh_sram_256x64 u_sram (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (read | write),
         .we_in   (write),
         .addr_in (read ? srd_addr : write_addr),

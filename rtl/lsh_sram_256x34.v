@@ -5,6 +5,7 @@
 
 module lsh_sram_256x34 (
   input  wire        clk,
+  input  wire        scan_en,
   input  wire        ce_in,
   input  wire        we_in,
   input  wire [7:0]  addr_in,
@@ -12,8 +13,19 @@ module lsh_sram_256x34 (
   output wire [33:0] rd_out
 );
 
+  // The macro is clocked only on cycles with an access, so its read data
+  // keep their value until the next one.
+  wire macro_clk;
+
+  lsh_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce_in),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x34 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_in),
     .we_in   (we_in),
     .addr_in (addr_in),

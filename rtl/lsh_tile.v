@@ -58,6 +58,7 @@ module lsh_tile #(
   lsh_tile_input u_input (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .bc_valid       (bc_valid),
     .bc_last        (bc_last),
     .bc_data        (bc_data),
@@ -130,6 +131,7 @@ module lsh_tile #(
   lsh_bucket_table u_table (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .count_valid  (count_valid),
     .count_bucket (count_bucket),
     .take_valid   (take_valid),
@@ -145,6 +147,7 @@ module lsh_tile #(
   lsh_prefix u_prefix (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .count_valid  (count_valid),
     .count_bucket (count_bucket),
     .start        (arrival_done),
@@ -228,6 +231,7 @@ module lsh_tile #(
 
   lsh_sort_banks u_sorted (
     .clk         (clk),
+    .scan_en     (scan_en),
     .write_valid (sorted_write),
     .write_bank  (sorted_bank),
     .write_addr  (sorted_addr),
@@ -243,6 +247,7 @@ module lsh_tile #(
   ) u_window (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .evt_valid   (evt_valid),
     .evt_bank    (evt_bank),
     .evt_last    (evt_last),
@@ -273,6 +278,7 @@ module lsh_tile #(
   lsh_result_banks u_result (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .lst_valid   (lst_valid),
     .lst_bank    (lst_bank),
     .lst_id      (lst_id),
@@ -288,6 +294,7 @@ module lsh_tile #(
   lsh_read_port u_read (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .rd_en      (rd_en),
     .rd_bank    (rd_bank),
     .rd_addr    (rd_addr),

@@ -93,13 +93,23 @@ module lsh_tile_arrival (
     end
   end
 
-  always @(posedge clk) begin
+  wire write_clk;
+
+  lsh_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
     write_end <= head_end;
     write_hit <= head_data;
   end
 
   lsh_sram_256x34 u_bank (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (write_valid | sort_read),
     .we_in   (write_valid),
     .addr_in (write_valid ? write_hit[39:32] : sort_addr),
@@ -110,10 +120,12 @@ module lsh_tile_arrival (
   wire [5:0] code;
 
   lsh_hash u_hash (
-    .clk    (clk),
-    .coords (write_hit[31:0]),
-    .proj   (event_proj),
-    .code   (code)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (write_valid),
+    .coords  (write_hit[31:0]),
+    .proj    (event_proj),
+    .code    (code)
   );
 
   // ---------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 module lsh_tile_input (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        bc_valid,
   input  wire        bc_last,
   input  wire [39:0] bc_data,
@@ -60,11 +61,26 @@ module lsh_tile_input (
 
   wire [3:0] fill_next = fill + {3'd0, hit_valid} - {3'd0, pop};
 
-  always @(posedge clk) begin
-    if (hit_valid) begin
-      slot[write_pointer] <= {hit_end, hit_data};
+  genvar i;
+
+  generate
+    for (i = 0; i < DEPTH; i = i + 1) begin : entry
+      localparam [2:0] INDEX = i[2:0];
+
+      wire slot_clk;
+
+      lsh_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (hit_valid & (write_pointer == INDEX)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        slot[i] <= {hit_end, hit_data};
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -8,6 +8,7 @@ module lsh_window #(
 ) (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
 
   input  wire          evt_valid,
   input  wire          evt_bank,
@@ -133,8 +134,18 @@ module lsh_window #(
     end
   end
 
-  always @(posedge clk) begin
-    if (issue_read) begin
+  // The read address and stage A load only on a slot's issue
+  wire issue_clk;
+
+  lsh_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_start),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always @(posedge issue_clk) begin
+    if (fetch_active) begin
       srd_bank <= fetch_bank;
       srd_addr <= fetch_index;
     end
@@ -166,15 +177,16 @@ module lsh_window #(
 
   always @(posedge clk) begin
     a_phase <= issue_phase;
-    if (issue_start) begin
-      a_real <= fetch_active;
-      a_index <= fetch_index;
-      a_bank <= fetch_bank;
-      a_shift <= fetch_shift;
-      a_last <= fetch_final;
-      a_row <= issue_row;
-      a_col <= issue_col;
-    end
+  end
+
+  always @(posedge issue_clk) begin
+    a_real <= fetch_active;
+    a_index <= fetch_index;
+    a_bank <= fetch_bank;
+    a_shift <= fetch_shift;
+    a_last <= fetch_final;
+    a_row <= issue_row;
+    a_col <= issue_col;
   end
 
   reg        b_busy;
@@ -207,13 +219,36 @@ module lsh_window #(
   end
 
   // New hit
+  wire       hit_take = b_busy & (b_phase == 2'd0) & b_real;
+  wire       hit_clk;
   reg [39:0] hit_data;
 
+  lsh_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (hit_take),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always @(posedge hit_clk) begin
+    hit_data <= srd_data[39:0];
+  end
+
+  // Read data check
+`ifndef SYNTHESIS
+  reg [1:0] bank_read;
+
   always @(posedge clk) begin
-    if (b_busy & (b_phase == 2'd0) & b_real) begin
-      hit_data <= srd_data[39:0];
+    bank_read <= {srd_en & srd_bank, srd_en & ~srd_bank};
+  end
+
+  always @(posedge clk) begin
+    if (hit_take) begin
+      assert (bank_read[b_bank])
+        else $error("sorted bank %0d: read data taken without a read", b_bank);
     end
   end
+`endif
 
   reg        l0_busy;
   reg  [1:0] l0_phase;
@@ -345,6 +380,7 @@ module lsh_window #(
       lsh_window_entry u_entry (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .hit_load   (hit_load),
         .hit_real   (l0_real),
         .hit_data   (hit_data),
@@ -505,10 +541,17 @@ module lsh_window #(
     c5_col <= c4_col;
   end
 
-  always @(posedge clk) begin
-    if (c4_busy) begin
-      group_sorted <= group_next;
-    end
+  wire group_clk;
+
+  lsh_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (c4_busy),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always @(posedge group_clk) begin
+    group_sorted <= group_next;
   end
 
   wire [103:0] merge_next;
@@ -520,10 +563,17 @@ module lsh_window #(
     .merged (merge_next)
   );
 
-  always @(posedge clk) begin
-    if (c5_busy) begin
-      accumulated <= (c5_phase == 2'd0) ? group_sorted : merge_next;
-    end
+  wire accumulate_clk;
+
+  lsh_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (c5_busy),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always @(posedge accumulate_clk) begin
+    accumulated <= (c5_phase == 2'd0) ? group_sorted : merge_next;
   end
 
   assign tree_list = accumulated;
@@ -588,7 +638,18 @@ module lsh_window #(
     end
   end
 
-  always @(posedge clk) begin
+  // The gate opens on every retire slot, live or not, because the live test
+  // is too deep for the gate's enable. The hold stays in the register.
+  wire output_clk;
+
+  lsh_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (retire_start),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always @(posedge output_clk) begin
     if (|slot_retire) begin
       lst_bank <= read_bank;
       lst_id <= read_id;

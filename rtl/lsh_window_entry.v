@@ -6,6 +6,7 @@
 module lsh_window_entry (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
   input  wire          hit_load,
   input  wire          hit_real,
   input  wire [39:0]   hit_data,
@@ -42,13 +43,20 @@ module lsh_window_entry (
     end
   end
 
-  always @(posedge clk) begin
-    if (hit_load) begin
-      data <= hit_data;
-      bank <= hit_bank;
-      shift <= hit_shift;
-      last <= hit_last;
-    end
+  wire hit_clk;
+
+  lsh_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (hit_load),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always @(posedge hit_clk) begin
+    data <= hit_data;
+    bank <= hit_bank;
+    shift <= hit_shift;
+    last <= hit_last;
   end
 
   // ---------------------------------------------------------------------------
@@ -81,12 +89,19 @@ module lsh_window_entry (
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (insert) begin
-      list <= inserted;
-    end else if (list_load) begin
-      list <= list_data;
-    end
+  // Insert comes from the lane's registered valid and row, not from the
+  // key compare, so it is early enough for the gate.
+  wire list_clk;
+
+  lsh_clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (insert | list_load),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always @(posedge list_clk) begin
+    list <= insert ? inserted : list_data;
   end
 
 endmodule

@@ -43,6 +43,7 @@ module lsh_window_tb;
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .evt_valid   (evt_valid),
     .evt_bank    (evt_bank),
     .evt_last    (evt_last),
