@@ -316,11 +316,20 @@ when ``ce_in`` was low, so each reader registers it at the next edge. Setup
 and hold are 50 ps on all inputs. The tile multiplexes each macro between its
 writer and its reader by bank.
 
+Each wrapper clocks its macro through its own clock gate, enabled by
+``ce_in``, so a macro sees a clock edge only in a cycle with an access. In a
+cycle without an edge the macro's read data keeps the value that the last
+edge left, which is the word of the last read, or undefined after a write.
+No reader takes it then. Every reader loads the read data only in the cycle
+after a read of that macro, and a simulation check in each reader raises an
+error if it loads the data in any other cycle.
+
 The macro views are typical-only. Sign-off therefore derates them by 10%, and
 the figures that rest on them (timing into and out of a macro, macro power)
 are estimates. The kit's Verilog model ORs a write into the old word, so
 simulation uses the project's own behavioural models, which write the word and
-return X after a read with ``ce_in`` low.
+return X after a clock edge with ``ce_in`` low. Behind its clock gate a macro
+sees no such edge, so the model keeps its last read data, as the macro does.
 
 Clocks
 ======
@@ -502,8 +511,16 @@ merge    3,040         none        50%          6,080         42 x 150
 
 The merge is given 42 um rather than 41 um, which puts it at 48% on this
 estimate and leaves a little room for its wire-bound sort. The exact outlines
-are set at the first synthesis from the measured cell areas and become locked
-goals at RTL freeze.
+were set at the first synthesis from the measured cell areas and are held
+since RTL freeze, whatever later synthesis runs measure. The following table
+gives them.
+
+=======  ======  =====  ===================  ======================
+Level    Rows    Sites  Die (um)             Synthesized area (um2)
+=======  ======  =====  ===================  ======================
+tile     563     1,652  91.368 x 154.170     7,119.0
+merge    563     683    39.048 x 154.170     2,800.0
+=======  ======  =====  ===================  ======================
 
 Die and partition row
 ---------------------
@@ -623,10 +640,103 @@ The partition port budgets are counted from this mean arrival.
 ring side of the two crossings in the strip. It is asynchronous to ``clk`` and
 is not balanced against it.
 
-The configuration copies inside the tiles are loaded once per event and are
-clocked through ``lsh_clock_gate``, the wrapper of the kit's ICG cell. Flat timing across the
-levels with extracted parasitics is the check that the top tree matches the
-partitions' insertion delay.
+Flat timing across the levels with extracted parasitics is the check that the
+top tree matches the partitions' insertion delay.
+
+Gated clocks
+------------
+
+Every SRAM and every register group that loads on few cycles is clocked
+through ``lsh_clock_gate``, the wrapper of the kit's ICG cell. A gate's
+enable is the group's exact load condition, taken from registers at most a
+few gates back, because the gate's clock arrives from higher in the tree
+than the registers' clock and the enable must settle ahead of it. Each
+enable is timed as a clock-gating setup and hold check at the slow corner in
+``func``, and at the fast corner for hold. The test enable of every gate is
+``scan_en``, which holds all gates open in ``shift``, so scan shift clocks
+every flop. Registers with a synchronous reset stay on the free clock,
+unless the reset is part of the enable. The valid bits, pointers and counters
+that control the gated groups stay on the free clock.
+
+The SRAMs' gates stand beside the macros' clock pins, fixed there by the
+floorplan, and each takes the place of a leaf buffer of the register tree.
+A register group's gate is moved to the centre of its registers after global
+placement, and the clock tree builder builds a subtree below it.
+
+The tile's gates are listed in the following table.
+
+===============================================  =======================================  ===========
+Gate                                             Enable                                   Clocks
+===============================================  =======================================  ===========
+``u_arrival.u_bank.u_clock_gate``                arrival bank ``ce_in``                   SRAM
+``u_sorted.bank[b].u_sram.u_clock_gate``         sorted bank b ``ce_in``                  2 SRAMs
+``u_result.bank[b].u_sram.u_clock_gate``         result bank b ``ce_in``                  2 SRAMs
+``u_window.slot[s].u_entry.u_hit_gate``          the slot's hit load                      15 x 46
+``u_window.slot[s].u_entry.u_list_gate``         a lane's candidate for the slot, or the  15 x 104
+                                                 tree's list load
+``u_window.u_issue_gate``                        a fetch issued                           30
+``u_window.u_hit_gate``                          a real hit at phase 0                    40
+``u_window.u_group_gate``                        tree stage busy                          104
+``u_window.u_accumulate_gate``                   tree stage busy                          104
+``u_window.u_output_gate``                       last tree stage at phase 0               118
+``u_read.u_data_gate``                           read data valid                          64
+``u_result.u_write_gate``                        list valid                               73
+``u_sort.u_hash_gate``, ``u_sort.u_take_gate``,  the stage before is valid                41, 47, 73
+``u_sort.u_store_gate``
+``u_sort.u_hash.u_clock_gate``                   arrival bank read valid                  138
+``u_arrival.u_hash.u_clock_gate``                hit written                              138
+``u_arrival.u_write_gate``                       hit taken from the input slots           41
+``u_input.entry[k].u_slot_gate``                 hit written to slot k                    8 x 41
+``u_table.group[g].u_group_gate``                reset, clear, load or count in group g   4 x 128
+``u_prefix.u_partial_gate``                      prefix active                            128
+``u_arrival.u_config_gate``                      first hit of an event                    52
+``u_sort.u_config_gate``                         start of the sort                        48
+===============================================  =======================================  ===========
+
+The window's output register takes a looser enable than its exact load
+condition, which is about seven gates deep. The gate opens whenever the last
+tree stage is at phase 0, and the register keeps its own hold condition
+behind it, so it still loads only when a live slot retires.
+
+The merge's gates are listed in the following table (k is the FIFO entry, m
+and d name a sort stage).
+
+==================================================  ==================================  ==========
+Gate                                                Enable                              Flops
+==================================================  ==================================  ==========
+``u_fifo.entry_gate[k].u_gate``                     FIFO write at entry k               16 x 136
+``u_sort.merge_size[m].distance[d].stage.u_gate``   valid of the stage before           5 x 280
+``u_keys.u_key_gate``                               key stage valid                     280
+``u_keys.u_line_gate``                              a read in the delay line            32
+``u_read_data_gate``                                read data valid (``read_capture``)  256
+``u_compact.u_marked_gate``                         sorted valid                        280
+``u_compact.u_ranked_gate``                         marked valid                        329
+``u_compact.u_word_gate``                           ranked valid                        136
+``u_adj_data_gate``                                 a word taken from the FIFO          136
+==================================================  ==================================  ==========
+
+The top's gates are listed in the following table (k is the entry number).
+
+==========================================  ========================================  ========
+Gate                                        Enable                                    Flops
+==========================================  ========================================  ========
+``u_hit_input.g_entry[k].u_entry_gate``     ``in_valid`` and write pointer k          4 x 41
+``u_hit_input.u_seen_gate``                 ``in_valid``                              264
+``u_hit_broadcast.u_hit_gate``              ``in_take``                               41
+``u_adj_output.u_input_gate``               ``merge_valid``                           136
+``u_adj_output.g_entry[k].u_entry_gate``    ``in_valid`` and write pointer k          8 x 136
+``u_adj_output.u_output_gate``              ``head_changed`` and (``adj_ready`` or    136
+                                            not ``out_valid``)
+``u_adj_output.u_event_gate``               ``event_push``                            32
+==========================================  ========================================  ========
+
+The top's output data register follows the FIFO head in every cycle with
+``adj_ready`` high or ``out_valid`` low, also while the FIFO is empty, and
+``adj_data`` keeps that behaviour. ``head_changed`` is set when the head moves
+or is written, and the gate opens only while it is set, because a load can
+change the register only then. The enable of ``u_adj_output.u_input_gate``
+is the merge's ``adj_valid`` port register, so it crosses the top's wires
+within the merge's output budget.
 
 Power
 =====

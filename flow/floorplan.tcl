@@ -86,6 +86,23 @@ tapcell -distance 25 \
     -halo_width_x 2.0 -halo_width_y 2.0
 
 # ----------------------------------------------------------------------------
+# Clock gate threshold
+# ----------------------------------------------------------------------------
+# The wrapper names the RVT gate, while the tree is built of LVT buffers.
+# With RVT gates the tile's port registers, on free branches, were clocked
+# 27 ps before the gated registers' mean arrival at SS and 31 ps after it at
+# FF, so the port paths took hold buffers at FF and then missed setup at SS.
+# Every gate takes the LVT cell of the same size.
+set gates_swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regsub {^(ICGx[0-9p]+_ASAP7_75t_)R$} $name {\1L} lvt]} continue
+    $inst swapMaster [[ord::get_db] findMaster $lvt]
+    incr gates_swapped
+}
+puts "Clock gates moved to LVT: $gates_swapped"
+
+# ----------------------------------------------------------------------------
 # SRAM clock gates
 # ----------------------------------------------------------------------------
 # Each SRAM takes its clock through a gate of its own, which stands in the
