@@ -61,7 +61,7 @@ module lsh_adj_output (
   // Skid FIFO
   // ---------------------------------------------------------------------------
 
-  reg  [135:0]     entry [0:DEPTH-1];
+  wire [DEPTH*136-1:0] entry;
   reg  [2:0]       write_pointer;
   reg  [2:0]       read_pointer;
   reg  [3:0]       count;
@@ -85,9 +85,13 @@ module lsh_adj_output (
         .gated_clk   (entry_clk[slot])
       );
 
+      reg [135:0] value;
+
       always @(posedge entry_clk[slot]) begin
-        entry[slot] <= in_data;
+        value <= in_data;
       end
+
+      assign entry[slot*136 +: 136] = value;
     end
   endgenerate
 
@@ -160,7 +164,7 @@ module lsh_adj_output (
   );
 
   always @(posedge output_clk) begin
-    out_data <= entry[read_pointer];
+    out_data <= entry[read_pointer*136 +: 136];
   end
 
   assign adj_valid = out_valid & port_rst_n;

@@ -24,11 +24,11 @@ module lsh_bucket_table (
   // sort never step the table in the same cycle, so they share one increment.
   // Counts wrap at 256, which only happens when one bucket holds the whole
   // event, and every offset is still right modulo 256.
-  reg  [7:0] value [0:63];
+  wire [511:0] value;
 
   wire       step_valid  = count_valid | take_valid;
   wire [5:0] step_bucket = count_valid ? count_bucket : take_bucket;
-  wire [7:0] step_value  = value[step_bucket];
+  wire [7:0] step_value  = value[8*step_bucket +: 8];
   wire [7:0] incremented = step_value + 8'd1;
 
   assign take_offset = step_value;
@@ -51,19 +51,23 @@ module lsh_bucket_table (
       );
 
       for (j = 0; j < 16; j = j + 1) begin : bucket
+        reg [7:0] count;
+
         always @(posedge group_clk) begin
           if (!rst_n || clear) begin
-            value[16*g+j] <= 8'd0;
+            count <= 8'd0;
           end else if (group_load) begin
-            value[16*g+j] <= load_offsets[8*j +: 8];
+            count <= load_offsets[8*j +: 8];
           end else if (step_valid && step_bucket == 16*g+j) begin
-            value[16*g+j] <= incremented;
+            count <= incremented;
           end
         end
 
-        assign values[8*(16*g+j) +: 8] = value[16*g+j];
+        assign value[8*(16*g+j) +: 8] = count;
       end
     end
   endgenerate
+
+  assign values = value;
 
 endmodule

@@ -91,7 +91,7 @@ module lsh_hit_input (
   // Skid FIFO
   // ---------------------------------------------------------------------------
 
-  reg  [40:0]      entry [0:DEPTH-1];
+  wire [DEPTH*41-1:0] entry;
   reg  [1:0]       write_pointer;
   reg  [1:0]       read_pointer;
   reg  [2:0]       count;
@@ -109,9 +109,13 @@ module lsh_hit_input (
         .gated_clk   (entry_clk[slot])
       );
 
+      reg [40:0] value;
+
       always @(posedge entry_clk[slot]) begin
-        entry[slot] <= {in_end, in_data};
+        value <= {in_end, in_data};
       end
+
+      assign entry[slot*41 +: 41] = value;
     end
   endgenerate
 
@@ -145,8 +149,8 @@ module lsh_hit_input (
   end
 
   assign out_valid = (count != 3'd0);
-  assign out_last  = entry[read_pointer][40];
-  assign out_data  = entry[read_pointer][39:0];
+  assign out_last  = entry[read_pointer*41 + 40];
+  assign out_data  = entry[read_pointer*41 +: 40];
 
   // ---------------------------------------------------------------------------
   // Permutation check

@@ -19,7 +19,7 @@ module lsh_merge_fifo #(
 );
 
   // The issue credits bound the occupancy, so there is no full flag.
-  reg [WIDTH-1:0]     entries [0:DEPTH-1];
+  wire [DEPTH*WIDTH-1:0] entries;
   reg [PTR_WIDTH-1:0] write_ptr;
   reg [PTR_WIDTH-1:0] read_ptr;
   reg [PTR_WIDTH:0]   count;
@@ -69,13 +69,17 @@ module lsh_merge_fifo #(
         .gated_clk   (entry_clk)
       );
 
+      reg [WIDTH-1:0] value;
+
       always @(posedge entry_clk) begin
-        entries[entry] <= write_data;
+        value <= write_data;
       end
+
+      assign entries[entry*WIDTH +: WIDTH] = value;
     end
   endgenerate
 
   assign not_empty = (count != {(PTR_WIDTH+1){1'b0}});
-  assign head = entries[read_ptr];
+  assign head = entries[read_ptr*WIDTH +: WIDTH];
 
 endmodule

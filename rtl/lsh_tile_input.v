@@ -54,7 +54,7 @@ module lsh_tile_input (
   // Skid buffer
   // ---------------------------------------------------------------------------
 
-  reg [40:0] slot [0:DEPTH-1];
+  wire [DEPTH*41-1:0] slot;
   reg [2:0]  write_pointer;
   reg [2:0]  read_pointer;
   reg [3:0]  fill;
@@ -76,9 +76,13 @@ module lsh_tile_input (
         .gated_clk   (slot_clk)
       );
 
+      reg [40:0] value;
+
       always @(posedge slot_clk) begin
-        slot[i] <= {hit_end, hit_data};
+        value <= {hit_end, hit_data};
       end
+
+      assign slot[i*41 +: 41] = value;
     end
   endgenerate
 
@@ -99,8 +103,8 @@ module lsh_tile_input (
   end
 
   assign head_valid = (fill != 4'd0);
-  assign head_end = slot[read_pointer][40];
-  assign head_data = slot[read_pointer][39:0];
+  assign head_end = slot[read_pointer*41 + 40];
+  assign head_data = slot[read_pointer*41 +: 40];
 
   // ---------------------------------------------------------------------------
   // Ready
