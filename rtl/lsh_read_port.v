@@ -58,14 +58,25 @@ module lsh_read_port (
 
   // Read data check
 `ifndef SYNTHESIS
+  // Registers start at random values in simulation, so the check waits
+  // for the first reset.
+  reg checking;
   reg [1:0] bank_read;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     bank_read <= {read_valid & read_bank, read_valid & ~read_bank};
   end
 
   always @(posedge clk) begin
-    if (data_valid) begin
+    if (checking && rst_n && data_valid) begin
       assert (bank_read[data_bank])
         else $error("result bank %0d: read data taken without a read", data_bank);
     end

@@ -154,14 +154,25 @@ module lsh_sort (
 
   // Read data check
 `ifndef SYNTHESIS
+  // Registers start at random values in simulation, so the check waits
+  // for the first reset.
+  reg checking;
   reg bank_read;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     bank_read <= read_valid;
   end
 
   always @(posedge clk) begin
-    if (access_valid) begin
+    if (checking && rst_n && access_valid) begin
       assert (bank_read)
         else $error("arrival bank: read data taken without a read");
     end

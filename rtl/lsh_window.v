@@ -236,14 +236,25 @@ module lsh_window #(
 
   // Read data check
 `ifndef SYNTHESIS
+  // Registers start at random values in simulation, so the check waits
+  // for the first reset.
+  reg checking;
   reg [1:0] bank_read;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     bank_read <= {srd_en & srd_bank, srd_en & ~srd_bank};
   end
 
   always @(posedge clk) begin
-    if (hit_take) begin
+    if (checking && rst_n && hit_take) begin
       assert (bank_read[b_bank])
         else $error("sorted bank %0d: read data taken without a read", b_bank);
     end
