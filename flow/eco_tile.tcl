@@ -464,6 +464,64 @@ global_route -end_incremental
 
 detailed_route -top_routing_layer $top_layer -output_drc $reports/eco_drc.rpt -verbose 1
 
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# The router also moves wires of nets that the change leaves alone, and a
+# port path of the start tile with a long wire lost 23 ps so. One round of
+# repair on extracted wires may size any cell and add buffers. Start cells
+# keep their places unless repair resized them, and every net whose pins
+# changed, or that reaches a resized cell, is routed again.
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] [[$inst getMaster] getName]
+}
+set net_pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set net_pins_before [$net getName] [net_pins $net] }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_insts $name] || ![dict exists $before_repair $name]} continue
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $before_repair $name]} {
+        lappend resized [list $name [dict get $before_repair $name] $master]
+    }
+}
+hold_start 1
+foreach item $resized { [$block findInst [lindex $item 0]] setPlacementStatus PLACED }
+detailed_placement
+check_placement -verbose
+hold_start 0
+
+set repaired_nets 0
+set resized_names [lmap item $resized { lindex $item 0 }]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getName] in $resized_names} { set changed 1; break }
+        }
+    }
+    if {!$changed} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr repaired_nets
+}
+global_route -end_incremental
+detailed_route -top_routing_layer $top_layer -output_drc $reports/eco_drc.rpt -verbose 1
+puts "eco: repair on extracted wires resized [llength $resized] start cells and routed $repaired_nets nets again"
+
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
 
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
@@ -492,6 +550,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach spare $used { puts $stream "spare [join $spare { }]" }
+foreach item $resized { puts $stream "resized [join $item { }]" }
 close $stream
 
 drt::check_drc -output_file $reports/final_drc.rpt
@@ -507,6 +566,7 @@ set stage_figures [dict create \
     eco_spares_used [llength $used] \
     eco_cells_removed [llength $removed] \
     eco_nets_rerouted $rerouted \
+    eco_cells_resized [llength $resized] \
     antenna_nets $antenna_nets \
     drc_markers $drc_count]
 source flow/report.tcl
