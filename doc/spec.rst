@@ -762,12 +762,26 @@ bump would read about twice the drop of the pad.
 
 The static IR drop limit is 3% per rail, and the drops of the levels add. It is
 split into 1% inside each partition and 2% in the top. Power and IR are computed
-at TT with the activity of the sustained workload run and with 4 mW for each
-``fakeram_256x64`` and 2.5 mW for each ``fakeram7_256x34``, which is 18.5 mW per
-tile and 74 mW for the builder. Each 256x64 macro draws about 5.7 mA (4 mW at
-0.7 V) through its M4 supply strips, which is why the macro grid's straps
-stand about 2 um apart rather than at the stock pitch. Figures that rest on
-these macro powers are estimates.
+at TT with 4 mW for each ``fakeram_256x64`` and 2.5 mW for each
+``fakeram7_256x34``, which is 18.5 mW per tile and 74 mW for the builder. Each
+256x64 macro draws about 5.7 mA (4 mW at 0.7 V) through its M4 supply strips,
+which is why the macro grid's straps stand about 2 um apart rather than at the
+stock pitch. Figures that rest on these macro powers are estimates.
+
+Power is judged at the full event rate. The activity is that of the
+testbench's ``workload`` run with seed 1, from its figure ``traffic_start_ns``
+to ``traffic_end_ns``: eight back-to-back events of 256 hits, without the ring
+configuration and the idle time before them. In that window the builder must
+draw at most 179 mW, which is 15% below the 210.5 mW of release 1.0.1 there.
+
+The clock gates of section "Gated clocks" carry the saving. Every SRAM and
+almost every register was clocked in every cycle before them, and the clock
+pins of the 20 SRAMs alone drew 60.6 mW. In the window a tile reads or writes
+its arrival bank in about 45% of the cycles and each other bank in about 23%,
+and its gated registers load in about 17% of the cycles. The script
+``checks/power_breakdown.py`` sums the sign-off's power of every instance by
+level, group and unit, and the run records give its output before and after
+the gates.
 
 Timing budgets
 ==============
