@@ -484,8 +484,10 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set net_pins_before [$net getName] [net_pins $net] }
 }
 
+# The margin covers the 2 to 3 ps by which the sign-off's timer reads
+# setup slack below this one's.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 12
 
 set resized {}
 foreach inst [$block getInsts] {
