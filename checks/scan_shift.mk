@@ -12,9 +12,15 @@ SCAN_LEVELS   ?= $(LEVELS)
 # Cell models
 # ----------------------------------------------------------------------------
 # Written from the slow corner's Liberty at run time. Liberty leaves out the
-# clock gate, whose model comes from sim/ with the SRAMs'.
+# clock gate, whose model comes from sim/ with the SRAMs'. The layout takes
+# every gate to its LVT twin, whose model is the same one renamed.
 SCAN_CELLS  := $(BUILD)/scan_shift/models/cells.v
-SCAN_MODELS := $(SCAN_CELLS) $(wildcard sim/*.v)
+SCAN_GATE_L := $(BUILD)/scan_shift/models/ICGx1_ASAP7_75t_L.v
+SCAN_MODELS := $(SCAN_CELLS) $(SCAN_GATE_L) $(wildcard sim/*.v)
+
+$(SCAN_GATE_L): sim/ICGx1_ASAP7_75t_R.v
+	mkdir -p $(@D)
+	sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/g' $< > $@
 
 $(SCAN_CELLS): $(SS_LIBS)
 	mkdir -p $(@D)
@@ -30,7 +36,7 @@ $(SCAN_CELLS): $(SS_LIBS)
 scan_sim = $(if $(value sim_netlist),$(call sim_netlist,$(1),$(2)),echo "sim_netlist is not defined"; false)
 
 .PHONY: scan-shift scan-shift-test
-scan-shift: $(SCAN_CELLS)
+scan-shift: $(SCAN_CELLS) $(SCAN_GATE_L)
 	@status=0; \
 	for level in $(SCAN_LEVELS); do \
 	    run=$(SCAN_DIR)/$$level; \
@@ -49,5 +55,5 @@ scan-shift: $(SCAN_CELLS)
 	if [ $$status -eq 0 ]; then echo "scan-shift: every chain passed"; else echo "scan-shift: FAIL"; fi; \
 	exit $$status
 
-scan-shift-test: $(SCAN_CELLS)
+scan-shift-test: $(SCAN_CELLS) $(SCAN_GATE_L)
 	tests/scan_shift/run_tests.sh
