@@ -65,6 +65,24 @@ foreach bank $sorted_banks {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+# Each SRAM's clock pin loads its gate with 25 fF. An ICGx1 took about 100 ps
+# more than the leaf buffers to reach it, which put the tile's largest clock
+# insertion delay in its timing view 130 ps above the smallest, and the top
+# then clocked the tiles 95 ps before its own registers. The gates take the
+# x4 cell, whose drive matches the leaf buffers'. The floorplan places them.
+foreach bank [concat $result_banks $sorted_banks $arrival_banks] {
+    set macro [[ord::get_db_block] findInst $bank]
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Room for the late change
 # ----------------------------------------------------------------------------
 # The distance encoder feeds the result banks' write data pins (19.1 to
