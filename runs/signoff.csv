@@ -5,88 +5,88 @@ lsh_builder,bench_cycles_per_event,1024
 lsh_builder,bench_lanes,3
 lsh_builder,bench_traffic_end_ns,12999
 lsh_builder,bench_traffic_start_ns,4905
-lsh_builder,cell_area_um2,1997.17
+lsh_builder,cell_area_um2,1793.91
 lsh_builder,core_area_um2,77597.7
 lsh_builder,die_area_um2,78936.5
 lsh_builder,event_overhead_cycles,0
 lsh_builder,excepted_endpoints,1042
 lsh_builder,exceptions,10
-lsh_builder,hold_slack_ns,0.004564
+lsh_builder,hold_slack_ns,0.010435
 lsh_builder,max_delays_ns,10.8929
 lsh_builder,period_ns,0.892857
-lsh_builder,power_mw,203.086
-lsh_builder,setup_slack_ns,0.112137
-lsh_builder,synth_cells,7838
-lsh_builder,timed_endpoints,12735
-lsh_builder,wire_length_um,118943
+lsh_builder,power_mw,139.134
+lsh_builder,setup_slack_ns,0.064263
+lsh_builder,synth_cells,6442
+lsh_builder,timed_endpoints,12773
+lsh_builder,wire_length_um,106410
 lsh_builder_eco,aspect_ratio,2.50091
 lsh_builder_eco,bench_cycles,14578
 lsh_builder_eco,bench_cycles_per_event,1024
 lsh_builder_eco,bench_lanes,3
 lsh_builder_eco,bench_traffic_end_ns,12999
 lsh_builder_eco,bench_traffic_start_ns,4905
-lsh_builder_eco,cell_area_um2,1997.17
+lsh_builder_eco,cell_area_um2,1793.91
 lsh_builder_eco,core_area_um2,77597.7
 lsh_builder_eco,die_area_um2,78936.5
 lsh_builder_eco,event_overhead_cycles,0
 lsh_builder_eco,excepted_endpoints,1042
 lsh_builder_eco,exceptions,10
-lsh_builder_eco,hold_slack_ns,0.004564
+lsh_builder_eco,hold_slack_ns,0.010435
 lsh_builder_eco,max_delays_ns,10.8929
 lsh_builder_eco,period_ns,0.892857
-lsh_builder_eco,power_mw,203.231
-lsh_builder_eco,setup_slack_ns,0.112137
-lsh_builder_eco,synth_cells,7838
-lsh_builder_eco,timed_endpoints,12735
-lsh_builder_eco,wire_length_um,118943
+lsh_builder_eco,power_mw,139.31
+lsh_builder_eco,setup_slack_ns,0.064263
+lsh_builder_eco,synth_cells,6442
+lsh_builder_eco,timed_endpoints,12773
+lsh_builder_eco,wire_length_um,106410
 lsh_merge,bench_cycles,14578
 lsh_merge,bench_cycles_per_event,1024
 lsh_merge,bench_lanes,3
 lsh_merge,bench_traffic_end_ns,12999
 lsh_merge,bench_traffic_start_ns,4905
-lsh_merge,cell_area_um2,3387.14
+lsh_merge,cell_area_um2,3121.18
 lsh_merge,core_area_um2,5606.43
 lsh_merge,die_area_um2,6020.03
 lsh_merge,excepted_endpoints,8
 lsh_merge,exceptions,4
-lsh_merge,hold_slack_ns,0.009488
+lsh_merge,hold_slack_ns,0.00811
 lsh_merge,period_ns,0.892857
-lsh_merge,power_mw,9.7377
-lsh_merge,setup_slack_ns,0.030106
-lsh_merge,synth_cells,18943
-lsh_merge,timed_endpoints,20728
-lsh_merge,wire_length_um,119872
+lsh_merge,power_mw,2.93397
+lsh_merge,setup_slack_ns,0.010252
+lsh_merge,synth_cells,15027
+lsh_merge,timed_endpoints,20784
+lsh_merge,wire_length_um,107405
 lsh_tile,bench_cycles,14578
 lsh_tile,bench_cycles_per_event,1024
 lsh_tile,bench_lanes,3
 lsh_tile,bench_traffic_end_ns,12999
 lsh_tile,bench_traffic_start_ns,4905
-lsh_tile,cell_area_um2,4661.3
+lsh_tile,cell_area_um2,4679.93
 lsh_tile,core_area_um2,13560.5
 lsh_tile,die_area_um2,14086.2
 lsh_tile,excepted_endpoints,8
 lsh_tile,exceptions,4
-lsh_tile,hold_slack_ns,0.003092
+lsh_tile,hold_slack_ns,0.007406
 lsh_tile,period_ns,0.892857
-lsh_tile,power_mw,47.1493
-lsh_tile,setup_slack_ns,0.0057
-lsh_tile,synth_cells,26772
-lsh_tile,timed_endpoints,23544
-lsh_tile,wire_length_um,205663
+lsh_tile,power_mw,33.5041
+lsh_tile,setup_slack_ns,0.010195
+lsh_tile,synth_cells,24449
+lsh_tile,timed_endpoints,23630
+lsh_tile,wire_length_um,207067
 lsh_tile_eco,bench_cycles,14578
 lsh_tile_eco,bench_cycles_per_event,1024
 lsh_tile_eco,bench_lanes,3
 lsh_tile_eco,bench_traffic_end_ns,12999
 lsh_tile_eco,bench_traffic_start_ns,4905
-lsh_tile_eco,cell_area_um2,4749.2
+lsh_tile_eco,cell_area_um2,4715.43
 lsh_tile_eco,core_area_um2,13560.5
 lsh_tile_eco,die_area_um2,14086.2
 lsh_tile_eco,excepted_endpoints,8
 lsh_tile_eco,exceptions,4
-lsh_tile_eco,hold_slack_ns,0.004904
+lsh_tile_eco,hold_slack_ns,0.008109
 lsh_tile_eco,period_ns,0.892857
-lsh_tile_eco,power_mw,47.167
-lsh_tile_eco,setup_slack_ns,0.008254
-lsh_tile_eco,synth_cells,27064
-lsh_tile_eco,timed_endpoints,23544
-lsh_tile_eco,wire_length_um,211715
+lsh_tile_eco,power_mw,33.5484
+lsh_tile_eco,setup_slack_ns,0.00769
+lsh_tile_eco,synth_cells,24654
+lsh_tile_eco,timed_endpoints,23630
+lsh_tile_eco,wire_length_um,213798
