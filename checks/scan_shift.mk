@@ -13,14 +13,15 @@ SCAN_LEVELS   ?= $(LEVELS)
 # ----------------------------------------------------------------------------
 # Written from the slow corner's Liberty at run time. Liberty leaves out the
 # clock gate, whose model comes from sim/ with the SRAMs'. The layout takes
-# every gate to its LVT twin, whose model is the same one renamed.
+# every gate to its LVT twin, and the tile's SRAM gates to the x4 one; their
+# models are the same one renamed.
 SCAN_CELLS  := $(BUILD)/scan_shift/models/cells.v
-SCAN_GATE_L := $(BUILD)/scan_shift/models/ICGx1_ASAP7_75t_L.v
+SCAN_GATE_L := $(foreach size,x1 x4,$(BUILD)/scan_shift/models/ICG$(size)_ASAP7_75t_L.v)
 SCAN_MODELS := $(SCAN_CELLS) $(SCAN_GATE_L) $(wildcard sim/*.v)
 
-$(SCAN_GATE_L): sim/ICGx1_ASAP7_75t_R.v
+$(BUILD)/scan_shift/models/ICG%_ASAP7_75t_L.v: sim/ICGx1_ASAP7_75t_R.v
 	mkdir -p $(@D)
-	sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/g' $< > $@
+	sed 's/ICGx1_ASAP7_75t_R/ICG$*_ASAP7_75t_L/g' $< > $@
 
 $(SCAN_CELLS): $(SS_LIBS)
 	mkdir -p $(@D)

@@ -35,6 +35,18 @@ def set_pins(text, changes):
     return text
 
 
+def clocks_flops(design, index, pin="GCLK"):
+    # Through the clock buffers below the cell's output pin
+    for load, load_pin in design.loads.get(design.find(design.pin_net(index, pin)), []):
+        cell_type = design.cells[load][0]
+        if load_pin == "CLK" and scan_shift.SCAN_FLOP_CELL.match(cell_type):
+            return True
+        if load_pin == "A" and (scan_shift.BUFFER_CELL.match(cell_type) or scan_shift.INVERTER_CELL.match(cell_type)):
+            if clocks_flops(design, load, "Y"):
+                return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a faulty copy of a final netlist")
     parser.add_argument("fault", choices=["copy", "cut", "bypass", "splice", "scan_enable",
@@ -66,7 +78,9 @@ def main():
     elif arguments.fault == "scan_enable":
         text = set_pins(text, [(order[3][900], "SE", "1'b0")])
     elif arguments.fault == "gate_off":
-        gates = [name for cell_type, name, _ in design.cells if scan_shift.CLOCK_GATE_CELL.match(cell_type)]
+        # The gate must clock scan flops: an SRAM's own gate feeds only the macro.
+        gates = [name for index, (cell_type, name, _) in enumerate(design.cells)
+                 if scan_shift.CLOCK_GATE_CELL.match(cell_type) and clocks_flops(design, index)]
         text = set_pins(text, [(gates[0], "ENA", "1'b0"), (gates[0], "SE", "1'b0")])
     elif arguments.fault == "plain_flop":
         # A spare flop renamed like a function register must count as unscanned.
