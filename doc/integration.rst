@@ -15,11 +15,14 @@ tile's views and leaves the merge as it is. Ports, protocols and registers are
 those of the Chital-LSH Interface Specification, and budgets and floorplan are
 derived in the Chital-LSH Specification.
 
-These notes are those of release 1.0.1, commit e3cf014 (tag ``v1.0.1``),
-whose clean ``make signoff`` run signed off both databases at every level.
-Its layouts equal those of release 1.0 byte for byte. A figure that names
-another commit was measured on that commit's layout. Section "Open items"
-lists what remains open.
+These notes are those of release 1.1, commit 9ab9068 (tag ``v1.1``),
+whose layouts were built by the clean ``make signoff`` run of that commit.
+Release 1.1 adds clock gates to all three levels (section "Clock gates") and
+makes the late change again as an ECO on the gated tile. The builder's ports,
+outline and pins, the port budgets and the power grid are those of release
+1.0.1 (commit e3cf014, tag ``v1.0.1``), and only the merge's pins were placed
+anew on the same edges. Every figure below comes from the layout of release
+1.1. Section "Open items" lists what remains open.
 
 Hand-off views
 ==============
@@ -30,8 +33,9 @@ Folder tree
 ``make handoff`` writes both databases, and ``make handoff-frozen`` and
 ``make handoff-eco`` write one each. The frozen database is read from
 ``build`` and the ECO database from ``HANDOFF_ECO_DIR``, which follows the
-ECO's own folder ``ECO_DIR`` (``build/eco`` by default). The files of one level are listed in the following table, for LEVEL
-one of ``lsh_tile``, ``lsh_merge`` and ``lsh_builder``.
+ECO's own folder ``ECO_DIR`` (``build/eco`` by default). The files of one
+level are listed in the following table, for LEVEL one of ``lsh_tile``,
+``lsh_merge`` and ``lsh_builder``.
 
 ==================================================  ============================================
 Path below ``build/handoff/DATABASE/LEVEL``         Contents
@@ -64,9 +68,10 @@ LEF         Abstract of the final database, written at SS with every routing
             partitions hand off the LEF that the top was built with.
 Liberty     Timing model of the final database with its extracted parasitics,
             one session per corner. The constraints are read without port
-            drivers, and the clocks are propagated through the built tree. The
-            partitions hand off the views that the top was built and signed off
-            with, and the top's views are written the same way by the hand-off.
+            drivers, and the clocks are propagated through the built tree and
+            its clock gates. The partitions hand off the views that the top was
+            built and signed off with, and the top's views are written the same
+            way by the hand-off.
 Netlist     Verilog of the final stage. It includes fill and tap cells, which
             have no pins.
 SPEF        The single extraction of the routed layout (see below).
@@ -88,7 +93,7 @@ all three corners.
 
 The constraints are delivered as one flat SDC per mode rather than as the
 source SDC. The source selects its mode from an environment variable and counts
-the port budgets from a helper procedure of the sign-off command. The written
+the port budgets from a procedure of the sign-off command. The written
 SDC holds the resulting commands for one mode, with every port delay referred
 to an explicit register clock pin (``-reference_pin``) and the exceptions
 expanded to the cells they name. The reference register is chosen at SS and
@@ -99,11 +104,11 @@ Estimates and limits
 
 The SRAM macros of the tile have typical-only timing views, which the tile's
 constraints derate by 10% early and late at every corner. All timing into and
-out of a macro and all power of the macros (4 mW for each
-``fakeram_256x64`` and 2.5 mW for each ``fakeram7_256x34``) are therefore
-estimates. These paths lie inside the tile and count in its sign-off slack
-and in flat timing. The tile's ports are all registered, so its timing views
-do not pass through a macro.
+out of a macro and all power of the macros (the clock pin power of their
+typical views and the fixed 4 mW for each ``fakeram_256x64`` and 2.5 mW for
+each ``fakeram7_256x34``) are therefore estimates. These paths lie inside
+the tile and count in its sign-off slack and in flat timing. The tile's ports
+are all registered, so its timing views do not pass through a macro.
 
 The Liberty views carry timing and pin capacitance only, no power. The power
 figures are those of section "Power". The top's timing model leaves out
@@ -117,9 +122,9 @@ Outlines and pins
 Outlines
 --------
 
-The outlines of the three levels are given in the following table, as
-measured on the final layouts (Runs, section "RTL freeze") and as written in
-the hand-off LEFs.
+The outlines of the three levels are given in the following table. They are
+held at their size at RTL freeze (Runs, section "RTL freeze") and were measured
+on the layout of release 1.1.
 
 ===============  ==================  ================================================
 Level            Outline (um)        Placement in the parent
@@ -135,8 +140,9 @@ Pin sides and layers
 --------------------
 
 Pins lie on the outline of each level. The pins of each level are given in the
-following table, counted in the hand-off LEFs of the frozen database, with
-positions in the level's own coordinates.
+following table, counted in the partitions' LEFs and the top's final DEF of
+the frozen database, with positions (pin centres) in the level's own
+coordinates.
 
 ===============  ======  =====  =======  ============================================  ====================
 Level            Edge    Layer  Pins     Ports                                         Span (um)
@@ -144,9 +150,9 @@ Level            Edge    Layer  Pins     Ports                                  
 ``lsh_builder``  north   M5     183      ``clk``, ``rst_n`` and the 181 stream pins    x 203.340-239.436
 \                west    M4/M6  32 + 22  ring and scan ports                           y 160.7-176.7
 ``lsh_tile``     north   M5     190      every signal port                             x 60.40-90.35
-``lsh_merge``    north   M5     169      every port except ``rd_data``                 x 1.07-37.93
-\                west    M4/M6  79 + 49  ``rd_data[127:0]`` (tiles 0 and 1)            y 114.6-150.5
-\                east    M4/M6  77 + 51  ``rd_data[255:128]`` (tiles 2 and 3)          y 126.5-152.1
+``lsh_merge``    north   M5     169      every port except ``rd_data``                 x 1.07-38.03
+\                west    M4/M6  83 + 45  ``rd_data[127:0]`` (tiles 0 and 1)            y 117.5-147.1
+\                east    M4/M6  74 + 54  ``rd_data[255:128]`` (tiles 2 and 3)          y 112.2-144.7
 ===============  ======  =====  =======  ============================================  ====================
 
 The supply pins are the partitions' M6 straps (28 VDD and 29 VSS) and the
@@ -225,31 +231,38 @@ Worst slack
 -----------
 
 The worst slack of each level is given in the following table, setup at SS
-and hold at FF. The levels' figures come from their whole sign-off runs, on
-the layout of commit 823cb8e for the frozen database and on its ECO for the
-ECO database. The flat figures come from the project's flat timing
-(``make flat-timing``) of the same layouts. Total negative slack is zero
+and hold at FF. The levels' figures come from their whole sign-off runs on
+the layout of release 1.1, the frozen database and its ECO. The ECO database
+takes the frozen merge, so the merge's figures are the same in both. The flat
+figures come from the project's flat timing (``make flat-timing`` and
+``make eco-flat-timing``) of the same layouts. Total negative slack is zero
 throughout.
 
 ===============  =====  ============  ============  ============  ============
 Level            Mode   Frozen setup  Frozen hold   ECO setup     ECO hold
                         (ps)          (ps)          (ps)          (ps)
 ===============  =====  ============  ============  ============  ============
-``lsh_tile``     func   +10.7         +2.6          +8.3          +4.9
-``lsh_tile``     shift  +5,717        +2.6          +5,717        +4.9
-``lsh_merge``    func   +30.1         +9.5          +30.1         +9.5
-``lsh_merge``    shift  +5,800        +9.5          +5,800        +9.5
-``lsh_builder``  func   +112.1        +14.1         +112.1        +14.1
-``lsh_builder``  shift  +4,747        +4.6          +4,747        +4.6
-flat             func   +30.1         +9.9          +30.1         +9.9
-flat             shift  +4,711        +5.9          +4,711        +5.9
+``lsh_tile``     func   +10.2         +7.4          +7.7          +8.1
+``lsh_tile``     shift  +5,740        +7.4          +5,742        +8.1
+``lsh_merge``    func   +10.3         +8.1          +10.3         +8.1
+``lsh_merge``    shift  +5,765        +8.1          +5,765        +8.1
+``lsh_builder``  func   +64.3         +10.4         +64.3         +10.4
+``lsh_builder``  shift  +4,631        +10.4         +4,631        +10.4
+flat             func   +9.8          +8.6          +11.4         +8.6
+flat             shift  +4,591        +8.6          +4,591        +8.6
 ===============  =====  ============  ============  ============  ============
 
-The tile's worst paths are inputs held to the 670 ps partition budget
-(``bc_data[4]`` for setup and ``bc_data[1]`` for hold in the frozen tile,
-``cfg_proj[19]`` for setup in the ECO tile). In place, the same paths keep
-at least +155 ps of setup and +37 ps of hold. Flat, the worst setup paths
-lie in the merge's sort network and the worst hold paths are scan hops.
+The tile's worst setup path is an input held to the 670 ps partition budget
+(``cfg_proj[22]``, in both databases), and its worst hold path is the input
+``rd_addr[2]`` at FF. The merge's worst setup path is the input
+``rd_data[82]``, and the top's runs from ``adj_ready``. In place, every path
+that crosses a partition boundary keeps at least +152.1 ps of setup at SS
+(+149.2 ps in the ECO database, both from the top into ``u_tile3``) and
++44.9 ps of hold at FF (from ``u_merge`` into the top). Flat, the worst setup
+path lies inside the tiles, from the bucket table to the prefix sum in the
+frozen database and from the list registers to the result word in the ECO
+database. The worst hold paths of the merge, the top and flat timing are scan
+hops between gated FIFO entries.
 
 Clocks
 ======
@@ -262,32 +275,36 @@ partition's clock pin earlier than the top's own registers by the partition's
 insertion delay. Every figure below is the late arrival of the rising clock
 edge at a pin, counted from the level's clock port with the constraints'
 derates, in func mode. The figures come from the clock figures of the
-project's timing checks (``make clock-figures``) on the layout of commit
-823cb8e, the frozen database. The tile's registers include its 32 spare
-flops. The figures of each level alone are given in the following table.
+project's timing checks (``make clock-figures``) on the layout of release
+1.1, the frozen database. The registers include those behind clock gates,
+each counted at its own clock pin after the gate, and the tile's 32 spare
+flops. The SRAMs' clock pins are given apart. The figures of each level
+alone are given in the following table.
 
 ===============  ============  ======  =========  ===========  =========  =========
 Level            Clock         Corner  Registers  Range (ps)   Mean (ps)  Skew (ps)
 ===============  ============  ======  =========  ===========  =========  =========
-``lsh_tile``     ``clk``       SS      5,738      199.2-211.5  204.4      12.4
-``lsh_merge``    ``clk``       SS      5,108      169.5-176.7  173.4      7.2
-``lsh_builder``  ``clk``       SS      2,322      283.8-293.7  290.2      9.9
-``lsh_builder``  ``ring_clk``  SS      441        197.5-207.6  202.2      10.1
-``lsh_tile``     ``clk``       FF      5,738      120.4-132.5  125.6      12.1
-``lsh_merge``    ``clk``       FF      5,108      95.8-104.1   100.5      8.4
-``lsh_builder``  ``clk``       FF      2,322      161.3-170.8  166.0      9.5
-``lsh_builder``  ``ring_clk``  FF      441        124.7-130.2  127.2      5.5
+``lsh_tile``     ``clk``       SS      5,738      238.3-262.6  243.6      24.3
+``lsh_merge``    ``clk``       SS      5,108      208.3-220.4  215.4      12.1
+``lsh_builder``  ``clk``       SS      2,323      382.7-401.9  389.7      19.1
+``lsh_builder``  ``ring_clk``  SS      441        230.9-242.1  237.8      11.2
+``lsh_tile``     ``clk``       FF      5,738      142.8-159.8  148.0      17.0
+``lsh_merge``    ``clk``       FF      5,108      119.3-128.2  124.4      8.9
+``lsh_builder``  ``clk``       FF      2,323      215.1-227.2  219.3      12.0
+``lsh_builder``  ``ring_clk``  FF      441        145.0-152.7  149.4      7.7
 ===============  ============  ======  =========  ===========  =========  =========
 
-The tile's SRAM clock pins are reached at 201.4 to 208.5 ps at SS and 123.0
-to 128.8 ps at FF. The sign-off command times the same trees with its own
-timer and gives mean arrivals about 17 ps earlier at SS (188.4 ps for the
-tile, 156.6 ps for the merge, 273.0 ps for the top's ``clk`` registers and
-194.9 ps for ``ring_clk``), with register skews of 12.0, 8.0 and 10.9 ps. It
-also limits the spread of port registers, the largest distance of a port
-register's arrival from the mean, to 5% of the period (44.6 ps). At SS the
-spread is 5.7 ps for the tile, 2.5 ps for the merge, and 3.5 ps and 4.4 ps
-for the top's ``clk`` and ``ring_clk`` ports.
+The tile's SRAM clock pins, each behind its own gate, are reached at 276.0
+to 290.4 ps at SS and 161.4 to 173.0 ps at FF, later than every register of
+the tile. The sign-off command times the same trees with its own timer and
+gives earlier mean arrivals at SS: 226.2 ps for the tile, 195.7 ps for the
+merge, 367.4 ps for the top's ``clk`` registers and 233.4 ps for
+``ring_clk``, which is 17 to 22 ps earlier for ``clk`` and 4 ps for
+``ring_clk``. Its register skews are 23.9, 8.4 and 16.6 ps for the tile, the
+merge and the top's ``clk``. It also limits the spread of port registers, the
+largest distance of a port register's arrival from the mean, to 5% of the
+period (44.6 ps). At SS the spread is 19.6 ps for the tile, 2.7 ps for the
+merge, and 3.4 ps and 6.4 ps for the top's ``clk`` and ``ring_clk`` ports.
 
 Flat latencies and skew
 -----------------------
@@ -299,11 +316,11 @@ the top alone against the partitions' views and flat.
 ============  ========  ========  ========  ========
 Pin           Alone SS  Flat SS   Alone FF  Flat FF
 ============  ========  ========  ========  ========
-u_tile0/clk   93.0      89.8      57.7      54.5
-u_tile1/clk   81.1      79.8      45.4      44.0
-u_tile2/clk   94.9      92.6      59.8      57.4
-u_tile3/clk   98.6      96.3      63.3      60.8
-u_merge/clk   123.9     114.6     72.1      63.9
+u_tile0/clk   112.8     113.1     67.0      67.4
+u_tile1/clk   112.4     112.7     66.6      67.0
+u_tile2/clk   112.6     113.0     65.6      66.0
+u_tile3/clk   114.6     114.9     67.5      67.9
+u_merge/clk   199.1     191.3     112.6     106.4
 ============  ========  ========  ========  ========
 
 The arrivals of ``clk`` at the registers and SRAM clock pins of each place,
@@ -313,46 +330,102 @@ figures as alone, and so does ``ring_clk``.
 ===============  ======  ===========  =========  =========  ===========
 Registers        Corner  Range (ps)   Mean (ps)  Skew (ps)  SRAMs (ps)
 ===============  ======  ===========  =========  =========  ===========
-top              SS      283.8-293.7  290.2      9.9
-``u_tile0``      SS      285.3-297.6  290.5      12.4       287.5-294.6
-``u_tile1``      SS      272.5-284.8  277.7      12.4       274.7-281.8
-``u_tile2``      SS      286.5-298.8  291.7      12.4       288.7-295.8
-``u_tile3``      SS      290.3-302.6  295.5      12.4       292.5-299.6
-``u_merge``      SS      270.4-277.6  274.3      7.2
-all 30,382       SS      270.4-302.6  286.5      32.2       274.7-299.6
-top              FF      161.3-170.8  166.0      9.5
-``u_tile0``      FF      175.5-187.6  180.7      12.1       178.1-183.9
-``u_tile1``      FF      162.4-174.4  167.5      12.1       164.9-170.7
-``u_tile2``      FF      177.2-189.3  182.4      12.1       179.8-185.6
-``u_tile3``      FF      180.7-192.8  185.9      12.1       183.3-189.1
-``u_merge``      FF      160.8-169.2  165.5      8.3
-all 30,382       FF      160.8-192.8  175.8      31.9       164.9-189.1
+top              SS      382.7-401.9  389.7      19.1
+``u_tile0``      SS      347.0-371.3  352.3      24.3       384.7-399.1
+``u_tile1``      SS      346.4-370.7  351.7      24.3       384.1-398.5
+``u_tile2``      SS      346.6-370.9  351.9      24.3       384.3-398.7
+``u_tile3``      SS      349.3-373.6  354.6      24.3       387.0-401.4
+``u_merge``      SS      379.9-392.0  387.0      12.1
+all 30,383       SS      346.4-401.9  361.2      55.5       384.1-401.4
+top              FF      215.1-227.2  219.3      12.0
+``u_tile0``      FF      208.7-225.7  213.9      17.0       227.3-238.9
+``u_tile1``      FF      208.2-225.2  213.4      17.0       226.8-238.4
+``u_tile2``      FF      207.1-224.1  212.3      17.0       225.6-237.3
+``u_tile3``      FF      209.5-226.5  214.7      17.0       228.1-239.8
+``u_merge``      FF      222.2-231.1  227.3      8.9
+all 30,383       FF      207.1-231.1  216.3      24.0       225.6-239.8
 ===============  ======  ===========  =========  =========  ===========
 
-The mean arrivals of the partitions' registers lie between 274.3 ps
-(``u_merge``) and 295.5 ps (``u_tile3``) at SS, against 290.2 ps at the top's
-own registers, so the top's tree matches the partitions' insertion delay to
-within 16 ps. The skew of all registers flat lies between the places, while
-each copy keeps its own skew. Flat timing covers these offsets on every path
-that crosses a boundary, and its worst crossings are +155.6 ps for setup at
-SS and +33.9 ps for hold at FF, both from the top into ``u_tile3``.
+At SS the mean arrivals of the tiles' registers lie between 351.7 ps
+(``u_tile1``) and 354.6 ps (``u_tile3``), against 387.0 ps for ``u_merge``
+and 389.7 ps for the top's own registers. The top's tree therefore reaches
+the merge's registers within 3 ps of its own and the tiles' registers 35 to
+38 ps earlier, and the tiles' SRAM clock pins (384.1 to 401.4 ps) within the
+range of the top's registers. At FF the tiles' registers are 5 to 7 ps earlier
+than the top's and the merge's 8 ps later. Each copy keeps its own skew. Flat
+timing covers these offsets on every path that crosses a boundary, with the
+worst crossings given in section "Worst slack".
 
 Each SRAM's clock pin is compared with the registers that drive its address,
 data and enable pins and with the registers that its read data reaches. The
 following table gives the register's arrival less the SRAM's at SS, for the
 tile alone. Flat, every copy shows the same offsets.
 
-=================================  ==========  ============  ============
-SRAM                               Clock (ps)  Drivers (ps)  Fed (ps)
-=================================  ==========  ============  ============
-u_arrival.u_bank.u_macro           201.4       -0.7 to +3.9  -2.2 to +4.4
-u_result.bank[0].u_sram.u_macro    205.5       -3.4 to +4.3  +1.8 to +4.8
-u_result.bank[1].u_sram.u_macro    204.7       -2.6 to +5.0  +2.6 to +5.6
-u_sorted.bank[0].u_sram.u_macro    208.5       -7.0 to +1.0  -7.0 to -3.2
-u_sorted.bank[1].u_sram.u_macro    202.8       -1.3 to +6.7  -1.3 to +2.5
-=================================  ==========  ============  ============
+=================================  ==========  ==============  ==============
+SRAM                               Clock (ps)  Drivers (ps)    Fed (ps)
+=================================  ==========  ==============  ==============
+u_arrival.u_bank.u_macro           280.0       -40.5 to -26.8  -39.2 to -35.8
+u_result.bank[0].u_sram.u_macro    287.7       -47.6 to -25.1  -42.0 to -40.4
+u_result.bank[1].u_sram.u_macro    276.0       -35.9 to -13.4  -30.3 to -28.7
+u_sorted.bank[0].u_sram.u_macro    290.4       -50.9 to -47.2  -48.3 to -46.2
+u_sorted.bank[1].u_sram.u_macro    290.3       -50.7 to -47.1  -48.2 to -46.1
+=================================  ==========  ==============  ==============
+
+Every SRAM is clocked 13 to 51 ps after the registers around it. These paths
+lie inside the tile, and its sign-off times them with these offsets.
 
 The ECO database's clock figures are given in section "Late change".
+
+Clock gates
+-----------
+
+Every SRAM and every register group that loads on few cycles is clocked
+through a clock gate, the kit's ICG cell (Chital-LSH Specification, section
+"Gated clocks"). The gates of each level are given in the following table,
+counted in the final netlists.
+
+===============  ==============  ======================  =========  ==================
+Level            SRAM gates      Register gates          Gated      Registers on
+                                                         registers  the free clock
+===============  ==============  ======================  =========  ==================
+``lsh_tile``     5 ``ICGx4``     58 ``ICGx1``            4,329      1,409
+``lsh_merge``    none            28 ``ICGx1``            5,025      83
+``lsh_builder``  none            17 ``ICGx1``            1,861      462 and 441 on
+                                                                    ``ring_clk``
+===============  ==============  ======================  =========  ==================
+
+All gates take the LVT cell. Each SRAM's gate is enabled by the macro's chip
+enable and stands beside the macro's clock pin, where the floorplan fixes it.
+A register gate's enable is its group's load condition, and the gate stands
+among its registers. The valid bits, pointers and counters that control the
+gated groups stay on the free clock, and so do registers with a synchronous
+reset unless the reset is part of the enable. In all the builder holds 297
+gates, 20 of them for its SRAMs.
+
+The test enable of every gate is ``scan_en``, which the project's floorplan
+check traces from the port to all 63, 28 and 17 gates. In shift mode
+``scan_en`` is 1 and holds every gate open, so every flop is clocked while the
+chains shift. In func mode ``scan_en`` is held at 0 by case analysis, and each
+enable is timed against its gate's clock pin by the gate cell's own setup and
+hold checks. The sign-off runs time the enable of every gate at every corner.
+The worst of these checks are given in the following table, from the
+sign-off's timing tables of the frozen database. The ECO tile gives the same
+figures within 0.5 ps.
+
+===============  =====  ===============  =============
+Level            Gates  Setup at SS      Hold at FF
+===============  =====  ===============  =============
+``lsh_tile``     63     +260.7 ps        +89.4 ps
+``lsh_merge``    28     +327.3 ps        +83.7 ps
+``lsh_builder``  17     +132.9 ps        +92.6 ps
+===============  =====  ===============  =============
+
+For the chip nothing changes at integration. The gates are inside the macro
+and need no enable, constraint or test signal beyond the ports of the
+Chital-LSH Interface Specification, which already drives ``scan_en`` in
+shift. The timing views are written with the clocks propagated through the
+gates, so the views, the netlists and the parasitics include them, and the
+top's tree is balanced against the partitions' views with the gates in place.
 
 Configuration ring
 ==================
@@ -393,8 +466,9 @@ Scan
 Every flop of the function is a scan flop, and the chains are stitched in the
 layout. The builder has 23 chains on the west-edge ports ``scan_in[22:0]`` and
 ``scan_out[22:0]``. The chains are given in the following table, with the
-lengths and polarities measured by the project's scan shift check. The tile's
-spare flops have no scan input and lie on no chain.
+lengths and polarities measured by the project's scan shift check on the
+layout of release 1.1. The
+tile's spare flops have no scan input and lie on no chain.
 
 ==========  ===============  ============  ================  ==========
 Bits        Owner            Clock         Flops per chain   Polarity
@@ -402,7 +476,8 @@ Bits        Owner            Clock         Flops per chain   Polarity
 4k, 4k+2    ``u_tile``\ *k*  ``clk``       1,426             true
 4k+1, 4k+3  ``u_tile``\ *k*  ``clk``       1,427             inverted
 16 to 19    ``u_merge``      ``clk``       1,277             inverted
-20, 21      top              ``clk``       1,161             inverted
+20          top              ``clk``       1,161             inverted
+21          top              ``clk``       1,162             true
 22          top              ``ring_clk``  441               inverted
 ==========  ===============  ============  ================  ==========
 
@@ -415,7 +490,8 @@ In shift mode ``scan_mode`` and ``scan_en`` are both 1, and both clocks run at
 10 ns. ``scan_en`` holds the clock gates open, and ``scan_mode`` makes the
 reset synchronizers pass the raw pins, so the tester holds ``rst_n`` and
 ``ring_rst_n`` high while it shifts. The port budgets are 4 ns in and out.
-The scan shift check shifts every chain in this way in the final netlist.
+The project's scan shift check shifts every chain in this way in the final
+netlists.
 
 Power
 =====
@@ -425,7 +501,7 @@ Grid and hookup
 
 The builder has one supply, VDD with VSS. The grids of the levels and their
 joints are given in the following table, from the power grid scripts of the
-layout flow.
+layout flow, which release 1.1 leaves as they were.
 
 =========  ======  ===========================================  ====================================
 Level      Layer   Straps                                       Joined to
@@ -461,30 +537,63 @@ the IR run are the points on those straps under the pad (832 for VDD and 432
 for VSS). Another alignment needs the top's IR run again with the chip's
 bump positions.
 
+Power in the window
+-------------------
+
+Power is judged at TT in the specification's window, the testbench's
+``workload`` run with seed 1 from ``traffic_start_ns`` to
+``traffic_end_ns`` (4,905 to 12,999 ns), which holds eight back-to-back
+events of 256 hits (Chital-LSH Specification, section "Power"). The power of
+each level in that window is given in the following table, from the whole
+sign-off runs on the layout of release 1.1. The builder's figure counts each
+partition with the power of its own run.
+
+===============  ===========  ===========  ===========
+Level            Frozen (mW)  ECO (mW)     Limit (mW)
+===============  ===========  ===========  ===========
+``lsh_tile``     33.50        33.55
+``lsh_merge``    2.93         2.93
+``lsh_builder``  139.13       139.31       179
+===============  ===========  ===========  ===========
+
+The top's own cells draw the remaining 2.18 mW of the frozen builder. The
+SRAMs' fixed estimate accounts for 74 mW of the builder's power. The power of
+the builder by group, summed over its four tiles, the merge and the top's own
+cells by the project's power breakdown script, is given in the following
+table for release 1.0.1 and release 1.1 in the same window (Runs, section
+"Release 1.1").
+
+=====================  ===========  ===========
+Group                  1.0.1 (mW)   1.1 (mW)
+=====================  ===========  ===========
+SRAM clock pins        60.57        16.56
+SRAMs' fixed estimate  74.00        74.00
+flops                  43.11        19.04
+clock gates            0.00         0.34
+clock tree             14.62        9.04
+combinational          15.52        17.46
+leakage                2.72         2.71
+total                  210.54       139.13
+=====================  ===========  ===========
+
 IR drop
 -------
 
 The static IR limit is 3% per rail, split into 1% inside each partition and
 2% in the top, and the drops of the levels add. The drops are given in the
 following table. They come from the whole sign-off runs at TT with the
-workload activity, on the layout of commit 823cb8e for the frozen database
-and on its ECO for the ECO database. The sum is that of the project's IR sum
-check on the same reports, which adds the top's drop to the worse
-partition's.
+workload activity, on the layout of release 1.1. The sum is that
+of the project's IR sum check (``make ir-sum`` and ``make eco-ir-sum``) on
+the same reports, which adds the top's drop to the worse partition's.
 
 ===============  ==========  ==========  ==========  ==========  ===========
 Level            Frozen VDD  Frozen VSS  ECO VDD     ECO VSS     Limit
 ===============  ==========  ==========  ==========  ==========  ===========
-``lsh_tile``     0.413%      0.416%      0.415%      0.417%      1%
-``lsh_merge``    0.326%      0.406%      0.326%      0.406%      1%
-``lsh_builder``  0.777%      0.893%      0.778%      0.894%      2%
-sum              1.191%      1.310%      1.193%      1.311%      3%
+``lsh_tile``     0.363%      0.441%      0.331%      0.404%      1%
+``lsh_merge``    0.191%      0.204%      0.191%      0.204%      1%
+``lsh_builder``  0.553%      0.635%      0.553%      0.636%      2%
+sum              0.915%      1.075%      0.884%      1.039%      3%
 ===============  ==========  ==========  ==========  ==========  ===========
-
-The same reports give the power of each level at TT: 47.1 mW for a tile,
-9.7 mW for the merge and 203.1 mW for the builder in the frozen database,
-and 47.2 mW and 203.2 mW for the tile and the builder in the ECO database.
-The macros account for 74 mW of the builder's power, which is an estimate.
 
 Keep-outs
 =========
@@ -505,6 +614,8 @@ top              The partitions stand in one row along the south edge, with
 tile             The SRAMs stand in two columns against the west and east edges,
                  one row (0.27 um) apart, with 30 rows (8.1 um) free above each
                  column. Taps keep 2 um and the core grid 0.5 um from each SRAM.
+                 Each SRAM's clock gate stands 2.5 um from the macro, beside its
+                 clock pin.
 tile             A 10 um strip that ends 2.5 um west of each result bank, from
                  19.0 to 37.5 um up the bank, is held at half density by soft
                  blockages 1 um wide on every other micron, for the late change.
@@ -539,10 +650,10 @@ bank in two columns of five, and twelve on a 3 by 4 grid over the logic
 between the SRAM columns. Two groups of the grid's eastern column also fall
 inside the strip, so 286 of the 416 cells lie there. The spares were placed
 after timing-driven global placement and legalized with the rest. Gates and
-tie cells are dont_touch. The spare flops are clocked from ``clk`` and belong
-to the tile's clock tree, so the tile's clock figures count 5,738 registers.
-The ECO uses 20 spares from the strip (17 ``INVx1``, one each of ``NAND2x1``,
-``NOR2x1`` and ``OAI21x1``), 5 of them resized, and leaves 396.
+tie cells are dont_touch. The spare flops are clocked from ``clk``, on the
+free clock, and belong to the tile's clock tree, so the tile's clock figures
+count 5,738 registers. The ECO uses 18 spares from the strip (17 ``INVx1``
+and one ``NOR2x1``), 6 of them as LVT cells, and leaves 398.
 
 Spares free after the late change
 ---------------------------------
@@ -556,37 +667,37 @@ under the strip when it lies wholly inside the strip west of a result bank
 (2.5 to 12.5 um out, over the span of the bank's write data pins), and under
 the grid otherwise. The two groups of the grid that fall inside the strip
 therefore count under the strip. The following table gives the ECO tile's
-inventory, from the clean run of release 1.0.1.
+inventory on the layout of release 1.1.
 
 ==============  ===========  ==========  ==========  ==========
 Cell            Strip, used  Strip free  Grid, used  Grid free
 ==============  ===========  ==========  ==========  ==========
 ``DFFHQNx1``    0            22          0           10
-``NAND2x1``     1            43          0           20
+``NAND2x1``     0            44          0           20
 ``NOR2x1``      1            43          0           20
 ``AOI21x1``     0            22          0           10
-``OAI21x1``     1            21          0           10
+``OAI21x1``     0            22          0           10
 ``AOI22x1``     0            22          0           10
 ``AO22x1``      0            22          0           10
 ``INVx1``       17           27          0           20
 ``BUFx2``       0            22          0           10
 ``TIELOx1``     0            22          0           10
-all             20           266         0           130
+all             18           268         0           130
 ==============  ===========  ==========  ==========  ==========
 
-So 396 spares stay free in each tile: 266 in the strip beside the result
+So 398 spares stay free in each tile, 268 in the strip beside the result
 banks and 130 over the logic, 32 of them tie cells. The used spares are
-``spare_g12`` to ``spare_g19`` and ``spare_g30`` cells, all in the strip.
-Five of them were resized to the low threshold voltage (``INVx1`` of
-``spare_g15``, ``spare_g18`` and ``spare_g19``). The inverters are the
-scarcest free cell of the strip: 27 of its 44 remain.
+cells of ``spare_g00``, ``spare_g01``, ``spare_g14`` to ``spare_g19`` and
+``spare_g30``, all in the strip. Six of them are LVT cells. The ECO took the
+inverters of ``spare_g16`` and ``spare_g18`` and one of ``spare_g30`` as
+``INVx1`` LVT, and the repair after its route resized the ``NOR2x1`` of
+``spare_g18`` to LVT. The inverters are the scarcest free cell of the strip,
+with 27 of its 44 left.
 
 The stage reports (``reports/*_summary.rpt``) count a used spare as a
-function cell: ``spare_cells`` gives the free spares and tie cells, 396 in
-the ECO tile, and ``spare_cells_used`` the 20 used ones. The sign-off's
-[frozen] figures of the ECO tile give 5 resized cells, which are the five
-resized spares; the other used spares keep their names, cell types and
-places, and only their connections changed.
+function cell: ``spare_cells`` gives the free spares and tie cells, 398 in
+the ECO tile, and ``spare_cells_used`` the 18 used ones. The used spares keep
+their names and places, and all but the six LVT cells keep their cell types.
 
 Late change
 ===========
@@ -597,24 +708,34 @@ Change
 The late change replaces the saturating linear distance code by a monotonic
 code with a 4-bit exponent and a 4-bit mantissa (Chital-LSH Specification,
 section "Distance code"). It is an ECO on the routed, signed-off tile of
-commit 823cb8e and changes only the tile's distance encoder. The changes are
-given in the following table.
+release 1.1 and changes the tile's distance encoder. One round of repair on
+the extracted wires after the ECO's route resizes a few cells of the frozen
+tile as well. The changes are given in the following table, from the ECO's
+change list, its log and the sign-off's ``frozen`` check of the changed tile.
 
 ==========================  ======  =========================================
 Change                      Count   Cells
 ==========================  ======  =========================================
-cells added                 682     566 encoder gates, 116 input buffers
-spare cells used            20      taken from the strip, 5 of them resized
-cells removed               329     old encoder gates and repair buffers
+cells added                 677     558 encoder gates, 116 input buffers,
+                                    3 repair buffers
+spare cells used            18      taken from the strip, 5 of them as LVT
+                                    inverters
+cells removed               310     old encoder gates and repair buffers
+cells resized               5       by the repair after the route, one of them
+                                    a used spare
 cells moved                 0
-nets rerouted               1,375
+nets rerouted               869     by the ECO's route
+nets routed again           12      after the repair
 ==========================  ======  =========================================
 
-The tile keeps its ports, pins, pin order, outline, placement and clock
-tree, which the ECO's sign-off checks against the frozen tile, and its LEF
-is byte-identical to the frozen one. The top takes the changed tile's views
-as they stand, so its own layout (its DEF) is byte-identical to the frozen
-top's, which ``make eco-top-layout-check`` checks. The merge is unchanged.
+The sign-off's ``frozen`` check counts 10 resized cells, which are the five
+above and the five spares taken as LVT inverters, and 1,324 rerouted nets by
+its own comparison of the two layouts. It finds 0 changes of ports, pins, pin
+order, outline, placement and clock tree beyond the removed cells. The tile's
+LEF is byte-identical to the frozen one. The top takes the changed tile's
+views as they stand, so its own layout (its DEF) is byte-identical to the
+frozen top's, which ``make eco-top-layout-check`` checks. The merge is
+unchanged.
 
 ECO database
 ------------
@@ -629,22 +750,23 @@ names. A chip team integrates one database or the other as a whole. The
 hand-off compares each ECO LEF with the frozen one, obstructions left out,
 and fails on any difference in outline or pins, supply pins included.
 
-The sign-off figures that the ECO changes are given in the following table.
-Both tiles give SIGNOFF PASS. The top's and the merge's slack, and flat
-timing, are those of the frozen database (section "Worst slack").
+The sign-off figures of the changed tile and top are compared with the frozen
+ones in the following table, from the whole sign-off runs of both databases.
+Both tiles and both tops give SIGNOFF PASS, and the top's slack is the same
+in both (section "Worst slack").
 
 ===============================  ===========  ===========
 Figure                           Frozen       ECO
 ===============================  ===========  ===========
-tile setup slack, func SS        +10.7 ps     +8.3 ps
-tile hold slack, func FF         +2.6 ps      +4.9 ps
-tile clock skew                  12.0 ps      15.5 ps
-tile spread of port registers    5.7 ps       9.9 ps
-tile placed cells                30,188       30,541
-tile cell area                   4,713.9 um2  4,749.2 um2
-tile wire length                 202,943 um   211,715 um
-tile power at TT                 47.13 mW     47.17 mW
-builder power at TT              203.09 mW    203.23 mW
+tile setup slack, func SS        +10.2 ps     +7.7 ps
+tile hold slack, func FF         +7.4 ps      +8.1 ps
+tile clock skew                  23.9 ps      23.9 ps
+tile spread of port registers    19.6 ps      19.4 ps
+tile placed cells                29,158       29,525
+tile cell area                   4,679.9 um2  4,715.4 um2
+tile wire length                 207,067 um   213,798 um
+tile power in the window, TT     33.50 mW     33.55 mW
+builder power in the window, TT  139.13 mW    139.31 mW
 tile DRC and router violations   0            0
 ===============================  ===========  ===========
 
@@ -657,47 +779,57 @@ ECO database.
 ===============  ======  ===========  =========  =========  ===========
 Registers        Corner  Range (ps)   Mean (ps)  Skew (ps)  SRAMs (ps)
 ===============  ======  ===========  =========  =========  ===========
-tile alone       SS      199.6-216.4  205.2      16.7       201.9-209.3
-``u_tile0``      SS      285.7-302.5  291.3      16.7       288.0-295.4
-``u_tile1``      SS      272.9-289.7  278.5      16.7       275.2-282.6
-``u_tile2``      SS      286.9-303.7  292.5      16.7       289.2-296.6
-``u_tile3``      SS      290.7-307.5  296.3      16.7       293.1-300.4
-all 30,382       SS      270.4-307.5  287.1      37.0       275.2-300.4
-tile alone       FF      120.7-133.5  126.1      12.8       123.3-129.3
-``u_tile0``      FF      175.8-188.5  181.1      12.8       178.4-184.4
-``u_tile1``      FF      162.6-175.4  168.0      12.8       165.2-171.2
-``u_tile2``      FF      177.5-190.3  182.9      12.8       180.1-186.1
-``u_tile3``      FF      181.0-193.8  186.4      12.8       183.6-189.6
-all 30,382       FF      160.8-193.8  176.2      32.9       165.2-189.6
+tile alone       SS      238.5-262.8  244.0      24.3       280.2-291.0
+``u_tile0``      SS      347.2-371.5  352.7      24.3       388.8-399.7
+``u_tile1``      SS      346.6-370.9  352.1      24.3       388.3-399.1
+``u_tile2``      SS      346.8-371.1  352.2      24.3       388.4-399.3
+``u_tile3``      SS      349.5-373.8  355.0      24.3       391.1-402.0
+all 30,383       SS      346.6-401.9  361.5      55.3       388.3-402.0
+tile alone       FF      143.2-160.0  148.3      16.7       164.3-173.2
+``u_tile0``      FF      209.1-225.9  214.2      16.7       230.2-239.1
+``u_tile1``      FF      208.6-225.4  213.7      16.7       229.7-238.6
+``u_tile2``      FF      207.5-224.2  212.5      16.7       228.5-237.4
+``u_tile3``      FF      209.9-226.7  215.0      16.7       231.0-239.9
+all 30,383       FF      207.5-231.1  216.5      23.6       228.5-239.9
 ===============  ======  ===========  =========  =========  ===========
 
-The latest register of the tile is now a register of the window's list,
-4.9 ps later at SS than before. The result banks' clock pins moved to
-208.2 and 208.0 ps at SS, and their registers now lie -5.5 to +6.7 ps from
-them on the driving side and -0.2 to +6.8 ps on the side they feed. The
-other SRAMs moved by less than 1 ps. Flat, the worst crossings are +151.9 ps
-for setup and +34.7 ps for hold at FF, both from the top into ``u_tile3``.
+The tile's registers are reached 0.2 to 0.4 ps later than in the frozen
+tile. The clock pin of ``u_result.bank[1]`` moved from 276.0 to 281.7 ps at
+SS, and its registers now lie -37.5 to -19.0 ps from it on the driving side
+and -35.8 to -34.2 ps on the side they feed. The other SRAMs moved by less
+than 1 ps at SS. Flat, the worst crossings are +149.2 ps for setup at SS,
+from the top into ``u_tile3``, and +44.9 ps for hold at FF, from ``u_merge``
+into the top.
 
 Open items
 ==========
 
-Release 1.0.1 (commit e3cf014) gives SIGNOFF PASS at all five sign-off
-configurations, frozen and ECO, and passes the release bars of all five.
-Every project check passed on both databases in the same run: flat timing,
-scan shift through all 23 chains on the final netlists with the spare cells,
-read latency, the four-state runs, the IR sums, the floorplan, scan, spare
-and SLVT checks, and the ECO's exception list, LEF frame and top layout.
+The layouts of release 1.1 give SIGNOFF PASS at all five sign-off
+configurations, frozen and ECO, and pass the release bars of all five.
+Flat timing, scan shift through all 23 chains, read latency, the four-state
+runs, the IR sums, the floorplan, scan, spare and SLVT checks and the ECO's
+exception list, LEF frame and top layout checks pass on both databases.
 ``make handoff`` wrote the views of both databases to ``build/handoff``.
 The following items remain open.
 
-* Ten mutants survive the sign-off's mutation runs, four in the tile, one in
-  the merge and five more at the top, all above the mutation limits. Nine
-  change nothing that the ports show under the interface protocol. The tenth
-  is a term in the merge's event queue that only a third pending event
-  reaches, which the protocol excludes; the testbench binds a check that no
-  such event occurs, and it never fires.
-* Timing through the SRAMs and the macros' power remain estimates until the
-  macros have views at SS and FF.
-* The clock figures of section "Insertion delay of each level" and the worst
-  paths come from the layout tool's timer, which reads clock arrivals 16 to
-  17 ps later than the sign-off does.
+* Ten mutants survive the sign-off's mutation runs, two in the tile, two in
+  the merge and six more at the top, all above the mutation limits. None
+  changes what the ports show under the interface protocol. In the tile, a
+  read-port valid bit's reset value and a window lane's reset touch only
+  state that is flushed before use. In the merge, one FIFO entry's gate
+  clocked on the falling edge still loads stable data in zero-delay
+  simulation, which static timing would reject. The merge's other survivor
+  is a term in its event queue that only a third pending event reaches,
+  which the protocol excludes. The testbench binds a check that no such
+  event occurs, and it never fires. At the top, two reset values are overwritten before
+  use, a second configuration commit loads the core copies one cycle
+  earlier, the tile's own 256th-hit test is redundant with the top's, a
+  sorted bank's write enable stuck at 1 rewrites the same word at the same
+  address, and the output word's clock gate opens on more cycles and
+  reloads the same word.
+* Timing through the SRAMs and the SRAMs' power, with the power and IR
+  figures that include it, remain estimates until the macros have views at
+  SS and FF.
+* The clock figures of section "Clocks" and the flat worst paths come from
+  the layout tool's timer, which reads the mean clock arrivals at SS 17 to
+  22 ps later than the sign-off does for ``clk``.

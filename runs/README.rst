@@ -31,6 +31,16 @@ a4d7ced     tile      final        +12.3       0         +1.0       0         0 
 a4d7ced     top       final        +106.9      0         +14.5      0         0      1,997     2026-12-23_spare_cells
 823cb8e     tile ECO  ECO          +9.7        0         +2.5       n/a       0      4,706     2026-12-23_eco
 823cb8e     top ECO   ECO          +106.9      0         +14.5      n/a       0      1,997     2026-12-23_eco
+12dbcce     tile      final        -4.8        -5.2      +6.2       0         0      n/a       section Release 1.1
+253bb0a     tile      final        +5.2        0         +5.9       0         0      4,676     section Release 1.1
+317401c     tile      final        +10.0       0         +7.9       0         0      4,642     section Release 1.1
+317401c     merge     final        +10.1       0         +8.6       0         0      3,121     section Release 1.1
+317401c     top       final        +34.0       0         +9.6       0         0      1,823     section Release 1.1
+317401c     tile ECO  ECO          +8.1        0         +6.7       n/a       0      4,679     2026-12-23_eco_1.1
+9ab9068     tile      final        +9.8        0         +5.7       0         0      4,637     section Release 1.1
+9ab9068     merge     final        +10.1       0         +8.6       0         0      3,121     section Release 1.1
+9ab9068     top       final        +62.2       0         +10.6      0         0      1,794     section Release 1.1
+9ab9068     tile ECO  ECO          +6.3        0         +6.0       n/a       0      4,673     2026-12-23_eco_1.1
 ==========  ========  ===========  ==========  ========  =========  ========  =====  ========  =============================
 
 RTL freeze
@@ -176,3 +186,103 @@ exception list, the ECO tile's LEF frame and the ECO top's layout. The
 layout pictures ``lsh_builder_layout.png``, ``lsh_tile_layout.png`` and
 ``lsh_merge_layout.png`` are this run's final pictures (``make
 final-images``), scaled down.
+
+Release 1.1
+===========
+
+The specification's limits now judge power and IR drop in the workload
+run's traffic window, and set a goal of at most 179 mW at the top. Release
+1.0.1 drew 210.54 mW there, of it 60.57 mW in the 20 SRAMs' clock pins and
+43.11 mW in flops (``2026-12-23_power_1.0.1.csv``, written by
+``checks/power_breakdown.py`` from ``signoff run --only power,ir`` at each
+level). The changes attacked those lines in turn:
+
+========================================  ============================================  ==================
+Change                                    Line of the breakdown                         Result
+========================================  ============================================  ==================
+SRAM gates on ``ce_in`` (trial layout     tile SRAM clock pins, 15.14 mW                tile 48.82 to
+of the tile, SRAM gates alone)                                                          38.10 mW
+56 register gates in each tile            tile flops 8.24 mW, clock tree 2.74 mW        tile 33.22 mW
+28 gates in the merge                     merge flops 7.07 mW, clock tree 2.32 mW       merge 10.17 to
+                                                                                        2.93 mW
+17 gates in the top                       top flops 3.09 mW, clock tree 1.35 mW         top's own 5.09 to
+                                                                                        2.25 mW
+========================================  ============================================  ==================
+
+The results in the table are the whole sign-off runs of commit 317401c.
+On the release layout, where the SRAM gates take the x4 cell, a tile draws
+33.50 mW, the merge 2.93 mW and the top's own cells 2.18 mW, 139.13 mW in
+all (``2026-12-24_power_1.1.csv``).
+
+The goal was met at the first attempt, so no item is pending. The layout
+and the checks needed six fixes on the way, each found in the reports:
+
+- The wrapper names the RVT clock gate, and the tree is built of LVT
+  buffers. With RVT gates the tile's port registers, on free branches, were
+  clocked 27 ps before the gated registers' mean arrival at SS and 31 ps
+  after it at FF, so the port input paths took three hold buffers and
+  missed setup by 4.8 ps after route (commit 12dbcce). Every gate now takes
+  the LVT cell, which gave +5.2 ps and 808 fewer cells on the same netlist.
+- Those port paths then reached sign-off at -1.8 ps (10 endpoints), as the
+  sign-off's timer reads up to 2.3 ps below the layout's. The final stage
+  now swaps cells to LVT on every path within 10 ps of missing setup, and
+  keeps a swap only where FF hold stays at 5 ps (31 cells in the tile, 34 in
+  the merge, none in the top).
+- The ECO on the new tile needed one round of repair after its route
+  (``2026-12-23_eco_1.1``).
+- Every level then passed its own sign-off, but flat timing failed hold by
+  7.8 ps at FF and 11.2 ps at SS on the top's input ports. An ICGx1 drove
+  each SRAM's 25 fF clock pin about 100 ps after the leaf buffers reach the
+  registers, so the tile's timing view gave a largest insertion delay of
+  339 ps against a smallest of 208 ps at SS, and the top's tree clocked the
+  tiles' registers 95 ps before its own (at SS, 359 ps against 453 ps).
+  The SRAM gates now take the x4 cell (commit 7897a05): the view gives 264
+  and 201 ps, the tiles' registers come 38 ps before the top's, and flat
+  timing passes (func SS setup +9.8 ps, FF hold +8.6 ps).
+- The scan-shift check had no model of the LVT clock gate and stopped at
+  every level; the RVT model renamed serves it (commit b2cfdf4). The x4
+  SRAM gates then stopped it again at the tile and the top, and the same
+  model, renamed once more, serves them (commit 9ab9068). The check's own
+  fault test had switched off the tile's first gate, which is now an SRAM's
+  gate that clocks no flop, so the faulty netlist passed; it now switches
+  off the first gate that clocks scan flops.
+
+Two RTL defects showed only in the sign-off. Entry arrays written from
+several gated clocks stayed memories with several write clocks, which the
+sign-off's mutant prover cannot model, so it tried no survivor at the top
+and the top's mutants fell to 25 of 30; with one register per entry they
+reached 27 of 30 (commit 6498bc0). The read-data checks fired from random
+starts before reset had acted, which failed every gate-level run; they now
+start at the first reset (commit ed0e013).
+
+The sign-off figures were recorded with ``signoff run --record`` on a
+development build of commit 7897a05, and the ECO tile's exception list was
+written by ``make eco-except`` on the same build (commit 45a775f). ``make
+signoff`` was then run from a clean checkout of commit 9ab9068 (tag
+``v1.1``), with THREADS=8 on a 15-core machine, and took 64 minutes;
+``make release`` and ``make handoff`` followed in the same checkout. The
+verdicts are given in the following table, and the excerpt is in
+``2026-12-24_release_1.1.txt``.
+
+===================  ============  ==========  ==========  =========  =========  =======
+Configuration        make signoff  --release   Setup (ps)  Hold (ps)  Power      IR drop
+===================  ============  ==========  ==========  =========  =========  =======
+``lsh_tile``         PASS (29)     PASS        +10.2       +7.4       33.50 mW   0.44%
+``lsh_merge``        PASS (28)     PASS        +10.3       +8.1       2.93 mW    0.20%
+``lsh_builder``      PASS (30)     PASS        +64.3       +10.4      139.13 mW  0.64%
+``lsh_tile_eco``     PASS (30)     PASS        +7.7        +8.1       33.55 mW   0.40%
+``lsh_builder_eco``  PASS (30)     PASS        +64.3       +10.4      139.31 mW  0.64%
+===================  ============  ==========  ==========  =========  =========  =======
+
+The final DEFs of all three levels and of the ECO tile and top, the tile's
+timing view at SS and the ECO's change list equal those of the development
+build byte for byte. Every project check passed on both databases: flat
+timing (func SS setup +9.8 ps, FF hold +8.6 ps; with the ECO tile +11.4 ps
+and +8.6 ps), scan shift through all 23 chains, read latency 4 cycles, the
+four-state runs, the IR sums (0.915% and 1.075% frozen, 0.884% and 1.039%
+with the ECO tile), the floorplan, scan, spare and SLVT checks, the ECO's
+exception list, the ECO tile's LEF frame and the ECO top's layout. The
+breakdown after the change is ``2026-12-24_power_1.1.csv``, and the layout
+pictures ``lsh_builder_layout.png``, ``lsh_tile_layout.png``,
+``lsh_merge_layout.png`` and ``lsh_tile_eco_strip.png`` are this run's
+final pictures, scaled down.
