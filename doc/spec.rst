@@ -928,6 +928,135 @@ above it), the distances 0 and 260,100, and events whose merged order differs
 between the two codes, through saturation in the linear code and through
 truncation ties in the new one.
 
+Distance cut
+============
+
+Function
+--------
+
+From release 1.2 the graph network takes no very long edges. A tile writes
+an entry whose exponent and mantissa code has exponent 11 or more (v of at
+least 16,384, codes ``8'hB0`` to ``8'hEF``) as an empty entry {``8'hFF``,
+own ID}. Every other entry, the merge and the top are unchanged. The merge
+drops the cut entries by their ID, and missing places of the adjacency word
+are filled with empty entries as before. Real codes then lie in ``8'h00`` to
+``8'hAF``. Because d is below 2^18, the cut acts only at shifts 0 to 3, on
+distances of at least 2^(14+S).
+
+The cut is made on the result banks' write data, behind the registered word.
+For entry k of the word, with code c = word[16k+15:16k+8] and neighbor ID
+n = word[16k+7:16k], the bank is written with the following values.
+
+=================  ================================================
+Bits               Written value
+=================  ================================================
+cut                c[7] & (c[6] | c[5] & c[4])
+code, bits 0 to 6  c[i] | cut
+code, bit 7        c[7], which is 1 wherever the cut acts
+ID, bits 0 to 7    cut ? write address : n
+=================  ================================================
+
+The write address is the own ID of the list, registered with the word. An
+empty entry already has code ``8'hFF`` and the own ID, and is written
+unchanged.
+
+Metal-only fix
+--------------
+
+The changed tile of release 1.1 is the production tile, and its base layers
+are treated as built. The cut is therefore made in metal alone, with the
+spare cells that stand free in the strip beside the result banks. No cell is
+added, removed, moved, resized or swapped to another threshold voltage, no
+flop joins the clock tree, and the wires and vias from V4 up stay as they
+are.
+
+In the routed tile each word bit leaves its register (``SDFHx1``, which has
+only an inverted output) through two to five hold buffers and one inverter
+(``INVx2``), whose output drives the write data pins of both banks. Those
+output nets climb to M5 and M6 between the banks, so the inverter, its
+output net and the hold buffers are kept. Each changed bit takes a spare that
+drives the inverter's input with the complement of the value to be written.
+The inverter's old input net then loses the inverter and gains the spare.
+
+The mapping onto the free spares is given in the following table. Every
+cell is taken in the strip. A NAND2 or NOR2 spare whose inputs are joined
+serves as an inverter where the INV spares are needed elsewhere.
+
+===================  =====  =====================================================
+Bits                 Count  Spares
+===================  =====  =====================================================
+code, bits 0 to 6    28     inverter of the bit (c), NOR2 (c, cut) into the
+                            ``INVx2``
+ID bits              22     AO22 of the complements (~n, ~cut, ~address, cut)
+ID bits              10     inverter of the bit, AOI22 of the true bits
+                            (n, ~cut, address, cut)
+own ID, true value   up to  one inverter per address bit that an AOI22 takes
+                     8
+cut, each entry      4      OAI21 (~c[5], ~c[4], ~c[6]), inverter, NOR2 with
+                            ~c[7], inverter for ~cut, three BUFx2 for the
+                            branches to the NOR2s, to the ID bits and of ~cut
+===================  =====  =====================================================
+
+The strip holds 268 free spares of the kinds above before the fix (22 AO22,
+22 AOI21, 22 AOI22, 22 BUFx2, 27 INV, 44 NAND2, 43 NOR2 and 22 OAI21). The
+ID bits need 32 multiplexers, more than the strip's 22 AO22 cells, so the
+ten farthest from a free AO22 take an AOI22. The spares are matched to the
+bits closest pair first, so that no bit is left with a far spare. The stage's
+change list (``reports/metal_changes.txt`` of the fixed tile) records every
+spare taken, with its place, and every net cut and joined.
+
+Nets and held masks
+-------------------
+
+The nets that change are the inverters' input nets of the 60 changed bits,
+the new nets between spares, the output nets of the eight write address
+registers and of code bits 4 to 7 of each entry (the select path takes them
+ahead of the hold buffers, see below), and the tie nets of the spare groups
+whose cells are taken. The write address's hold-buffered nets climb to M5, so
+the own ID is taken from the register output. A net that holds wire from V4
+up is never routed again, and the stage stops if one would be.
+
+The router cannot be told to leave other nets alone in a routed database.
+The edited tile is therefore written as DEF with the changed nets unrouted
+and read into a session of its own. There every other net becomes special,
+with its wire and vias as fixed shapes, so that the router can neither move
+nor reroute it. The changed nets are routed on M1 to M4 with vias V1 to V3,
+and their wiring alone is spliced into the edited DEF. The final stage reads
+the spliced DEF, compares every net's wire from V4 up with the start net by
+net and stops on any difference, and checks the wiring and the design rules.
+The sign-off's ``frozen`` check then compares ports, pins, pin order,
+outline, base layers, clock tree and the layers V4, M5, V5 and M6 with the
+changed tile's final DEF.
+
+Timing
+------
+
+The data bits keep their hold buffers, so hold at the banks can only grow,
+and the spare adds at most one or two gates to a path with about 430 ps of
+setup slack at SS. The select path is the long one. It starts at the
+registers of code bits 4 to 7, runs through four gates and a buffer, and
+ends at every changed bit's spare, the ``INVx2`` and a hold buffer before
+the bank. Taken behind the hold buffers, it would carry about 190 ps more at
+SS and miss the bank's setup time. The own ID path runs from the write
+address register through one AO22 or an inverter and an AOI22. Both paths
+are reported by the final stage at SS and FF in both modes, and the fix
+stands only with positive setup and hold slack at the sign-off. Setup or
+hold repair, where needed, uses only further spare buffers and inverters and
+routing.
+
+Tests
+-----
+
+The fix's RTL, model and test changes are the patch set ``eco/metal``,
+applied after the late change's to a copy in ``build/metal/src``. Every
+existing case's expected words are computed again with the cut. One more
+case holds, at shifts 0 to 3, the distances one below, at and one above
+2^(14+S); at shifts 4 and 9 the distance 260,100, which is kept; a hit whose
+16 candidates are all cut, whose word is eight empty entries; and events
+in which the cut changes the merged word against the late change. The tile's
+unit testbench takes the cut too. The frozen design's and the late change's
+benches pass unchanged.
+
 Sign-off
 ========
 
