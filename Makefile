@@ -15,6 +15,7 @@ include flow/handoff.mk
 include $(wildcard checks/*.mk)
 include $(wildcard eco/*.mk)
 include flow/eco.mk
+include flow/metal.mk
 
 VERILATOR ?= verilator
 PYTHON    ?= python3
@@ -150,6 +151,7 @@ check-tests: $(BUILD)/lsh_tile/3_place.odb
 	PNR="$(PNR)" tests/gate/run_tests.sh
 	$(MAKE) read-latency-tests
 	tests/eco/run_tests.sh
+	tests/metal/run_tests.sh
 	tests/power_breakdown/run_tests.sh
 
 # The databases are read, so that dont_touch is checked too.
@@ -161,17 +163,23 @@ checks: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.odb)
 # ----------------------------------------------------------------------------
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ECO_CONFIGS  := lsh_tile_eco lsh_builder_eco
+ECO_CONFIGS   := lsh_tile_eco lsh_builder_eco
+METAL_CONFIGS := lsh_tile_metal lsh_builder_metal
 ECO_CI_CHECKS ?= lock,design,bench
 
-.PHONY: signoff-ci signoff-early
-signoff-ci: eco-src
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/ci/$$level || exit 1; \
-	done
-	for config in $(ECO_CONFIGS); do \
-	    $(SIGNOFF) run signoff/$$config.toml --only $(ECO_CI_CHECKS) --out $(BUILD)/ci/$$config || exit 1; \
-	done
+# Each configuration's run is a target of its own, so that CI can run them
+# side by side, each in its own folder.
+ci_checks = $(if $(filter $(1),$(LEVELS)),$(CI_CHECKS),$(ECO_CI_CHECKS))
+CI_RUNS   := $(addprefix ci-run-,lsh_builder lsh_tile lsh_merge $(ECO_CONFIGS) $(METAL_CONFIGS))
+
+.PHONY: signoff-ci signoff-early $(CI_RUNS)
+$(CI_RUNS): ci-run-%: eco-src metal-src
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run signoff/$*.toml --only $(call ci_checks,$*) --out $(BUILD)/ci/$* > $(BUILD)/ci/$*.log 2>&1 \
+	    || { tail -40 $(BUILD)/ci/$*.log; exit 1; }
+	@grep -E "^(PASS|FAIL|SIGNOFF)" $(BUILD)/ci/$*.log | sed 's/^/$*: /'
+
+signoff-ci: $(CI_RUNS)
 
 # Each level is judged on its placed layout, where the scan chains are
 # stitched and the scan ports' exceptions match real paths.
@@ -184,35 +192,45 @@ signoff-early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.odb)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci
+# The sign-off runs and the layout checks go side by side, the longest run
+# first.
+CI_JOBS ?= 4
+
+.PHONY: ci ci-layout
 ci:
 	$(MAKE) model-test
-	$(MAKE) signoff-ci
+	mkdir -p $(BUILD)/ci
+	$(MAKE) eco-src metal-src
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_RUNS) ci-layout
+	@echo "ci: 7 passed, 0 failed"
+
+ci-layout:
 	$(MAKE) place-lsh_builder
 	$(MAKE) gate
 	$(MAKE) equiv-lsh_tile
 	$(MAKE) signoff-early
 	$(MAKE) checks check-tests
-	@echo "ci: 7 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS, the late change on the routed tile and top, the spare
-# inventory of both tiles, each configuration's whole sign-off run
-# (partitions first, one run at a time) and the project's own checks on both
-# databases. Runs outside CI.
-.PHONY: signoff signoff-runs project-checks eco-project-checks release
+# Every level to GDS, the late change on the routed tile and top, the metal
+# fix on the changed tile and its top, the spare inventory of the three
+# tiles, each configuration's whole sign-off run (partitions first, one run
+# at a time) and the project's own checks on the three databases. Runs
+# outside CI.
+.PHONY: signoff signoff-runs project-checks eco-project-checks metal-project-checks release
 signoff:
 	$(MAKE) gds final-images
-	$(MAKE) eco spare-inventory
+	$(MAKE) eco metal spare-inventory
 	$(MAKE) signoff-runs
 	$(MAKE) project-checks
 	$(MAKE) eco-project-checks
+	$(MAKE) metal-project-checks
 
 signoff-runs:
 	status=0; \
-	for config in $(LEVELS) $(ECO_CONFIGS); do \
+	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml || status=1; \
 	done; \
 	exit $$status
@@ -258,10 +276,42 @@ eco-ir-sum:
 	$(MAKE) --no-print-directory ir-sum \
 	    IR_LEVELS="--level lsh_tile=$(BUILD)/signoff/lsh_tile_eco --level lsh_builder=$(BUILD)/signoff/lsh_builder_eco"
 
+# The same checks with the fixed tile in all four places and the doubly
+# patched sources.
+METAL_CHECKS := metal-flat-timing metal-scan-shift metal-read-latency metal-bench-4state metal-ir-sum \
+                metal-frame-check metal-top-layout-check
+
+.PHONY: $(METAL_CHECKS)
+metal-project-checks:
+	status=0; \
+	for target in $(METAL_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "metal project check $$target failed"; }; \
+	done; \
+	exit $$status
+
+metal-flat-timing:
+	$(MAKE) --no-print-directory flat-timing TILE_DIR=$(METAL_TILE) MERGE_DIR=$(METAL_DIR)/lsh_merge \
+	    TOP_DIR=$(METAL_TOP) FLAT_DIR=$(METAL_DIR)/flat_timing
+
+metal-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLISTS=$(METAL_DIR) SCAN_DIR=$(METAL_DIR)/scan_shift
+
+metal-read-latency: $(METAL_SRC)/.stamp
+	$(MAKE) --no-print-directory read-latency RTL_FILES="$(METAL_RTL_FILES)" \
+	    LATENCY_BENCH=$(METAL_SRC)/tb/unit/lsh_read_latency_tb.sv LATENCY_DIR=$(METAL_DIR)/read_latency
+
+metal-bench-4state: $(METAL_SRC)/.stamp
+	$(MAKE) --no-print-directory bench-4state RTL_FILES="$(METAL_RTL_FILES)" SIM_DIR=$(METAL_DIR)/bench_4state \
+	    SIM_BENCH=$(METAL_SRC)/tb/lsh_builder_tb.sv SIM_INC=$(METAL_SRC)/tb SIM_PLUSARGS=+case_dir=$(METAL_SRC)/tests/cases/
+
+metal-ir-sum:
+	$(MAKE) --no-print-directory ir-sum \
+	    IR_LEVELS="--level lsh_tile=$(BUILD)/signoff/lsh_tile_metal --level lsh_builder=$(BUILD)/signoff/lsh_builder_metal"
+
 # Release: every configuration against the release bars, after make signoff.
 release:
 	status=0; \
-	for config in $(LEVELS) $(ECO_CONFIGS); do \
+	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --release --out $(BUILD)/release/$$config || status=1; \
 	done; \
 	exit $$status

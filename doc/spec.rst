@@ -1061,23 +1061,27 @@ Sign-off
 ========
 
 The sign-off configurations are listed in the following table. Each has
-locked limits. The two configurations of the late change hold the same
-limits as the frozen levels. The changed tile's configuration adds a
-``[frozen]`` table that keeps the ports, pins, pin order, outline, placement
-and clock tree of the frozen tile, with the ECO's removed cells as its only
-exceptions. The change lies inside the tile, so the top with the changed
-tile freezes nothing of its own; its layout is the frozen top's, which a
-project check compares byte for byte.
+locked limits. The configurations of the late change and of the distance cut
+hold the same limits as the frozen levels. The changed tile's configuration
+adds a ``[frozen]`` table that keeps the ports, pins, pin order, outline,
+placement and clock tree of the frozen tile, with the ECO's removed cells as
+its only exceptions. The fixed tile's ``[frozen]`` table keeps the ports,
+pins, pin order, outline, base layers and clock tree of the changed tile and
+its layers V4, M5, V5 and M6, with no exceptions. Both changes lie inside the
+tile, so neither top freezes anything of its own; each top's layout is the
+frozen top's, which a project check compares byte for byte.
 
-===================  ===================  =====================  ======================
-Configuration        Modes                Clocks                 Start database
-===================  ===================  =====================  ======================
-``lsh_tile``         ``func``, ``shift``  ``clk``                none
-``lsh_merge``        ``func``, ``shift``  ``clk``                none
-``lsh_builder``      ``func``, ``shift``  ``clk``, ``ring_clk``  none
-``lsh_tile_eco``     ``func``, ``shift``  ``clk``                frozen ``lsh_tile``
-``lsh_builder_eco``  ``func``, ``shift``  ``clk``, ``ring_clk``  none
-===================  ===================  =====================  ======================
+=====================  ===================  =====================  ====================
+Configuration          Modes                Clocks                 Start database
+=====================  ===================  =====================  ====================
+``lsh_tile``           ``func``, ``shift``  ``clk``                none
+``lsh_merge``          ``func``, ``shift``  ``clk``                none
+``lsh_builder``        ``func``, ``shift``  ``clk``, ``ring_clk``  none
+``lsh_tile_eco``       ``func``, ``shift``  ``clk``                frozen ``lsh_tile``
+``lsh_builder_eco``    ``func``, ``shift``  ``clk``, ``ring_clk``  none
+``lsh_tile_metal``     ``func``, ``shift``  ``clk``                changed ``lsh_tile``
+``lsh_builder_metal``  ``func``, ``shift``  ``clk``, ``ring_clk``  none
+=====================  ===================  =====================  ====================
 
 The project's own scripts measure what the sign-off command does not:
 
@@ -1097,3 +1101,6 @@ The project's own scripts measure what the sign-off command does not:
 * for the late change, the ECO tile's LEF frame against the frozen tile's,
   the ECO top's layout against the frozen top's, and the removed cells
   against the sign-off's exceptions.
+* for the distance cut, the fixed tile's LEF frame against the frozen
+  tile's, the fixed top's layout against the frozen top's, and every net's
+  wire from V4 up against the changed tile's.

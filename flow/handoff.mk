@@ -8,6 +8,8 @@
 HANDOFF_DIR     ?= $(BUILD)/handoff
 ECO_DIR         ?= $(BUILD)/eco
 HANDOFF_ECO_DIR ?= $(ECO_DIR)
+METAL_DIR       ?= $(BUILD)/metal
+HANDOFF_METAL_DIR ?= $(METAL_DIR)
 ECO_CONSTRAINTS ?= constraints
 HANDOFF_THREADS ?= 4
 HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
@@ -25,9 +27,15 @@ source_frozen_lsh_builder = $(BUILD)/lsh_builder
 source_eco_lsh_tile       = $(HANDOFF_ECO_DIR)/lsh_tile
 source_eco_lsh_merge      = $(BUILD)/lsh_merge
 source_eco_lsh_builder    = $(HANDOFF_ECO_DIR)/lsh_builder
+source_metal_lsh_tile     = $(HANDOFF_METAL_DIR)/lsh_tile
+source_metal_lsh_merge    = $(BUILD)/lsh_merge
+source_metal_lsh_builder  = $(HANDOFF_METAL_DIR)/lsh_builder
+
+HANDOFF_DATABASES := frozen eco metal
 
 constraints_frozen = constraints
 constraints_eco    = $(ECO_CONSTRAINTS)
+constraints_metal  = $(ECO_CONSTRAINTS)
 
 # Every view of a level: $(call handoff_files,DATABASE,LEVEL).
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/, gds/$(2).gds lef/$(2).lef netlist/$(2).v \
@@ -103,12 +111,12 @@ $(HANDOFF_DIR)/$(1)/lsh_builder/lib/lsh_builder_$(2).lib: $(source_$(1)_lsh_buil
 	test -s $$@
 endef
 
-$(foreach d,frozen eco,$(foreach l,$(LEVELS),$(eval $(call handoff_copy,$(d),$(l)))))
-$(foreach d,frozen eco,$(foreach p,$(PARTITIONS),$(eval $(call handoff_partition,$(d),$(p)))))
-$(foreach d,frozen eco,$(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS), \
+$(foreach d,$(HANDOFF_DATABASES),$(foreach l,$(LEVELS),$(eval $(call handoff_copy,$(d),$(l)))))
+$(foreach d,$(HANDOFF_DATABASES),$(foreach p,$(PARTITIONS),$(eval $(call handoff_partition,$(d),$(p)))))
+$(foreach d,$(HANDOFF_DATABASES),$(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS), \
     $(eval $(call handoff_partition_lib,$(d),$(p),$(c))))))
-$(foreach d,frozen eco,$(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(d),$(l),$(m))))))
-$(foreach d,frozen eco,$(foreach c,$(CORNERS),$(eval $(call handoff_top_lib,$(d),$(c)))))
+$(foreach d,$(HANDOFF_DATABASES),$(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(d),$(l),$(m))))))
+$(foreach d,$(HANDOFF_DATABASES),$(foreach c,$(CORNERS),$(eval $(call handoff_top_lib,$(d),$(c)))))
 
 # The top's LEF comes with its slow corner.
 $(HANDOFF_DIR)/%/lsh_builder/lef/lsh_builder.lef: $(HANDOFF_DIR)/%/lsh_builder/lib/lsh_builder_SS.lib
@@ -121,32 +129,35 @@ define handoff_manifest
 $(HANDOFF_DIR)/$(1)/manifest.sha256: $(foreach l,$(LEVELS),$(call handoff_files,$(1),$(l)))
 	cd $(HANDOFF_DIR)/$(1) && find $(LEVELS) -type f | sort | xargs sha256sum > manifest.sha256
 endef
-$(foreach d,frozen eco,$(eval $(call handoff_manifest,$(d))))
+$(foreach d,$(HANDOFF_DATABASES),$(eval $(call handoff_manifest,$(d))))
 
 # ----------------------------------------------------------------------------
-# Outline and pins of the late change
+# Outline and pins of the late change and the metal fix
 # ----------------------------------------------------------------------------
 # The ECO keeps the outline and pins of the tile and the top, so each LEF must
 # equal the frozen one up to its obstructions.
 lef_frame = sed -n '/^MACRO/,/^  OBS/p' $(1) | grep -v '^  OBS'
 
 define handoff_frame
-$(HANDOFF_LOGS)/eco/$(1)_frame.diff: $(HANDOFF_DIR)/frozen/$(1)/lef/$(1).lef $(HANDOFF_DIR)/eco/$(1)/lef/$(1).lef
+$(HANDOFF_LOGS)/$(1)/$(2)_frame.diff: $(HANDOFF_DIR)/frozen/$(2)/lef/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/lef/$(2).lef
 	@mkdir -p $$(@D)
 	diff <($$(call lef_frame,$$(word 1,$$^))) <($$(call lef_frame,$$(word 2,$$^))) > $$@.new \
 	    && mv $$@.new $$@ \
-	    || { echo "ECO $(1) differs from the frozen $(1) in outline or pins, see $$@.new"; exit 1; }
+	    || { echo "$(1) $(2) differs from the frozen $(2) in outline or pins, see $$@.new"; exit 1; }
 endef
-$(foreach l,lsh_tile lsh_builder,$(eval $(call handoff_frame,$(l))))
+$(foreach d,eco metal,$(foreach l,lsh_tile lsh_builder,$(eval $(call handoff_frame,$(d),$(l)))))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal
 handoff-frozen: $(HANDOFF_DIR)/frozen/manifest.sha256
 
 handoff-eco: $(HANDOFF_DIR)/eco/manifest.sha256 \
              $(foreach l,lsh_tile lsh_builder,$(HANDOFF_LOGS)/eco/$(l)_frame.diff)
 
-handoff: handoff-frozen handoff-eco
-	@cd $(HANDOFF_DIR) && find frozen eco -type d | sort
+handoff-metal: $(HANDOFF_DIR)/metal/manifest.sha256 \
+               $(foreach l,lsh_tile lsh_builder,$(HANDOFF_LOGS)/metal/$(l)_frame.diff)
+
+handoff: handoff-frozen handoff-eco handoff-metal
+	@cd $(HANDOFF_DIR) && find $(HANDOFF_DATABASES) -type d | sort

@@ -1,0 +1,73 @@
+#!/bin/sh
+# ============================================================================
+# run_tests.sh
+# The metal fix's splice fails on faulty routes
+# ============================================================================
+# tests/metal/run_tests.sh, from the project's root. Each case writes a small
+# edited and routed DEF under build/metal_tests and expects the splice to
+# pass or to fail.
+
+cd "$(dirname "$0")/../.." || exit 1
+work=build/metal_tests
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+
+expect() {
+    name=$1 wanted=$2
+    shift 2
+    "$@" > "$work/$name.log" 2>&1
+    status=$?
+    if { [ "$wanted" = pass ] && [ $status -eq 0 ]; } || { [ "$wanted" = fail ] && [ $status -ne 0 ]; }; then
+        printf "ok    %-14s %s\n" "$name" "$wanted"
+    else
+        printf "FAIL  %-14s exit %s, expected %s (%s)\n" "$name" $status "$wanted" "$work/$name.log"
+        failures=$((failures + 1))
+    fi
+}
+
+# $1 file, $2 wiring of net n1, $3 pins of net n1
+write_def() {
+    cat > "$1" <<DEF
+VERSION 5.8 ;
+DESIGN lsh_tile ;
+NETS 2 ;
+    - n0 ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M5 ( 100 100 ) ( 900 100 ) ;
+    - n1 $3 + USE SIGNAL$2 ;
+END NETS
+END DESIGN
+DEF
+}
+
+edit="$work/edit.def"
+write_def "$edit" "" "( c Y ) ( d A )"
+printf 'n1\n' > "$work/nets.txt"
+
+write_def "$work/good.def" "
+      + ROUTED M2 ( 100 200 ) ( 500 200 ) VIA23
+      NEW M3 ( 500 200 ) ( 500 600 )" "( c Y ) ( d A )"
+write_def "$work/high.def" "
+      + ROUTED M4 ( 100 200 ) ( 500 200 ) VIA45
+      NEW M5 ( 500 200 ) ( 900 200 )" "( c Y ) ( d A )"
+write_def "$work/pins.def" "
+      + ROUTED M2 ( 100 200 ) ( 500 200 )" "( c Y ) ( e A )"
+write_def "$work/open.def" "" "( c Y ) ( d A )"
+printf 'n1\nn2\n' > "$work/missing.txt"
+
+expect good      pass python3 flow/metal_splice.py "$edit" "$work/good.def" "$work/nets.txt" "$work/good.out"
+expect high      fail python3 flow/metal_splice.py "$edit" "$work/high.def" "$work/nets.txt" "$work/high.out"
+expect pins      fail python3 flow/metal_splice.py "$edit" "$work/pins.def" "$work/nets.txt" "$work/pins.out"
+expect unrouted  fail python3 flow/metal_splice.py "$edit" "$work/open.def" "$work/nets.txt" "$work/open.out"
+expect missing   fail python3 flow/metal_splice.py "$edit" "$work/good.def" "$work/missing.txt" "$work/missing.out"
+
+# The held net's line and every other line stay as they were.
+if [ -f "$work/good.out" ] && diff "$edit" "$work/good.out" | grep -q 'M5 ( 100 100 )'; then
+    printf "FAIL  %-14s the held net's wire changed\n" kept
+    failures=$((failures + 1))
+else
+    printf "ok    %-14s %s\n" kept pass
+fi
+
+echo "metal tests: $failures failed"
+test $failures -eq 0
