@@ -89,7 +89,8 @@ u_tile0`` and so on).
 The extraction rules of the kit hold one RC model, so the parasitics do not
 depend on the corner. Sign-off extracts its own parasitics with the same rules
 and gets identical files at SS, TT and FF. One SPEF per level therefore serves
-all three corners.
+all three corners. The sign-off's extractor gives other values than the
+layout flow's, and its clock arrivals differ by a few ps (section "Timers").
 
 The constraints are delivered as one flat SDC per mode rather than as the
 source SDC. The source selects its mode from an environment variable and counts
@@ -296,10 +297,10 @@ Level            Clock         Corner  Registers  Range (ps)   Mean (ps)  Skew (
 
 The tile's SRAM clock pins, each behind its own gate, are reached at 276.0
 to 290.4 ps at SS and 161.4 to 173.0 ps at FF, later than every register of
-the tile. The sign-off command times the same trees with its own timer and
-gives earlier mean arrivals at SS: 226.2 ps for the tile, 195.7 ps for the
-merge, 367.4 ps for the top's ``clk`` registers and 233.4 ps for
-``ring_clk``, which is 17 to 22 ps earlier for ``clk`` and 4 ps for
+the tile. The sign-off's own clock figures take the midpoint of the early and
+the late arrival at each register, which leaves out most of the derate
+(section "Timers"). Its mean arrivals at SS are 226.2 ps for the tile, 195.7
+ps for the merge, 367.4 ps for the top's ``clk`` registers and 233.4 ps for
 ``ring_clk``. Its register skews are 23.9, 8.4 and 16.6 ps for the tile, the
 merge and the top's ``clk``. It also limits the spread of port registers, the
 largest distance of a port register's arrival from the mean, to 5% of the
@@ -801,6 +802,118 @@ than 1 ps at SS. Flat, the worst crossings are +149.2 ps for setup at SS,
 from the top into ``u_tile3``, and +44.9 ps for hold at FF, from ``u_merge``
 into the top.
 
+Timers
+======
+
+Two timers give the timing figures of these notes. The sign-off command times
+each level with its own timer on its own extraction of the layout. The
+project's checks (``make flat-timing``, ``make clock-figures`` and
+``make worst-paths``) time it with the layout tool on the SPEF of the layout
+flow, which is also the hand-off SPEF. Both read the level's constraints with
+the clocks propagated, and both derate cells and nets by 0.95 early and 1.05
+late, on the clock paths as well.
+
+Clock arrivals
+--------------
+
+The two timers report different figures for a clock arrival. The project's
+clock figures give the late arrival at each register, which carries the late
+derate. The sign-off's clock latency and register skew, and the mean arrival
+from which the port budgets count, take the midpoint of the early and the
+late arrival at each register. The midpoint leaves out most of the derate. It
+also leaves out half of the spread between early and late that remains
+without a derate, because the early search loads each net with the low end
+of the kit's pin capacitance ranges, about three quarters of the nominal
+value. The clock figures of section "Clocks" lie 17 to 22 ps above the
+sign-off's for ``clk`` for this reason, and not because the timers differ.
+
+The figures below come from runs on the frozen database of release 1.1. The
+layout tool loaded each level's ``6_final.odb`` and ``6_final.spef`` with
+``checks/flat_timing.tcl``, as ``make clock-figures`` does, and read the early
+and the late arrival of the rising clock edge at every register that the clock
+figures count. The loading part of the sign-off's saved timing script of each
+level (``timing/func/SS/sta.tcl`` in its run folder) was run again up to the
+end of its constraints, on the sign-off's own layout export and SPEF, and
+gives the sign-off's recorded clock latency to 0.1 ps. For the tile at SS, one
+setting was changed at a time in the layout tool's session. The mean arrivals
+of the tile's 5,738 registers are given in the following table.
+
+==============================================  =========  =============
+Session                                         Late (ps)  Midpoint (ps)
+==============================================  =========  =============
+layout tool, as the clock figures               243.6      224.1
+layout tool, late clock derate 1.0              232.0      218.3
+layout tool, early and late clock derate 1.0    232.0      223.7
+layout tool, the sign-off's SPEF                245.7      226.2
+sign-off                                        245.8      226.2
+==============================================  =========  =============
+
+The late mean lies 19.5 ps above the midpoint, and still 8.3 ps above it
+with the clock derates at 1.0. Setting the clock derates to 1.0 moves the
+late mean by 11.6 ps but the midpoint by only 0.4 ps, and leaves the late
+mean 5.8 ps above the sign-off's figure. The figures agree once the layout
+tool's midpoint is read, and the remaining 2.1 ps are the parasitics. With
+the sign-off's SPEF, the layout tool gives the sign-off's early and late
+arrivals within 0.1 ps, in the means and at each of the three registers and
+five SRAM clock pins that were compared. Over the tile's 480 clock nets, the
+sign-off's extraction gives a median of 10% less capacitance and 2% more
+resistance than the layout flow's, and its arrivals are later.
+
+The mean arrivals of every level at SS are given in the following table, in
+ps. The last column reads the sign-off's SPEF in the layout tool's session.
+
+===============  ============  ===========  ===========  ===========  ============
+Level            Clock         Layout tool  Layout tool  Sign-off     Layout tool,
+                               late         midpoint     midpoint     sign-off SPEF
+===============  ============  ===========  ===========  ===========  ============
+``lsh_tile``     ``clk``       243.6        224.1        226.2        226.2
+``lsh_merge``    ``clk``       215.4        196.9        195.7        195.7
+``lsh_builder``  ``clk``       389.7        363.1        367.4        367.3
+``lsh_builder``  ``ring_clk``  237.8        222.1        233.4        233.4
+===============  ============  ===========  ===========  ===========  ============
+
+On the same figure the timers differ by 1.2 to 4.3 ps for ``clk`` and by
+11.3 ps for ``ring_clk``. For ``ring_clk`` this cancels most of the
+difference between the late arrival and the midpoint, which is why the clock
+figures and the sign-off lie only 4 ps apart there. At FF the late mean lies
+9.5 to 14.1 ps above the midpoint, and the two midpoints differ by 0.8 to
+3.1 ps for ``clk`` and 8.7 ps for ``ring_clk``.
+
+The worst setup slacks of the levels alone at SS also differ by the
+parasitics. The layout tool gives +9.8, +9.7 and +61.7 ps for the tile, the
+merge and the top, against the sign-off's +10.2, +10.3 and +64.3 ps. With
+the sign-off's SPEF it gives the merge's and the top's figures within
+0.1 ps. The tile's worst path is a port path, whose slack also moves with the
+register that its budget counts from, and the two timers pick different
+registers near the mean. The hold slacks at SS differ by 0.4 ps at most.
+
+Sources of the tables
+---------------------
+
+The timer and the figure behind each table of timing or clock figures are
+given in the following table. A late arrival carries the derate. A midpoint
+leaves out most of it. Every slack carries the derate in both timers.
+
+================================================  ===========  ==========================================
+Section and table                                 Timer        Figure
+================================================  ===========  ==========================================
+Top ports, Partition ports                        none         budgets of the constraints, counted from
+                                                               the register nearest the sign-off's mean
+Worst slack, the levels                           sign-off     slack, derate in
+Worst slack, flat                                 layout tool  slack, derate in
+Insertion delay of each level                     layout tool  late arrival, derate in
+Flat latencies and skew, partition clock pins     layout tool  late arrival, derate in
+Flat latencies and skew, registers and SRAMs      layout tool  late arrival, derate in
+Flat latencies and skew, SRAMs and registers      layout tool  difference of late arrivals, derate in
+Clock gates                                       sign-off     slack, derate in
+ECO database, sign-off figures                    sign-off     slacks with the derate in, clock skew and
+                                                               spread of port registers from midpoints
+ECO database, clock figures                       layout tool  late arrival, derate in
+================================================  ===========  ==========================================
+
+The sign-off figures quoted in the text of section "Insertion delay of each
+level" are midpoints.
+
 Open items
 ==========
 
@@ -830,6 +943,8 @@ The following items remain open.
 * Timing through the SRAMs and the SRAMs' power, with the power and IR
   figures that include it, remain estimates until the macros have views at
   SS and FF.
-* The clock figures of section "Clocks" and the flat worst paths come from
-  the layout tool's timer, which reads the mean clock arrivals at SS 17 to
-  22 ps later than the sign-off does for ``clk``.
+* The project's checks time the layout flow's SPEF, whose clock nets carry
+  more capacitance and less resistance than the sign-off's own extraction.
+  Read as the same figure, their mean clock arrivals at SS differ from the
+  sign-off's by up to 4.3 ps for ``clk`` and 11.3 ps for ``ring_clk``, and
+  the worst setup slacks of the levels by up to 2.6 ps (section "Timers").
