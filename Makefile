@@ -219,7 +219,7 @@ ci-layout:
 # tiles, each configuration's whole sign-off run (partitions first, one run
 # at a time) and the project's own checks on the three databases. Runs
 # outside CI.
-.PHONY: signoff signoff-runs project-checks eco-project-checks metal-project-checks release
+.PHONY: signoff signoff-runs project-checks release
 signoff:
 	$(MAKE) gds final-images
 	$(MAKE) eco metal spare-inventory
@@ -243,70 +243,47 @@ project-checks:
 	OPENROAD="$(PNR)" LAYOUT=odb checks/run_checks.sh $(LEVELS) || status=1; \
 	exit $$status
 
-# The same checks with the changed tile in all four places, the patched
-# sources and the ECO's sign-off reports. The merge is the frozen one,
-# reached through its link in the ECO folder.
-ECO_CHECKS := eco-flat-timing eco-scan-shift eco-read-latency eco-bench-4state eco-ir-sum \
-              eco-except-check eco-frame-check eco-top-layout-check
+# The same checks on the late change's and the metal fix's databases: the
+# changed or fixed tile in all four places, the patched sources and the
+# configurations' sign-off reports. The merge is the frozen one, reached
+# through its link in the database's folder.
+# $(call database_checks,NAME,DIR,SOURCES,TILE_CONFIG,TOP_CONFIG,OWN_CHECKS)
+define database_checks
+$(1)_CHECKS := $(1)-flat-timing $(1)-scan-shift $(1)-read-latency $(1)-bench-4state $(1)-ir-sum $(6)
 
-.PHONY: $(ECO_CHECKS)
-eco-project-checks:
+.PHONY: $(1)-project-checks $(1)-flat-timing $(1)-scan-shift $(1)-read-latency $(1)-bench-4state $(1)-ir-sum
+$(1)-project-checks:
 	status=0; \
-	for target in $(ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || { status=1; echo "ECO project check $$target failed"; }; \
+	for target in $$($(1)_CHECKS); do \
+	    $$(MAKE) --no-print-directory $$$$target || { status=1; echo "$(1) project check $$$$target failed"; }; \
 	done; \
-	exit $$status
+	exit $$$$status
 
-eco-flat-timing:
-	$(MAKE) --no-print-directory flat-timing TILE_DIR=$(ECO_TILE) MERGE_DIR=$(ECO_DIR)/lsh_merge \
-	    TOP_DIR=$(ECO_TOP) FLAT_DIR=$(ECO_DIR)/flat_timing
+$(1)-flat-timing:
+	$$(MAKE) --no-print-directory flat-timing TILE_DIR=$(2)/lsh_tile MERGE_DIR=$(2)/lsh_merge \
+	    TOP_DIR=$(2)/lsh_builder FLAT_DIR=$(2)/flat_timing
 
-eco-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLISTS=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan_shift
+$(1)-scan-shift:
+	$$(MAKE) --no-print-directory scan-shift SCAN_NETLISTS=$(2) SCAN_DIR=$(2)/scan_shift
 
-eco-read-latency: $(ECO_SRC)/.stamp
-	$(MAKE) --no-print-directory read-latency RTL_FILES="$(ECO_RTL_FILES)" \
-	    LATENCY_BENCH=$(ECO_SRC)/tb/unit/lsh_read_latency_tb.sv LATENCY_DIR=$(ECO_DIR)/read_latency
+$(1)-read-latency: $(3)/.stamp
+	$$(MAKE) --no-print-directory read-latency RTL_FILES="$$(patsubst rtl/%,$(3)/rtl/%,$$(RTL_FILES))" \
+	    LATENCY_BENCH=$(3)/tb/unit/lsh_read_latency_tb.sv LATENCY_DIR=$(2)/read_latency
 
-eco-bench-4state: $(ECO_SRC)/.stamp
-	$(MAKE) --no-print-directory bench-4state RTL_FILES="$(ECO_RTL_FILES)" SIM_DIR=$(ECO_DIR)/bench_4state \
-	    SIM_BENCH=$(ECO_SRC)/tb/lsh_builder_tb.sv SIM_INC=$(ECO_SRC)/tb SIM_PLUSARGS=+case_dir=$(ECO_SRC)/tests/cases/
+$(1)-bench-4state: $(3)/.stamp
+	$$(MAKE) --no-print-directory bench-4state RTL_FILES="$$(patsubst rtl/%,$(3)/rtl/%,$$(RTL_FILES))" \
+	    SIM_DIR=$(2)/bench_4state SIM_BENCH=$(3)/tb/lsh_builder_tb.sv SIM_INC=$(3)/tb \
+	    SIM_PLUSARGS=+case_dir=$(3)/tests/cases/
 
-eco-ir-sum:
-	$(MAKE) --no-print-directory ir-sum \
-	    IR_LEVELS="--level lsh_tile=$(BUILD)/signoff/lsh_tile_eco --level lsh_builder=$(BUILD)/signoff/lsh_builder_eco"
+$(1)-ir-sum:
+	$$(MAKE) --no-print-directory ir-sum \
+	    IR_LEVELS="--level lsh_tile=$$(BUILD)/signoff/$(4) --level lsh_builder=$$(BUILD)/signoff/$(5)"
+endef
 
-# The same checks with the fixed tile in all four places and the doubly
-# patched sources.
-METAL_CHECKS := metal-flat-timing metal-scan-shift metal-read-latency metal-bench-4state metal-ir-sum \
-                metal-frame-check metal-top-layout-check
-
-.PHONY: $(METAL_CHECKS)
-metal-project-checks:
-	status=0; \
-	for target in $(METAL_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || { status=1; echo "metal project check $$target failed"; }; \
-	done; \
-	exit $$status
-
-metal-flat-timing:
-	$(MAKE) --no-print-directory flat-timing TILE_DIR=$(METAL_TILE) MERGE_DIR=$(METAL_DIR)/lsh_merge \
-	    TOP_DIR=$(METAL_TOP) FLAT_DIR=$(METAL_DIR)/flat_timing
-
-metal-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLISTS=$(METAL_DIR) SCAN_DIR=$(METAL_DIR)/scan_shift
-
-metal-read-latency: $(METAL_SRC)/.stamp
-	$(MAKE) --no-print-directory read-latency RTL_FILES="$(METAL_RTL_FILES)" \
-	    LATENCY_BENCH=$(METAL_SRC)/tb/unit/lsh_read_latency_tb.sv LATENCY_DIR=$(METAL_DIR)/read_latency
-
-metal-bench-4state: $(METAL_SRC)/.stamp
-	$(MAKE) --no-print-directory bench-4state RTL_FILES="$(METAL_RTL_FILES)" SIM_DIR=$(METAL_DIR)/bench_4state \
-	    SIM_BENCH=$(METAL_SRC)/tb/lsh_builder_tb.sv SIM_INC=$(METAL_SRC)/tb SIM_PLUSARGS=+case_dir=$(METAL_SRC)/tests/cases/
-
-metal-ir-sum:
-	$(MAKE) --no-print-directory ir-sum \
-	    IR_LEVELS="--level lsh_tile=$(BUILD)/signoff/lsh_tile_metal --level lsh_builder=$(BUILD)/signoff/lsh_builder_metal"
+$(eval $(call database_checks,eco,$(ECO_DIR),$(ECO_SRC),lsh_tile_eco,lsh_builder_eco,\
+    eco-except-check eco-frame-check eco-top-layout-check))
+$(eval $(call database_checks,metal,$(METAL_DIR),$(METAL_SRC),lsh_tile_metal,lsh_builder_metal,\
+    metal-frame-check metal-top-layout-check))
 
 # Release: every configuration against the release bars, after make signoff.
 release:

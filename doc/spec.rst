@@ -980,7 +980,8 @@ The inverter's old input net then loses the inverter and gains the spare.
 
 The mapping onto the free spares is given in the following table. Every
 cell is taken in the strip. A NAND2 or NOR2 spare whose inputs are joined
-serves as an inverter where the INV spares are needed elsewhere.
+serves as an inverter. The data bits take those first and leave the INV
+spares, which drive harder, to the cut select.
 
 ===================  =====  =====================================================
 Bits                 Count  Spares
@@ -988,42 +989,55 @@ Bits                 Count  Spares
 code, bits 0 to 6    28     inverter of the bit (c), NOR2 (c, cut) into the
                             ``INVx2``
 ID bits              22     AO22 of the complements (~n, ~cut, ~address, cut)
-ID bits              10     inverter of the bit, AOI22 of the true bits
-                            (n, ~cut, address, cut)
-own ID, true value   up to  one inverter per address bit that an AOI22 takes
-                     8
+ID bits              10     inverter of the bit, inverter of the address bit,
+                            AOI22 of the true bits (n, ~cut, address, cut)
+own ID               8      the address bit behind an existing hold or address
+                            buffer of its register, or, where the register
+                            drives its loads unbuffered, behind a BUFx2 spare
+                            beside it
 cut, each entry      4      OAI21 (~c[5], ~c[4], ~c[6]), inverter, NOR2 with
                             ~c[7], inverter for ~cut, three BUFx2 for the
                             branches to the NOR2s, to the ID bits and of ~cut
 ===================  =====  =====================================================
 
-The strip holds 268 free spares of the kinds above before the fix (22 AO22,
-22 AOI21, 22 AOI22, 22 BUFx2, 27 INV, 44 NAND2, 43 NOR2 and 22 OAI21). The
-ID bits need 32 multiplexers, more than the strip's 22 AO22 cells, so the
-ten farthest from a free AO22 take an AOI22. The spares are matched to the
-bits closest pair first, so that no bit is left with a far spare. The stage's
-change list (``reports/metal_changes.txt`` of the fixed tile) records every
-spare taken, with its place, and every net cut and joined.
+Before the fix the strip holds 268 free spares in 22 groups: 20 groups of
+the strip and two grid groups (30 and 31) that fall inside it. The gates
+among them are 22 AO22, 22 AOI21, 22 AOI22, 22 BUFx2, 27 INV, 44 NAND2, 43
+NOR2 and 22 OAI21, and the rest are 22 flops and 22 tie cells. The ID bits
+need 32 multiplexers, more than the strip's 22 AO22 cells, so the ten
+farthest from a free AO22 take an AOI22. The spares are matched to the bits
+closest pair first, so that no bit is left with a far spare. The fix takes
+138 spares: 22 AO22, 10 AOI22, 14 BUFx2, 12 INV, 44 NAND2, 32 NOR2 and 4
+OAI21. After it the strip has no free AO22 or NAND2 left. The stage's change
+list (``reports/metal_changes.txt`` of the fixed tile) records every spare
+taken, with its place, and every net cut and joined, and the spare inventory
+of the fixed tile gives what stays free.
 
 Nets and held masks
 -------------------
 
 The nets that change are the inverters' input nets of the 60 changed bits,
-the new nets between spares, the output nets of the eight write address
-registers and of code bits 4 to 7 of each entry (the select path takes them
-ahead of the hold buffers, see below), and the tie nets of the spare groups
-whose cells are taken. The write address's hold-buffered nets climb to M5, so
-the own ID is taken from the register output. A net that holds wire from V4
-up is never routed again, and the stage stops if one would be.
+the new nets between spares, the first hold buffers' output nets of code
+bits 4 to 7 of each entry (see below), the address nets that carry the own
+ID, and the tie nets of the spare groups whose cells are taken. The write
+address's hold-buffered nets into the banks climb to M5, so the own ID is
+taken ahead of them. A net that holds wire from V4 up is never routed again,
+and the stage stops if one would be.
 
 The router cannot be told to leave other nets alone in a routed database.
 The edited tile is therefore written as DEF with the changed nets unrouted
 and read into a session of its own. There every other net becomes special,
 with its wire and vias as fixed shapes, so that the router can neither move
 nor reroute it. The changed nets are routed on M1 to M4 with vias V1 to V3,
-and their wiring alone is spliced into the edited DEF. The final stage reads
-the spliced DEF, compares every net's wire from V4 up with the start net by
-net and stops on any difference, and checks the wiring and the design rules.
+and their wiring alone is spliced into the edited DEF. On M2 to M4 alone the
+route left 1,373 markers in the changed tile's encoder cone, so M1 is used
+too. Where the changed nets pass the seam between the two result banks
+beside the word registers, the router found more nets than tracks, so half
+of that corridor's global routing capacity is taken away. The final stage
+reads the spliced DEF, compares every net's wire from V4 up with the start
+net by net, and stops on any difference, on a wiring fault, a design rule
+marker, an electrical violation or negative slack into the banks. Rings that
+a tie net closes through its cells' pins are listed and accepted.
 The sign-off's ``frozen`` check then compares ports, pins, pin order,
 outline, base layers, clock tree and the layers V4, M5, V5 and M6 with the
 changed tile's final DEF.
@@ -1032,16 +1046,17 @@ Timing
 ------
 
 The data bits keep their hold buffers, so hold at the banks can only grow,
-and the spare adds at most one or two gates to a path with about 430 ps of
-setup slack at SS. The select path is the long one. It starts at the
-registers of code bits 4 to 7, runs through four gates and a buffer, and
-ends at every changed bit's spare, the ``INVx2`` and a hold buffer before
-the bank. Taken behind the hold buffers, it would carry about 190 ps more at
-SS and miss the bank's setup time. The own ID path runs from the write
-address register through one AO22 or an inverter and an AOI22. Both paths
-are reported by the final stage at SS and FF in both modes, and the fix
-stands only with positive setup and hold slack at the sign-off. Setup or
-hold repair, where needed, uses only further spare buffers and inverters and
+and the spare adds one or two gates to a path with about 430 ps of setup
+slack at SS. The select path is the long one. It starts at the registers of
+code bits 4 to 7, runs behind their first hold buffer through four gates and
+a buffer, and ends at every changed bit's spare, the ``INVx2`` and a hold
+buffer before the bank. Taken behind all the hold buffers, it would carry
+about 190 ps more at SS and miss the bank's setup time, and taken at the
+register, whose single-strength output then drives the long wire to the
+strip, it missed by 52 ps. The own ID path runs from the write address
+register through its buffer and one AO22, or an inverter and an AOI22. The
+final stage reports both paths at SS and FF in both modes. Setup or hold
+repair, where needed, uses only further spare buffers and inverters and
 routing.
 
 Tests
@@ -1051,11 +1066,16 @@ The fix's RTL, model and test changes are the patch set ``eco/metal``,
 applied after the late change's to a copy in ``build/metal/src``. Every
 existing case's expected words are computed again with the cut. One more
 case holds, at shifts 0 to 3, the distances one below, at and one above
-2^(14+S); at shifts 4 and 9 the distance 260,100, which is kept; a hit whose
+2^(14+S), where at shift 3 no two hits lie exactly 2^17 apart, so 131,071
+and 131,073 stand for the boundary; at shifts 4 and 9 the distance 260,100, which is kept; a hit whose
 16 candidates are all cut, whose word is eight empty entries; and events
 in which the cut changes the merged word against the late change. The tile's
 unit testbench takes the cut too. The frozen design's and the late change's
 benches pass unchanged.
+
+No scan flop sees the banks' write data, so the cut's gates are covered by
+the functional runs and not by the scan test, as the result banks' own
+inputs are.
 
 Sign-off
 ========

@@ -111,10 +111,10 @@ SPARE_INVENTORIES := $(BUILD)/lsh_tile/reports/spare_inventory.rpt $(ECO_TILE)/r
 .PHONY: spare-inventory
 spare-inventory: $(SPARE_INVENTORIES)
 
-$(BUILD)/lsh_tile/reports/spare_inventory.rpt: $(BUILD)/lsh_tile/6_final.odb flow/spare_inventory.tcl flow/setup.tcl
+$(BUILD)/lsh_tile/reports/spare_inventory.rpt: $(BUILD)/lsh_tile/6_final.odb flow/spare_inventory.tcl flow/strip_zones.tcl flow/setup.tcl
 	$(call pnr_stage,lsh_tile,flow/spare_inventory.tcl,spare_inventory.log)
 
-$(ECO_TILE)/reports/spare_inventory.rpt: $(ECO_TILE)/6_final.odb flow/spare_inventory.tcl flow/setup.tcl
+$(ECO_TILE)/reports/spare_inventory.rpt: $(ECO_TILE)/6_final.odb flow/spare_inventory.tcl flow/strip_zones.tcl flow/setup.tcl
 	$(call eco_stage,lsh_tile,flow/spare_inventory.tcl,spare_inventory.log)
 
 # ----------------------------------------------------------------------------

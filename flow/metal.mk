@@ -29,7 +29,7 @@ $(METAL_TILE)/1_synth.v: $(METAL_SRC)/.stamp tools/synth.tcl constraints/lsh_til
 	$(call synth_level,lsh_tile,$(METAL_TILE),$(METAL_RTL_FILES))
 
 $(METAL_TILE)/metal_edit.def: $(ECO_TILE)/6_final.odb $(ECO_TILE)/6_final.spef flow/metal_tile.tcl \
-                              flow/metal_common.tcl flow/scenes.tcl flow/setup.tcl constraints/lsh_tile.sdc
+                              flow/metal_common.tcl flow/strip_zones.tcl flow/scenes.tcl flow/setup.tcl constraints/lsh_tile.sdc
 	rm -rf $(METAL_TILE)/reports
 	mkdir -p $(METAL_TILE)
 	$(call metal_stage,lsh_tile,flow/metal_tile.tcl,edit.log,START_DIR=$(ECO_TILE))
@@ -109,7 +109,7 @@ metal-top-layout-check: $(METAL_TOP)/6_final.def $(BUILD)/lsh_builder/6_final.de
 # ----------------------------------------------------------------------------
 spare-inventory: $(METAL_TILE)/reports/spare_inventory.rpt
 
-$(METAL_TILE)/reports/spare_inventory.rpt: $(METAL_TILE)/6_final.odb flow/spare_inventory.tcl flow/setup.tcl
+$(METAL_TILE)/reports/spare_inventory.rpt: $(METAL_TILE)/6_final.odb flow/spare_inventory.tcl flow/strip_zones.tcl flow/setup.tcl
 	$(call metal_stage,lsh_tile,flow/spare_inventory.tcl,spare_inventory.log)
 
 $(METAL_TILE)/metal_strip.png: $(METAL_TILE)/6_final.def flow/image_eco.tcl

@@ -21,14 +21,24 @@ set stream [open $reports/metal_nets.txt]
 set rerouted [llength [split [string trim [read $stream]] \n]]
 close $stream
 
-set faults [check_wiring]
+# Rings that a tie net closes through its cells' pins are listed but do
+# not count. Any other fault of the wiring stops the stage below.
+tee -quiet -file $reports/metal_wiring.rpt { check_wiring -verbose }
+set total ""
+set tie_rings 0
+set stream [open $reports/metal_wiring.rpt]
+foreach line [split [read $stream] \n] {
+    if {[regexp {^Loop spare_g\d+_low } $line]} { incr tie_rings }
+    regexp {check_wiring: (\d+) faults} $line -> total
+}
+close $stream
+if {$total eq ""} { error "metal fix: no fault count in $reports/metal_wiring.rpt" }
+set faults [expr {$total - $tie_rings}]
 drt::check_drc -output_file $reports/final_drc.rpt
 set stream [open $reports/final_drc.rpt]
 set drc_count [regexp -all -line {^violation type} [read $stream]]
 close $stream
-puts "metal fix: $rerouted nets routed again, $faults wiring faults, $drc_count DRC markers, V4 and up unchanged"
-
-save_stage 6_final
+puts "metal fix: $rerouted nets routed again, $faults wiring faults, $tie_rings rings on tie nets, $drc_count DRC markers, V4 and up unchanged"
 
 # ----------------------------------------------------------------------------
 # Extraction and timing
@@ -53,18 +63,51 @@ report_word after [list select $selects id_mux $ids]
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
+# Existing nets that lose pins (cut) or gain them (joined), and new nets
 set used 0
+set created [dict create]
+set cut_nets [dict create]
+set joined_nets [dict create]
 set stream [open $reports/metal_changes.txt]
 foreach line [split [read $stream] \n] {
-    if {[lindex $line 0] eq "spare"} { incr used }
+    lassign $line kind pin net
+    switch $kind {
+        spare { incr used }
+        net   { dict set created $pin 1 }
+        cut   -
+        untie { dict set cut_nets $net 1 }
+        join  { if {![dict exists $created $net]} { dict set joined_nets $net 1 } }
+    }
 }
 close $stream
 
 set report_stage final
 set stage_figures [dict create \
     metal_spares_used $used \
+    metal_nets_cut [dict size $cut_nets] \
+    metal_nets_joined [dict size $joined_nets] \
+    metal_nets_new [dict size $created] \
     metal_nets_rerouted $rerouted \
     metal_held_changed [llength $held_moved] \
     wiring_faults $faults \
+    tie_net_rings $tie_rings \
     drc_markers $drc_count]
 source flow/report.tcl
+
+# The fix stands only with clean wiring, no electrical violation and
+# positive slack into the banks in every mode and corner. The database is
+# written last, so that a stop leaves no final stage behind.
+set stream [open $reports/final_electrical.rpt]
+set electrical [regexp -all {VIOLATED} [read $stream]]
+close $stream
+set missed 0
+set stream [open $reports/metal_after.rpt]
+foreach line [lrange [split [string trim [read $stream]] \n] 1 end] {
+    if {![string is double -strict [lindex $line 2]] || [lindex $line 2] < 0} { incr missed }
+}
+close $stream
+if {$faults || $drc_count || $electrical || $missed} {
+    error "metal fix: $faults wiring faults, $drc_count DRC markers, $electrical electrical violations,\
+        $missed paths into the banks missed or not timed"
+}
+save_stage 6_final

@@ -52,9 +52,26 @@ puts "metal route: $held nets held, [llength $changed] to route"
 # Route
 # ----------------------------------------------------------------------------
 # The held wires stand in the grid as they are, so no share of the tracks is
-# kept back for them.
+# kept back for them. Where the changed nets pass the seam between the two
+# result banks, beside the registers of the word, the router found more nets
+# than tracks, so half of that corridor's capacity is taken away and some
+# nets go round it.
 set_routing_layers -signal M1-M4
 set_global_routing_layer_adjustment M1-M4 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *result* [$inst getName]]} { lappend banks [$inst getBBox] }
+}
+if {[llength $banks] != 2} { error "metal route: found [llength $banks] result banks, expected 2" }
+lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $banks] lower upper
+set west [expr {double([$lower xMin]) / $dbu}]
+set seam_low  [expr {double([$lower yMax]) / $dbu}]
+set seam_high [expr {double([$upper yMin]) / $dbu}]
+foreach layer {M1 M2 M3 M4} {
+    set_global_routing_region_adjustment [list [expr {$west - 5.0}] [expr {$seam_low - 5.5}] \
+        $west [expr {$seam_high + 3.0}]] -layer $layer -adjustment 0.5
+}
 global_route -congestion_report_file $reports/metal_congestion.rpt -verbose -allow_congestion
 # Each further call goes on from the wires of the last one.
 for {set call 1} {$call <= 6} {incr call} {

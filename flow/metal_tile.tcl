@@ -82,14 +82,24 @@ proc word_bit {bit} {
     return [list $inverter [lindex $nets end]]
 }
 
-# Own ID bit: the last net of the write address's hold buffers that holds no
-# wire from V4 up. It carries the complement of the address bit.
+# Own ID bit: the first net behind a buffer of the write address register
+# that holds no wire from V4 up, or where there is none the register's own
+# output. Either carries the complement of the address bit.
 proc id_tap {bit} {
-    lassign [chain_of [register_named "u_result.write_addr\[$bit\]"]] nets loads
-    foreach net [lreverse $nets] {
-        if {[llength [held_shapes $net]] == 0} { return $net }
+    set output [[[register_named "u_result.write_addr\[$bit\]"] findITerm QN] getNet]
+    set queue [list $output]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set driven [[$inst findITerm Y] getNet]
+            if {[llength [held_shapes $driven]] == 0} { return $driven }
+            lappend queue $driven
+        }
     }
-    error "metal fix: every net of write address bit $bit has held wire"
+    return $output
 }
 
 # ----------------------------------------------------------------------------
@@ -98,31 +108,8 @@ proc id_tap {bit} {
 # A spare is free while its output is open. Spares in the strip beside the
 # result banks are taken first, those of the logic grid only when the strip
 # has none of a kind left.
-set zones {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match *result* [$inst getName]]} continue
-    set spans {}
-    foreach iterm [$inst getITerms] {
-        if {[string match wd_in* [[$iterm getMTerm] getName]]} {
-            lappend spans [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]
-        }
-    }
-    set west [[$inst getBBox] xMin]
-    lappend zones [list [expr {$west - round(12.5 * $dbu)}] [tcl::mathfunc::min {*}$spans] \
-                        [expr {$west - round(2.5 * $dbu)}] [tcl::mathfunc::max {*}$spans]]
-}
-
-proc in_strip {inst} {
-    global zones
-    set box [$inst getBBox]
-    foreach zone $zones {
-        lassign $zone x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
+source flow/strip_zones.tcl
+set zones [strip_zones $block $dbu]
 
 set free [dict create]
 foreach inst [$block getInsts] {
@@ -132,7 +119,7 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set open 0 }
     }
     if {!$open || $kind eq "flop"} continue
-    set place [expr {[in_strip $inst] ? "strip" : "grid"}]
+    set place [expr {[in_strip $inst $zones] ? "strip" : "grid"}]
     dict lappend free $kind,$place $inst
 }
 foreach key [lsort [dict keys $free]] { puts "free spares: $key [llength [dict get $free $key]]" }
@@ -228,11 +215,12 @@ proc release {spare} {
         set tie [$iterm getNet]
         if {![$iterm isInputSignal] || $tie eq "NULL"} continue
         note_net $tie
+        puts $log "untie [$spare getName]/[[$iterm getMTerm] getName] [$tie getName]"
         $tie setDoNotTouch 0
         $iterm disconnect
         $tie setDoNotTouch 1
     }
-    puts $log "spare [$spare getName] [[$spare getMaster] getName] [center_of $spare] [expr {[in_strip $spare] ? "strip" : "grid"}]"
+    puts $log "spare [$spare getName] [[$spare getMaster] getName] [center_of $spare] [expr {[in_strip $spare $::zones] ? "strip" : "grid"}]"
 }
 
 proc join_pin {inst pin net} {
@@ -268,9 +256,19 @@ proc make_inverter {input output point {kinds {nand inv nor}}} {
     return $spare
 }
 
+# The write address registers are single-strength, so an own ID bit taken
+# at the register output reaches the spares through a spare buffer beside
+# its register, added below.
 set id_taps {}
+set id_buffered {}
 for {set bit 0} {$bit < 8} {incr bit} {
-    lappend id_taps [id_tap $bit]
+    set source [id_tap $bit]
+    if {$source eq [[[register_named "u_result.write_addr\[$bit\]"] findITerm QN] getNet]} {
+        lappend id_taps [new_net metal_own_$bit]
+        lappend id_buffered $bit
+    } else {
+        lappend id_taps $source
+    }
 }
 
 # Inverter and input net of every bit, by entry and bit of the entry
@@ -351,7 +349,6 @@ foreach item $id_bits mux $muxes {
 }
 
 set gates [match_spares aoi22 strip [lmap item $rest { bit_point {*}$item }]]
-set id_users [dict create]
 foreach item $rest gate $gates {
     lassign $item entry bit
     if {$gate eq ""} { set gate [take_spare aoi22 [bit_point $entry $bit]] }
@@ -365,27 +362,26 @@ foreach item $rest gate $gates {
     join_pin $gate B2 $cut_net($entry,id)
     join_pin $gate Y  $select
     join_pin $inverter A $select
-    dict lappend id_users $bit $gate
+    set own [new_net metal_id_${entry}_$bit]
+    make_inverter [lindex $id_taps $bit] $own [center_of $gate]
+    join_pin $gate B1 $own
     lappend entry_cells($entry) [center_of $gate]
     lappend branch_cells($entry,id) [center_of $gate]
-}
-dict for {bit users} $id_users {
-    set true [new_net metal_id_$bit]
-    make_inverter [lindex $id_taps $bit] $true [centroid [lmap gate $users { center_of $gate }]]
-    foreach gate $users { join_pin $gate B1 $true }
 }
 
 # ----------------------------------------------------------------------------
 # Cut select
 # ----------------------------------------------------------------------------
-# cut = code[7] & (code[6] | code[5] & code[4]), taken from the registers'
-# outputs ahead of their hold buffers, which the select path cannot afford
-# at the slow corner. The select drives two buffers, one for the OR gates
-# and one for the ID bits, and its complement a third.
+# cut = code[7] & (code[6] | code[5] & code[4]), taken behind the first
+# hold buffer of each register, which drives the long wire to the strip
+# better than the register, and ahead of the others, which the select path
+# cannot afford at the slow corner. Buffers take the select to the OR gates and to the ID
+# bits, and its complement to the ID bits.
 foreach entry {0 1 2 3} {
     set here [centroid $entry_cells($entry)]
     foreach bit {12 13 14 15} {
-        set complement($bit) [[[register_named "u_result.word\[[expr {16 * $entry + $bit}]\]"] findITerm QN] getNet]
+        set nets [lindex [chain_of [register_named "u_result.word\[[expr {16 * $entry + $bit}]\]"]] 0]
+        set complement($bit) [lindex $nets [expr {[llength $nets] > 1 ? 1 : 0}]]
     }
     set above    [new_net metal_above_$entry]
     set below    [new_net metal_below_$entry]
@@ -404,17 +400,24 @@ foreach entry {0 1 2 3} {
     join_pin $gate Y $cut_root
     set uncut_root [new_net metal_uncut_root_$entry]
     make_inverter $cut_root $uncut_root $here {inv nand nor}
-    set buffer [take_spare buf [centroid $branch_cells($entry,id)]]
-    release $buffer
-    join_pin $buffer A $uncut_root
-    join_pin $buffer Y $uncut_net($entry)
-    foreach branch {or id} {
+    foreach {root net branch} [list $cut_root $cut_net($entry,or) or $cut_root $cut_net($entry,id) id \
+                                    $uncut_root $uncut_net($entry) id] {
         set buffer [take_spare buf [centroid $branch_cells($entry,$branch)]]
         release $buffer
-        join_pin $buffer A $cut_root
-        join_pin $buffer Y $cut_net($entry,$branch)
+        join_pin $buffer A $root
+        join_pin $buffer Y $net
     }
 }
+
+# Own ID buffers, after the select's, which are the more critical.
+foreach bit $id_buffered {
+    set register [register_named "u_result.write_addr\[$bit\]"]
+    set buffer [take_spare buf [center_of $register]]
+    release $buffer
+    join_pin $buffer A [[$register findITerm QN] getNet]
+    join_pin $buffer Y [lindex $id_taps $bit]
+}
+
 close $log
 
 # Used spares stay out of later repair.

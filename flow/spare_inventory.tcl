@@ -15,36 +15,12 @@ read_db $build/6_final.odb
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# ----------------------------------------------------------------------------
-# Strip zones
-# ----------------------------------------------------------------------------
-set zones {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match *result* [$inst getName]]} continue
-    set spans {}
-    foreach iterm [$inst getITerms] {
-        if {[string match wd_in* [[$iterm getMTerm] getName]]} {
-            lappend spans [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]
-        }
-    }
-    set west [[$inst getBBox] xMin]
-    lappend zones [list [expr {$west - round(12.5 * $dbu)}] [tcl::mathfunc::min {*}$spans] \
-                        [expr {$west - round(2.5 * $dbu)}] [tcl::mathfunc::max {*}$spans]]
-}
-if {[llength $zones] != 2} {
-    error "spare inventory: found [llength $zones] result banks, expected 2"
-}
+source flow/strip_zones.tcl
+set zones [strip_zones $block $dbu]
 
 proc place_of {inst} {
     global zones
-    set box [$inst getBBox]
-    foreach zone $zones {
-        lassign $zone x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-            return strip
-        }
-    }
-    return grid
+    expr {[in_strip $inst $zones] ? "strip" : "grid"}
 }
 
 proc in_use {inst} {

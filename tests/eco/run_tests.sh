@@ -12,18 +12,7 @@ rm -rf "$work"
 mkdir -p "$work/frozen" "$work/good" "$work/moved" "$work/empty"
 failures=0
 
-expect() {
-    name=$1 wanted=$2
-    shift 2
-    "$@" > "$work/$name.log" 2>&1
-    status=$?
-    if { [ "$wanted" = pass ] && [ $status -eq 0 ]; } || { [ "$wanted" = fail ] && [ $status -ne 0 ]; }; then
-        printf "ok    %-14s %s\n" "$name" "$wanted"
-    else
-        printf "FAIL  %-14s exit %s, expected %s (%s)\n" "$name" $status "$wanted" "$work/$name.log"
-        failures=$((failures + 1))
-    fi
-}
+. tests/expect.sh
 
 # Excepted cells
 printf 'removed _101_\nremoved rebuffer7\nadded eco_5 INVx1_ASAP7_75t_R\n' > "$work/changes.txt"

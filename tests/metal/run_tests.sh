@@ -13,18 +13,7 @@ rm -rf "$work"
 mkdir -p "$work"
 failures=0
 
-expect() {
-    name=$1 wanted=$2
-    shift 2
-    "$@" > "$work/$name.log" 2>&1
-    status=$?
-    if { [ "$wanted" = pass ] && [ $status -eq 0 ]; } || { [ "$wanted" = fail ] && [ $status -ne 0 ]; }; then
-        printf "ok    %-14s %s\n" "$name" "$wanted"
-    else
-        printf "FAIL  %-14s exit %s, expected %s (%s)\n" "$name" $status "$wanted" "$work/$name.log"
-        failures=$((failures + 1))
-    fi
-}
+. tests/expect.sh
 
 # $1 file, $2 wiring of net n1, $3 pins of net n1
 write_def() {
