@@ -53,16 +53,18 @@ cases:
 # ----------------------------------------------------------------------------
 # Top-level testbench
 # ----------------------------------------------------------------------------
-BENCH_DIR := $(BUILD)/bench_rtl
-BENCH_SRC := tb/lsh_builder_tb.sv tb/lsh_merge_queue_check.sv $(wildcard tb/*.svh) $(RTL_FILES) $(RTL_INCS) \
-             $(wildcard sim/*.v)
+BENCH_DIR    := $(BUILD)/bench_rtl
+BENCH_CHECKS := $(sort $(wildcard tb/*_check.sv))
+BENCH_SRC    := tb/lsh_builder_tb.sv $(BENCH_CHECKS) $(wildcard tb/*.svh) $(RTL_FILES) $(RTL_INCS) \
+                $(wildcard sim/*.v)
 
-# The project's own build also binds the merge event queue check.
+# The project's own build also binds the merge event queue check and the
+# protocol checks, each in a file of its own.
 $(BENCH_DIR)/lsh_builder_tb: $(BENCH_SRC)
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb -Irtl \
 	    --top-module lsh_builder_tb -Mdir $(BENCH_DIR) -o lsh_builder_tb -j 4 \
-	    tb/lsh_builder_tb.sv tb/lsh_merge_queue_check.sv $(RTL_FILES) $(wildcard sim/*.v) > $(BENCH_DIR)/build.log 2>&1
+	    tb/lsh_builder_tb.sv $(BENCH_CHECKS) $(RTL_FILES) $(wildcard sim/*.v) > $(BENCH_DIR)/build.log 2>&1
 
 # $(call run_bench,BINARY,LOG_DIR,NAME,WORK_DIR) runs every bench run. A run
 # passes on its own BENCH PASS line with no BENCH FAIL.
@@ -70,7 +72,7 @@ define run_bench
 	@cd $(4) || exit 1; pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
-	    if $(1) $$args +queue_check +period_ns=0.89286 > $(2)/$$run.log 2>&1 \
+	    if $(1) $$args +queue_check +protocol_checks +period_ns=0.89286 > $(2)/$$run.log 2>&1 \
 	       && grep -qx "BENCH PASS" $(2)/$$run.log && ! grep -q "BENCH FAIL" $(2)/$$run.log; then \
 	        pass=$$((pass + 1)); echo "pass  $$run"; \
 	    else \

@@ -255,3 +255,171 @@ surviving mutants and the layout, and by running the late change's ECO.
      - ``make eco-frame-check`` and ``make eco-except-check``, with faulty
        inputs in ``tests/eco``; sign-off ``frozen`` of ``lsh_tile_eco``.
 
+
+Distance cut and gated clocks
+=============================
+
+The plan of the distance cut (Chital-LSH Specification, section "Distance
+cut", with the sections it rests on) and section "Gated clocks", which changed
+in release 1.1, were reviewed by concrete cases, as the architecture plan was.
+The cases were worked through the plan, the fix's patch set, the routed
+netlists of the changed and the fixed tile and their reports, and only faults
+shown by a failing case are listed. The findings are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 19
+     - Own ID drive. The own ID comes from the write address registers
+       (``SDFHx1``), whose output nets keep their old loads (a scan input and
+       the ``OAI22`` gates of the banks' address multiplexers) and gain the ID
+       multiplexers of all four entries. The own ID inverters were matched 39
+       to 46 um south of the registers (``spare_g10_nand_0``,
+       ``spare_g10_nand_1``, ``spare_g11_nand_1``, ``spare_g13_nand_0``),
+       although free ``INVx1`` spares stand within 10 um of the registers. In
+       the fixed tile 43 pins on the nets of ``u_result.write_addr[2]`` to
+       ``[7]`` and of the own ID inverters exceed the 320 ps slew limit, by up
+       to 86 ps, where the changed tile had no violation. The worst write data
+       path runs from ``u_result.write_addr[6]`` (238 ps from clock to output)
+       through ``spare_g10_nand_1`` and ``spare_g30_aoi22_0`` and keeps 21.6
+       ps of setup slack at SS, against 77.3 ps for the select path, which the
+       plan calls the long one.
+     - high
+     - The own ID is taken behind an existing hold or address buffer of its
+       register (bits 0 to 5), or behind a ``BUFx2`` spare beside the
+       register where it drives its loads unbuffered (bits 6 and 7). Each
+       AOI22 gets its own inverter of the address bit beside it. The select
+       taps each code bit behind its first hold buffer. The final stage stops
+       on any electrical violation and on negative slack into the banks, and
+       the Timing section gives both paths.
+     - The final stage of ``make metal-tile``: its electrical report is
+       empty, and the write data paths keep +26.0 ps of setup at SS and
+       +50.4 ps of hold at FF. The ``electrical`` and ``slack`` checks of the
+       sign-off of ``lsh_tile_metal``.
+   * - 20
+     - The cut has no reference. The patch set ``eco/metal`` changes only the
+       RTL, and the model, the cases, the testbench's model and the tile's
+       unit testbench are still the late change's. Run ``cases`` on the fixed
+       sources fails and stops at 12 errors. In event 6, for example, the
+       model expects (194,2) (196,1) in word 0 and the design writes eight
+       empty entries. Runs ``random`` (shift 3) and ``workload`` (shift 5) pass
+       without the cut in their model. In random events of 1 to 63 hits the
+       model gives a code of ``8'hB0`` or more to none of 13,331 real entries
+       at shift 3, to 25 at shift 2 and to 3,690 of 12,188 at shift 0, so
+       these runs cannot tell a missing or wrong cut.
+     - high
+     - The patch set ``eco/metal`` adds the cut to the model and its second
+       formulation, to the testbench's model and to the tile's unit
+       testbench, and the cases are generated again (38 words of
+       ``distance_code``, 20 of ``extremes``, 20 of ``shifts`` and 19 of
+       ``small`` change). The new case ``cut`` holds the boundaries, an
+       all-cut hit, events whose merged word the cut changes, and random
+       events at shifts 0 and 1. The unit testbench adds events at shifts 0
+       to 2 and fails when no entry was cut. The bench fails on real codes
+       above ``8'hAF``.
+     - ``make metal-model-test``, ``make metal-bench`` (run ``cases`` with
+       case ``cut``, run ``random_start``) and ``make metal-unit``. With the
+       cut moved to exponent 12 in the RTL, run ``cases``, run
+       ``random_start`` and the tile's unit testbench fail.
+   * - 21
+     - Boundary at shift 3. No two points of the coordinate range lie at
+       d = 131,072, because every sum of four squares equal to 2^17 needs two
+       differences of 256. The plan's case at 2^(14+S) therefore cannot be
+       built at shift 3. There 131,071 gives v = 16,383 (``8'hAF``, kept) and
+       131,073 gives v = 16,384 (``8'hB0``, cut).
+     - low
+     - At shift 3 the case takes 131,071 and 131,073, and section
+       "Distance cut" says that they stand for the boundary.
+     - The new case of ``make metal-bench``.
+   * - 22
+     - Spare counts. The plan gives 268 free spares of the kinds it lists,
+       which sum to 224. The inventory's 268 includes 22 ``DFFHQNx1`` and 22
+       ``TIELOx1`` and counts 22 groups in the strip, where section "Spare
+       cells" places 20 (groups 30 and 31 of the grid lie in it, and the fix
+       takes 14 cells from them). The plan uses a NAND2 as an inverter only
+       where the INV spares are needed elsewhere, but the change list takes
+       all 44 NAND2 spares as inverters and only 9 of the 27 INV spares.
+       After the fix the strip holds no free AO22 or NAND2, and a later fix
+       that needs a multiplexer there finds none.
+     - low
+     - The plan gives the 224 gates among the 268 free spares in 22 groups,
+       the 138 spares that the fix takes, and what stays free. The data bits
+       take the joined NAND2 cells first on purpose, to leave the INV
+       spares, which drive harder, to the select path. No AO22 or NAND2 stays
+       free in the strip, and the spare inventory says so.
+     - The spare inventory of the fixed tile (``make spare-inventory``) and
+       the run record of the fix.
+   * - 23
+     - Rings on the tie nets. The final stage's wiring check finds 24 faults,
+       all rings of M1 on the tie nets of the spare groups whose cells were
+       taken (``spare_g00_low`` to ``spare_g19_low``). The router does not
+       count rings as violations, and the stage prints the count and goes on.
+       The plan does not say which wiring faults stop it.
+     - low
+     - The router opens the rings it can before the splice. Rings that a
+       tie net closes through its cells' pins are listed in the stage's
+       wiring report and accepted, because they join one net to itself. Any
+       other wiring fault, a design rule marker, an electrical violation or
+       negative slack into the banks stops the final stage.
+     - The final stage of ``make metal-tile`` (``reports/metal_wiring.rpt``
+       and the stop), and the ``routing``, ``drc`` and ``lvs`` checks of
+       ``lsh_tile_metal``.
+   * - 24
+     - Cut logic outside the scan test. The fix's gates drive only the banks'
+       write data pins, which no scan flop observes. A fault such as
+       ``metal_cut_root_0`` stuck at 0 (entry 0 never cut) therefore passes
+       every scan pattern. In capture (``scan_en`` = 0, every gate on its
+       functional enable) a loaded ``u_read.data_valid`` of 1 makes
+       ``u_read.rd_data`` take a macro word that the random accesses of the
+       shift, with the macros' gates held open, left undefined.
+     - low
+     - None in the design. Section "Distance cut" states that the gates
+       into the banks' write data are covered by the functional runs and not
+       by scan. The read data registers' capture of an undefined macro word
+       is left to the test program, which must mask them.
+     - None. The functional runs of ``make metal-bench`` cover the gates,
+       and a tester pattern for them is not written. This stays open.
+
+The following cases held. At shifts 0 to 3 the distances 2^(14+S) - 1,
+2^(14+S) and 2^(14+S) + 1 give ``8'hAF`` (kept), ``8'hB0`` and ``8'hB0``
+(cut), apart from the unreachable distance of finding 21. The distance 260,100
+gives ``8'hAF`` at shift 4 and ``8'h5F`` at shift 9, and both are kept. The
+plan's table of written values, and the gates of the change list traced from
+the word and write address registers to the write data pins of both banks,
+give {``8'hFF``, write address} for every code from ``8'hB0`` to ``8'hFF`` and
+the registered entry for ``8'h00`` to ``8'hAF``, with random IDs and
+addresses. The polarity holds because a joined NAND2 restores each code bit
+from the register's inverted output, the NOR2 with the cut feeds the
+``INVx2``, and the AO22 takes the inverted ID and address with the cut and its
+complement. A hit whose candidates are all cut gets eight empty entries,
+because the merge drops every entry with its own ID. Event 6 of run ``cases``
+on the fixed sources shows it for hit 0.
+
+``u_result.word`` and ``u_result.write_addr`` have no reset and load through
+``u_result.u_write_gate``. The reset ``write_valid`` keeps their unknown
+values after reset out of every bank write, and nothing but the banks' write
+data pins reads the cut gates. In shift the banks are written with chain data,
+which the scan test does not use. In the build that the review read, hold at
+the banks' write data pins rose from 31.0 to 50.0 ps at FF, and the select
+path kept 77.3 ps of setup at SS and 56.1 ps of hold at FF. After the fixes
+of findings 19 and 23 the write data paths keep +26.0 ps of setup at SS and
++50.4 ps of hold at FF (the fix's run record).
+
+All 63 enables of the tile's gates are timed. The least setup slack is
+260.7 ps at SS (``u_sorted.bank[0]``, from ``u_window.srd_bank``) and the
+least hold slack 89.4 ps at FF (``u_read.u_data_gate``). The top's
+``u_adj_output.u_output_gate``, whose enable takes ``adj_ready`` from the pin,
+keeps 132.9 ps. The only gated registers with a synchronous reset, the bucket
+table's groups, have the reset in their enable. Each of the three SRAM readers
+loads read data only in the cycle after a read of that macro and checks it in
+simulation. Hold between gated and free registers is met in both modes, with
+26.5 ps at SS and 6.0 ps at FF in the changed tile and 8.6 ps in the flat
+timing. The review did not run the fixed tile's sign-off, its scan shift check
+or the four-state simulation of the fixed sources.

@@ -927,19 +927,41 @@ The following items remain open.
 
 * Ten mutants survive the sign-off's mutation runs, two in the tile, two in
   the merge and six more at the top, all above the mutation limits. None
-  changes what the ports show under the interface protocol. In the tile, a
-  read-port valid bit's reset value and a window lane's reset touch only
-  state that is flushed before use. In the merge, one FIFO entry's gate
-  clocked on the falling edge still loads stable data in zero-delay
-  simulation, which static timing would reject. The merge's other survivor
-  is a term in its event queue that only a third pending event reaches,
-  which the protocol excludes. The testbench binds a check that no such
-  event occurs, and it never fires. At the top, two reset values are overwritten before
-  use, a second configuration commit loads the core copies one cycle
-  earlier, the tile's own 256th-hit test is redundant with the top's, a
-  sorted bank's write enable stuck at 1 rewrites the same word at the same
-  address, and the output word's clock gate opens on more cycles and
-  reloads the same word.
+  changes what the ports show under the interface protocol, and the
+  sign-off testbench sees only the ports. Applied by hand, six of them trip
+  the protocol checks that ``make bench`` binds into the design, and a
+  seventh fails the tile's unit testbench. The checks are listed in the
+  following table.
+
+  ==========================  ==============================================  ====================================
+  Check                       Rule                                            Mutant it catches
+  ==========================  ==============================================  ====================================
+  ``lsh_read_port_check``     the tile's read data register loads only two    read port valid bit reset to 1
+                              edges after ``rd_en``
+  ``lsh_clock_gate_check``    a gated clock rises only while its clock is     merge FIFO entry gate clocked on the
+                              high                                            falling edge
+  ``lsh_sorted_bank_check``   a sorted bank is written only while the sort    sorted bank write enable stuck at 1
+                              runs
+  ``lsh_capture_check``       each status load answers a capture request      capture request that never closes
+                              made since the load before
+  ``lsh_adj_output_check``    the pin register loads only when a word is      output word gate opened on more
+                              taken or shown                                  cycles
+  ``lsh_config_copy_check``   a core copy loads only values that have held    commit edge detector passing the
+                              for two ``clk`` edges                           level
+  ==========================  ==============================================  ====================================
+
+  The capture check needs a status capture before a ring reset, which the
+  ``resets`` run makes. The tile's own 256th-hit test is redundant with the
+  top's, which ends every event there, and the tile's unit testbench
+  catches it with events that end only at their 256th hit. Three mutants
+  survive every bench. A window lane's busy bit without its reset takes the
+  reset value of the stage before at the second reset edge, and every reset
+  lasts at least 16 cycles. The merge's read address reset value reaches no
+  macro pin or output, because the tiles use the address only with
+  ``rd_en`` and every read loads it first. The merge's event queue has a
+  term that only a third pending event reaches, which the protocol
+  excludes. The testbench binds a check that no such event occurs, and it
+  never fires.
 * Timing through the SRAMs and the SRAMs' power, with the power and IR
   figures that include it, remain estimates until the macros have views at
   SS and FF.

@@ -137,7 +137,10 @@ bits v[p-1:p-4] below the leading one. The bits below the mantissa are
 dropped, so the code is truncated and never rounded up. Because d is at most
 4 x 255^2 = 260,100, which is below 2^18, p is at most 17 and the largest real
 code is ``8'hEF``. The code therefore never saturates, real codes lie in
-``8'h00`` to ``8'hEF``, and an empty entry keeps the code ``8'hFF``. With this
+``8'h00`` to ``8'hEF``, and an empty entry keeps the code ``8'hFF``. From
+release 1.2 the distance cut (section "Distance cut") writes every entry of
+exponent 11 or more as an empty entry, and real codes lie in ``8'h00`` to
+``8'hAF``. With this
 code the shift only scales. It moves every boundary of the table below up by
 a factor of 2^S and widens each step in d by the same factor.
 

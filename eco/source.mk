@@ -77,7 +77,7 @@ $(abspath $(2))/bench_rtl/lsh_builder_tb: $(2)/src/.stamp
 	mkdir -p $$(@D)
 	cd $(2)/src && $$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb -Irtl \
 	    --top-module lsh_builder_tb -Mdir $$(@D) -o lsh_builder_tb -j 4 \
-	    tb/lsh_builder_tb.sv tb/lsh_merge_queue_check.sv rtl/*.v sim/*.v > $$(@D)/build.log 2>&1
+	    tb/lsh_builder_tb.sv $$(BENCH_CHECKS) rtl/*.v sim/*.v > $$(@D)/build.log 2>&1
 
 $(1)-bench: $(abspath $(2))/bench_rtl/lsh_builder_tb
 	$$(call run_bench,$$<,$(abspath $(2))/bench_rtl,$(1)-bench,$(2)/src)

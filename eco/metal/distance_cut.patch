@@ -7,8 +7,8 @@
 +  // Distance cut
 +  // ---------------------------------------------------------------------------
 +  // An entry whose code has exponent 11 or more (8'hB0 and above) is written
-+  // as an empty entry, {8'hFF, own ID}. The own ID is the write address. An
-+  // empty entry, code 8'hFF, is written unchanged.
++  // as an empty entry, {8'hFF, own ID}. The own ID is the write address, so
++  // an empty entry, which has code 8'hFF and the own ID, comes out the same.
 +  wire [63:0] write_word;
 +
 +  genvar k;
