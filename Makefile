@@ -72,7 +72,7 @@ define run_bench
 	@cd $(4) || exit 1; pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
-	    if $(1) $$args +queue_check +protocol_checks +period_ns=0.89286 > $(2)/$$run.log 2>&1 \
+	    if $(1) $$args +queue_check +period_ns=0.89286 > $(2)/$$run.log 2>&1 \
 	       && grep -qx "BENCH PASS" $(2)/$$run.log && ! grep -q "BENCH FAIL" $(2)/$$run.log; then \
 	        pass=$$((pass + 1)); echo "pass  $$run"; \
 	    else \

@@ -8,21 +8,29 @@ Chital-LSH Integration Notes
 The graph builder ``lsh_builder`` is delivered to the chip as a hard macro of
 444.312 x 177.660 um in ASAP7, clocked at 1.12 GHz. It holds four copies of
 the round tile ``lsh_tile`` and one merge ``lsh_merge`` as hardened partitions,
-and each level is handed off with its own views. Two databases are handed off.
-The frozen database is the signed-off design. The ECO database carries the late
-change to the distance code, which changes the tile, gives the top the changed
-tile's views and leaves the merge as it is. Ports, protocols and registers are
-those of the Chital-LSH Interface Specification, and budgets and floorplan are
-derived in the Chital-LSH Specification.
+and each level is handed off with its own views. Three databases are handed
+off. The frozen database is the signed-off design. The ECO database carries the
+late change to the distance code, which changes the tile, gives the top the
+changed tile's views and leaves the merge as it is. The fixed database carries
+the distance cut, made in metal alone on the changed tile, and likewise gives
+the top the fixed tile's views and leaves the merge as it is. Ports, protocols
+and registers are those of the Chital-LSH Interface Specification, and budgets
+and floorplan are derived in the Chital-LSH Specification.
 
-These notes are those of release 1.1, commit 9ab9068 (tag ``v1.1``),
-whose layouts were built by the clean ``make signoff`` run of that commit.
-Release 1.1 adds clock gates to all three levels (section "Clock gates") and
-makes the late change again as an ECO on the gated tile. The builder's ports,
-outline and pins, the port budgets and the power grid are those of release
-1.0.1 (commit e3cf014, tag ``v1.0.1``), and only the merge's pins were placed
-anew on the same edges. Every figure below comes from the layout of release
-1.1. Section "Open items" lists what remains open.
+These notes are those of release 1.2, at the release commit named in the
+README. Release 1.2 adds the distance cut (Chital-LSH Specification, section
+"Distance cut") and hands it off as the fixed database (section "Distance
+cut"). Every figure below comes from the layouts of release 1.2, built by the
+project's make flow. Its frozen and ECO databases are those of release 1.1
+(commit 9ab9068, tag ``v1.1``) rebuilt unchanged. The final DEFs of the three
+frozen levels, the changed tile and its top are byte-identical to those built
+from release 1.1, so the figures given below for the layout of release 1.1
+hold for them as they stand. Release 1.1 added clock gates to all three
+levels (section "Clock gates") and made the late change again as an ECO on
+the gated tile. The builder's ports, outline and pins, the port budgets and
+the power grid are those of release 1.0.1 (commit e3cf014, tag ``v1.0.1``),
+and only the merge's pins were placed anew on the same edges. Section "Open
+items" lists what remains open.
 
 Hand-off views
 ==============
@@ -30,12 +38,14 @@ Hand-off views
 Folder tree
 -----------
 
-``make handoff`` writes both databases, and ``make handoff-frozen`` and
-``make handoff-eco`` write one each. The frozen database is read from
-``build`` and the ECO database from ``HANDOFF_ECO_DIR``, which follows the
-ECO's own folder ``ECO_DIR`` (``build/eco`` by default). The files of one
-level are listed in the following table, for LEVEL one of ``lsh_tile``,
-``lsh_merge`` and ``lsh_builder``.
+``make handoff`` writes all three databases, and ``make handoff-frozen``,
+``make handoff-eco`` and ``make handoff-metal`` write one each. The frozen
+database is read from ``build``, the ECO database from ``HANDOFF_ECO_DIR``,
+which follows the ECO's own folder ``ECO_DIR`` (``build/eco`` by default),
+and the fixed database from ``HANDOFF_METAL_DIR``, which follows the fix's
+own folder ``METAL_DIR`` (``build/metal`` by default). All three take the
+frozen merge. The files of one level are listed in the following table, for
+LEVEL one of ``lsh_tile``, ``lsh_merge`` and ``lsh_builder``.
 
 ==================================================  ============================================
 Path below ``build/handoff/DATABASE/LEVEL``         Contents
@@ -48,7 +58,8 @@ Path below ``build/handoff/DATABASE/LEVEL``         Contents
 ``sdc/LEVEL_func.sdc``, ``LEVEL_shift.sdc``         constraints of each mode
 ==================================================  ============================================
 
-DATABASE is ``frozen`` or ``eco``. Each database folder also holds
+DATABASE is ``frozen``, ``eco`` or ``metal``, the last being the fixed
+database. Each database folder also holds
 ``manifest.sha256`` with the checksum of every file. The logs of the sessions
 that wrote views are kept in ``build/handoff/logs/DATABASE``.
 
@@ -375,7 +386,8 @@ u_sorted.bank[1].u_sram.u_macro    290.3       -50.7 to -47.1  -48.2 to -46.1
 Every SRAM is clocked 13 to 51 ps after the registers around it. These paths
 lie inside the tile, and its sign-off times them with these offsets.
 
-The ECO database's clock figures are given in section "Late change".
+The ECO database's clock figures are given in section "Late change", and
+those of the fixed database in section "Distance cut".
 
 Clock gates
 -----------
@@ -802,6 +814,140 @@ than 1 ps at SS. Flat, the worst crossings are +149.2 ps for setup at SS,
 from the top into ``u_tile3``, and +44.9 ps for hold at FF, from ``u_merge``
 into the top.
 
+Distance cut
+============
+
+Fix
+---
+
+The distance cut writes every entry whose code has an exponent of 11 or more
+as an empty entry (Chital-LSH Specification, section "Distance cut"). It is
+made in metal alone on the routed changed tile of release 1.1, whose base
+layers are treated as built. The cut takes 138 free spares of the strip
+beside the result banks, and 244 nets are routed again on M1 to M4 with vias
+V1 to V3. No cell is added, removed, moved or resized, and no wire or via
+from V4 up changes. The sign-off's ``frozen`` check of the fixed tile
+compares it with the changed tile's final DEF. It counts 0 cells added,
+removed, resized or moved and 244 rerouted nets, and finds 0 changes of
+ports, pins, pin order, outline, base layers, clock tree and the layers V4,
+M5, V5 and M6. The top takes the fixed tile's views as they stand, so its
+layout (its DEF) is byte-identical to the frozen top's, which ``make
+metal-top-layout-check`` checks, and its netlist and SPEF are those of the
+ECO database's top. The merge is unchanged. The spares, nets and routing of
+the fix are given in the run record "Distance cut as a metal-only fix
+(release 1.2)".
+
+Fixed database
+--------------
+
+The fix's results are in ``build/metal``. The views of the fixed tile (GDS,
+LEF, Liberty at SS, TT and FF, netlist and SPEF) are in
+``build/metal/lsh_tile``, the top's layout, netlist and SPEF in
+``build/metal/lsh_builder``, and ``build/metal/lsh_merge`` links to the
+frozen merge. ``make handoff-metal`` writes the fixed database from them to
+``build/handoff/metal``, beside the frozen and ECO databases and with the
+same file names. As with the ECO database, a chip team integrates the fixed
+database as a whole. The hand-off compares the fixed tile's and the fixed
+top's LEFs with the frozen ones, obstructions left out, and fails on any
+difference in outline or pins, supply pins included.
+
+The sign-off figures of the fixed tile and top are compared with those of
+the frozen and ECO databases in the following table, from the whole sign-off
+runs of the three databases (``lsh_tile_metal`` and ``lsh_builder_metal``
+for the fixed one).
+
+===============================  ===========  ===========  ===========
+Figure                           Frozen       ECO          Fixed
+===============================  ===========  ===========  ===========
+tile setup slack, func SS        +10.2 ps     +7.7 ps      +6.2 ps
+tile hold slack, func FF         +7.4 ps      +8.1 ps      +7.1 ps
+tile clock skew                  23.9 ps      23.9 ps      24.3 ps
+tile spread of port registers    19.6 ps      19.4 ps      19.7 ps
+tile placed cells                29,158       29,525       29,525
+tile cell area                   4,679.9 um2  4,715.4 um2  4,715.4 um2
+tile wire length                 207,067 um   213,798 um   218,594 um
+tile power in the window, TT     33.50 mW     33.55 mW     33.57 mW
+builder power in the window, TT  139.13 mW    139.31 mW    139.41 mW
+tile DRC and router violations   0            0            0
+===============================  ===========  ===========  ===========
+
+The fixed tile's worst setup path is still the input ``cfg_proj[22]``, held
+to the 670 ps partition budget, and its worst hold path the input
+``rd_addr[2]`` at FF. Both slacks move because the port budgets count from
+the register nearest the sign-off's mean clock arrival, which in the fixed
+tile is another register, reached 1.4 ps later at SS and 0.8 ps earlier at
+FF. The cell count and area are those of the ECO tile, since the spares were
+placed cells before the fix, and the wire length grows with the fix's route.
+The fixed tile's run passes the ``frozen``, ``slack``, ``clocks``,
+``power``, ``ir``, ``drc``, ``lvs`` and ``equiv`` checks of its sign-off.
+The fixed top's run gives the frozen top's slack (+64.3 ps of setup at SS
+and +10.4 ps of hold at FF) and passes its own ``slack``, ``clocks``,
+``power``, ``ir``, ``drc`` and ``lvs`` checks. The builder's power grows by
+0.10 mW, which is the growth of its four tiles.
+
+The fixed tile's clock tree is the changed tile's, which the sign-off's
+``frozen`` check keeps. In the two final DEFs the tile's 480 clock buffers
+and 63 clock gates have the same cells and places, and its 544 clock nets
+(``clk``, the 480 ``clknet`` nets and the 63 gated clocks) the same
+connections and wiring. The extraction still gives 73 of these nets more
+capacitance, 9.1 fF in all, as the fix's new M1 to M4 wires run near them.
+The layout tool's late arrivals of the fixed tile alone (the level timing of
+``checks/flat_timing.tcl``, as ``make clock-figures`` runs it) are given in
+the following table beside those of the ECO tile.
+
+============  ======  ===========  =========  =========  ===========
+Tile          Corner  Range (ps)   Mean (ps)  Skew (ps)  SRAMs (ps)
+============  ======  ===========  =========  =========  ===========
+ECO           SS      238.5-262.8  244.0      24.3       280.2-291.0
+fixed         SS      238.5-263.2  244.1      24.7       280.2-291.1
+ECO           FF      143.2-160.0  148.3      16.7       164.3-173.2
+fixed         FF      143.3-160.2  148.3      16.9       164.5-173.2
+============  ======  ===========  =========  =========  ===========
+
+The ends of the register range, the mean, the skew and every SRAM clock pin
+move by 0.4 ps at most, so the ECO database's clock figures (section "ECO
+database") hold for the fixed database within that margin. Flat timing and
+the flat clock figures were not run on the fixed database for these notes.
+
+Write data into the result banks
+--------------------------------
+
+The cut lies on the paths from the registered word and the write address
+into the 128 write data pins of the two result banks. Their worst slack
+before and after the fix is given in the following table, from the fix's
+stage reports (``reports/metal_before.rpt`` and
+``reports/metal_after.rpt`` of the fixed tile), timed by the layout tool on
+the extracted wires with the derates in.
+
+==========  =====  ===========  ==========
+Scene       Check  Before (ps)  After (ps)
+==========  =====  ===========  ==========
+func, SS    setup  +426.8       +26.0
+func, FF    hold   +31.0        +50.4
+shift, SS   setup  +9,534.0     +9,133.2
+shift, FF   hold   +31.0        +50.4
+==========  =====  ===========  ==========
+
+The worst setup path after the fix runs from a code bit register through
+its hold buffer, the entry's cut select and an ID bit's ``AO22x1`` spare into
+``u_result.bank[0]``. The select paths keep +26.0 ps of setup at SS and
++60.7 ps of hold at FF, and the own ID paths from the write address registers
++26.0 ps and +50.4 ps. These paths end at SRAM pins, so their slack is an
+estimate like all timing into the macros (section "Estimates and limits").
+
+Spares free after the fix
+-------------------------
+
+``make spare-inventory`` writes the fixed tile's count to
+``build/metal/lsh_tile/reports/spare_inventory.rpt``, with the rules of
+section "Spares free after the late change". Of the strip's 286 spares, 156
+are used, 18 by the late change and 138 by the fix, and 130 stay free: 22
+each of ``DFFHQNx1``, ``AOI21x1`` and ``TIELOx1``, 18 ``OAI21x1``, 15
+``INVx1``, 12 ``AOI22x1``, 11 ``NOR2x1``, 8 ``BUFx2`` and no ``AO22x1`` or
+``NAND2x1``. The grid's 130 spares are all free, so 260 spares stay free in
+each tile. The run record "Distance cut as a metal-only fix (release 1.2)"
+gives the inventory by type and the used cells.
+
 Timers
 ======
 
@@ -909,6 +1055,10 @@ Clock gates                                       sign-off     slack, derate in
 ECO database, sign-off figures                    sign-off     slacks with the derate in, clock skew and
                                                                spread of port registers from midpoints
 ECO database, clock figures                       layout tool  late arrival, derate in
+Fixed database, sign-off figures                  sign-off     slacks with the derate in, clock skew and
+                                                               spread of port registers from midpoints
+Fixed database, clock figures                     layout tool  late arrival, derate in
+Write data into the result banks                  layout tool  slack, derate in
 ================================================  ===========  ==========================================
 
 The sign-off figures quoted in the text of section "Insertion delay of each
@@ -923,14 +1073,18 @@ Flat timing, scan shift through all 23 chains, read latency, the four-state
 runs, the IR sums, the floorplan, scan, spare and SLVT checks and the ECO's
 exception list, LEF frame and top layout checks pass on both databases.
 ``make handoff`` wrote the views of both databases to ``build/handoff``.
-The following items remain open.
+The frozen and ECO databases of release 1.2 are these layouts rebuilt
+unchanged. For the fixed database these notes give the sign-off runs of
+``lsh_tile_metal`` and ``lsh_builder_metal``, the fix's stage reports and
+the checks named in section "Distance cut". The following items remain
+open.
 
 * Ten mutants survive the sign-off's mutation runs, two in the tile, two in
   the merge and six more at the top, all above the mutation limits. None
   changes what the ports show under the interface protocol, and the
-  sign-off testbench sees only the ports. Applied by hand, six of them trip
+  sign-off testbench sees only the ports. Applied by hand, five of them trip
   the protocol checks that ``make bench`` binds into the design, and a
-  seventh fails the tile's unit testbench. The checks are listed in the
+  sixth fails the tile's unit testbench. The checks are listed in the
   following table.
 
   ==========================  ==============================================  ====================================
@@ -950,10 +1104,12 @@ The following items remain open.
                               for two ``clk`` edges                           level
   ==========================  ==============================================  ====================================
 
-  The capture check needs a status capture before a ring reset, which the
-  ``resets`` run makes. The tile's own 256th-hit test is redundant with the
+  The capture check needs a status capture before a ring reset. The
+  top-level testbench is a locked file of the specification and makes no
+  such sequence, so that mutant survives ``make bench`` too, with the check
+  ready for a run that makes it. The tile's own 256th-hit test is redundant with the
   top's, which ends every event there, and the tile's unit testbench
-  catches it with events that end only at their 256th hit. Three mutants
+  catches it with events that end only at their 256th hit. Three more
   survive every bench. A window lane's busy bit without its reset takes the
   reset value of the stage before at the second reset edge, and every reset
   lasts at least 16 cycles. The merge's read address reset value reaches no
@@ -961,7 +1117,17 @@ The following items remain open.
   ``rd_en`` and every read loads it first. The merge's event queue has a
   term that only a third pending event reaches, which the protocol
   excludes. The testbench binds a check that no such event occurs, and it
-  never fires.
+  never fires. So four survive every bench.
+* The strip of the fixed tile has no free ``AO22x1`` or ``NAND2x1`` left
+  for a later metal-only fix. Its remaining gates are given in section
+  "Spares free after the fix", and the grid's ten free ``AO22x1`` stand 40
+  to 130 um from the word registers.
+* The cut's gates drive only the banks' write data pins, which no scan flop
+  observes, so they are covered by the functional runs and not by the scan
+  test, as the banks' own inputs are, and no tester pattern is written for
+  them. In scan capture, a read data valid bit shifted in as 1 makes the
+  read data registers take a macro word that the shift left undefined.
+  Masking those registers is left to the test program.
 * Timing through the SRAMs and the SRAMs' power, with the power and IR
   figures that include it, remain estimates until the macros have views at
   SS and FF.

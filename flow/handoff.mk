@@ -136,14 +136,11 @@ $(foreach d,$(HANDOFF_DATABASES),$(eval $(call handoff_manifest,$(d))))
 # ----------------------------------------------------------------------------
 # The ECO keeps the outline and pins of the tile and the top, so each LEF must
 # equal the frozen one up to its obstructions.
-lef_frame = sed -n '/^MACRO/,/^  OBS/p' $(1) | grep -v '^  OBS'
-
 define handoff_frame
-$(HANDOFF_LOGS)/$(1)/$(2)_frame.diff: $(HANDOFF_DIR)/frozen/$(2)/lef/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/lef/$(2).lef
+$(HANDOFF_LOGS)/$(1)/$(2)_frame.diff: $(HANDOFF_DIR)/frozen/$(2)/lef/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/lef/$(2).lef \
+        flow/lef_frame_check.sh
 	@mkdir -p $$(@D)
-	diff <($$(call lef_frame,$$(word 1,$$^))) <($$(call lef_frame,$$(word 2,$$^))) > $$@.new \
-	    && mv $$@.new $$@ \
-	    || { echo "$(1) $(2) differs from the frozen $(2) in outline or pins, see $$@.new"; exit 1; }
+	flow/lef_frame_check.sh $$(word 1,$$^) $$(word 2,$$^) $$@.new && mv $$@.new $$@
 endef
 $(foreach d,eco metal,$(foreach l,lsh_tile lsh_builder,$(eval $(call handoff_frame,$(d),$(l)))))
 

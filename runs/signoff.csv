@@ -39,6 +39,26 @@ lsh_builder_eco,setup_slack_ns,0.064263
 lsh_builder_eco,synth_cells,6442
 lsh_builder_eco,timed_endpoints,12773
 lsh_builder_eco,wire_length_um,106410
+lsh_builder_metal,aspect_ratio,2.50091
+lsh_builder_metal,bench_cycles,14578
+lsh_builder_metal,bench_cycles_per_event,1024
+lsh_builder_metal,bench_lanes,3
+lsh_builder_metal,bench_traffic_end_ns,12999
+lsh_builder_metal,bench_traffic_start_ns,4905
+lsh_builder_metal,cell_area_um2,1793.91
+lsh_builder_metal,core_area_um2,77597.7
+lsh_builder_metal,die_area_um2,78936.5
+lsh_builder_metal,event_overhead_cycles,0
+lsh_builder_metal,excepted_endpoints,1042
+lsh_builder_metal,exceptions,10
+lsh_builder_metal,hold_slack_ns,0.010435
+lsh_builder_metal,max_delays_ns,10.8929
+lsh_builder_metal,period_ns,0.892857
+lsh_builder_metal,power_mw,139.41
+lsh_builder_metal,setup_slack_ns,0.064263
+lsh_builder_metal,synth_cells,6442
+lsh_builder_metal,timed_endpoints,12773
+lsh_builder_metal,wire_length_um,106410
 lsh_merge,bench_cycles,14578
 lsh_merge,bench_cycles_per_event,1024
 lsh_merge,bench_lanes,3
@@ -90,3 +110,20 @@ lsh_tile_eco,setup_slack_ns,0.00769
 lsh_tile_eco,synth_cells,24654
 lsh_tile_eco,timed_endpoints,23630
 lsh_tile_eco,wire_length_um,213798
+lsh_tile_metal,bench_cycles,14578
+lsh_tile_metal,bench_cycles_per_event,1024
+lsh_tile_metal,bench_lanes,3
+lsh_tile_metal,bench_traffic_end_ns,12999
+lsh_tile_metal,bench_traffic_start_ns,4905
+lsh_tile_metal,cell_area_um2,4715.43
+lsh_tile_metal,core_area_um2,13560.5
+lsh_tile_metal,die_area_um2,14086.2
+lsh_tile_metal,excepted_endpoints,8
+lsh_tile_metal,exceptions,4
+lsh_tile_metal,hold_slack_ns,0.007061
+lsh_tile_metal,period_ns,0.892857
+lsh_tile_metal,power_mw,33.5734
+lsh_tile_metal,setup_slack_ns,0.006229
+lsh_tile_metal,synth_cells,24752
+lsh_tile_metal,timed_endpoints,23630
+lsh_tile_metal,wire_length_um,218594

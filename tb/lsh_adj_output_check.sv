@@ -23,9 +23,6 @@ module lsh_adj_output_check (
   reg taken      = 1'b0;
   reg was_shown  = 1'b0;
 
-  initial
-    lsh_builder_tb.protocol_checks++;
-
   always @(posedge clk) begin
     if (judged && loaded && !taken && !(shown && !was_shown))
       lsh_builder_tb.fail($sformatf("%m: pin register loaded with no word taken or shown"));

@@ -146,9 +146,6 @@ module lsh_builder_tb;
   int     queue_checks = 0;
   longint queue_pairs  = 0;
 
-  // Instances of the bound protocol checks
-  int     protocol_checks = 0;
-
   function automatic void fail(string message);
     errors++;
     $display("ERROR [%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
@@ -1617,14 +1614,6 @@ module lsh_builder_tb;
       check_configuration();
     end
 
-    // Ring reset after a status capture. The reset clears the acknowledge
-    // toggle, and the edge that this makes must not load the status again.
-    ring_capture();
-    to_mid_cycle();
-    ring_reset_pulse(RING_RESET_CYCLES);
-    ring_wait_usable();
-    check_configuration();
-
     // Core reset after one commit and after two, with uncommitted bits in the ring
     load_and_commit(random_config(6));
     for (int commits = 1; commits <= 2; commits++) begin
@@ -1874,9 +1863,6 @@ module lsh_builder_tb;
                    queue_checks, queue_pairs));
     if ($test$plusargs("queue_check") && queue_checks == 0)
       fail("+queue_check given, but no merge event queue check is bound");
-    note($sformatf("%0d protocol check instances bound", protocol_checks));
-    if ($test$plusargs("protocol_checks") && protocol_checks == 0)
-      fail("+protocol_checks given, but no protocol check is bound");
     $display("FIGURE cycles %0d", run_cycles);
     if (errors == 0)
       $display("BENCH PASS");

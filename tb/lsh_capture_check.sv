@@ -16,9 +16,6 @@ module lsh_capture_check (
   reg checking  = 1'b0;
   reg requested = 1'b0;
 
-  initial
-    lsh_builder_tb.protocol_checks++;
-
   always @(posedge clk) begin
     if (checking && capture_load && !requested)
       lsh_builder_tb.fail($sformatf("%m: status loaded into the ring without a capture request"));

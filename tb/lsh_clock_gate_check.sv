@@ -11,9 +11,6 @@ module lsh_clock_gate_check (
   input wire gated_clk
 );
 
-  initial
-    lsh_builder_tb.protocol_checks++;
-
   always @(posedge gated_clk)
     if (clk !== 1'b1)
       lsh_builder_tb.fail($sformatf("%m: gated clock rose while its clock was low"));

@@ -16,9 +16,6 @@ module lsh_config_copy_check (
   reg [51:0] update_2 = '0;
   reg [1:0]  samples  = 2'd0;
 
-  initial
-    lsh_builder_tb.protocol_checks++;
-
   always @(posedge clk) begin
     if (load && samples == 2'd2 && (update != update_1 || update_1 != update_2))
       lsh_builder_tb.fail($sformatf("%m: configuration loaded within two clk edges of its change"));

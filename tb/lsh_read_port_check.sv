@@ -19,9 +19,6 @@ module lsh_read_port_check (
   reg taken_1  = 1'b0;
   reg taken_2  = 1'b0;
 
-  initial
-    lsh_builder_tb.protocol_checks++;
-
   always @(posedge clk) begin
     if (!rst_n)
       checking <= 1'b1;

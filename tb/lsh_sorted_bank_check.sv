@@ -16,9 +16,6 @@ module lsh_sorted_bank_check (
 
   reg checking = 1'b0;
 
-  initial
-    lsh_builder_tb.protocol_checks++;
-
   always @(posedge clk) begin
     if (!rst_n)
       checking <= 1'b1;

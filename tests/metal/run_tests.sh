@@ -1,7 +1,7 @@
 #!/bin/sh
 # ============================================================================
 # run_tests.sh
-# The metal fix's splice fails on faulty routes
+# The metal fix's splice and frame checks fail on faulty inputs
 # ============================================================================
 # tests/metal/run_tests.sh, from the project's root. Each case writes a small
 # edited and routed DEF under build/metal_tests and expects the splice to
@@ -57,6 +57,18 @@ if [ -f "$work/good.out" ] && diff "$edit" "$work/good.out" | grep -q 'M5 ( 100 
 else
     printf "ok    %-14s %s\n" kept pass
 fi
+
+# The frame check takes the same pins in another order, and still sees a
+# moved pin among them.
+pin() {
+    printf '  PIN %s\n    DIRECTION INPUT ;\n    PORT\n      LAYER M4 ;\n        RECT %s ;\n    END\n  END %s\n' "$1" "$2" "$1"
+}
+head_lef='VERSION 5.8 ;\nMACRO lsh_tile\n  CLASS BLOCK ;\n  SIZE 91.368 BY 154.17 ;\n'
+{ printf "$head_lef"; pin clk '0 1 0.1 1.1'; pin VDD '0 2 0.1 2.1'; printf 'END lsh_tile\n'; } > "$work/start.lef"
+{ printf "$head_lef"; pin VDD '0 2 0.1 2.1'; pin clk '0 1 0.1 1.1'; printf 'END lsh_tile\n'; } > "$work/order.lef"
+{ printf "$head_lef"; pin VDD '0 2 0.1 2.1'; pin clk '0 1.2 0.1 1.3'; printf 'END lsh_tile\n'; } > "$work/moved.lef"
+expect frame_order pass flow/lef_frame_check.sh "$work/start.lef" "$work/order.lef"
+expect frame_moved fail flow/lef_frame_check.sh "$work/start.lef" "$work/moved.lef"
 
 echo "metal tests: $failures failed"
 test $failures -eq 0
