@@ -906,8 +906,9 @@ fixed         FF      143.3-160.2  148.3      16.9       164.5-173.2
 
 The ends of the register range, the mean, the skew and every SRAM clock pin
 move by 0.4 ps at most, so the ECO database's clock figures (section "ECO
-database") hold for the fixed database within that margin. Flat timing and
-the flat clock figures were not run on the fixed database for these notes.
+database") hold for the fixed database within that margin. Flat timing on the
+fixed database gives +8.1 ps of setup at SS and +8.6 ps of hold at FF; the
+flat clock figures were not run on it for these notes.
 
 Write data into the result banks
 --------------------------------
@@ -1067,16 +1068,13 @@ level" are midpoints.
 Open items
 ==========
 
-The layouts of release 1.1 give SIGNOFF PASS at all five sign-off
-configurations, frozen and ECO, and pass the release bars of all five.
-Flat timing, scan shift through all 23 chains, read latency, the four-state
-runs, the IR sums, the floorplan, scan, spare and SLVT checks and the ECO's
-exception list, LEF frame and top layout checks pass on both databases.
-``make handoff`` wrote the views of both databases to ``build/handoff``.
-The frozen and ECO databases of release 1.2 are these layouts rebuilt
-unchanged. For the fixed database these notes give the sign-off runs of
-``lsh_tile_metal`` and ``lsh_builder_metal``, the fix's stage reports and
-the checks named in section "Distance cut". The following items remain
+The layouts of release 1.2 give SIGNOFF PASS at all seven sign-off
+configurations, frozen, ECO and fixed, and pass the release bars of all
+seven. Flat timing, scan shift through all 23 chains, read latency, the
+four-state runs, the IR sums, the floorplan, scan, spare and SLVT checks,
+the ECO's exception list, and the LEF frame and top layout checks of both
+changes pass on the three databases. ``make handoff`` wrote the views of
+the three databases to ``build/handoff``. The following items remain
 open.
 
 * Ten mutants survive the sign-off's mutation runs, two in the tile, two in

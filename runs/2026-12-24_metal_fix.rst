@@ -1,6 +1,6 @@
-============================================
+==============================================
 Distance cut as a metal-only fix (release 1.2)
-============================================
+==============================================
 
 1. Run
 ======

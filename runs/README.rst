@@ -41,6 +41,8 @@ a4d7ced     top       final        +106.9      0         +14.5      0         0 
 9ab9068     merge     final        +10.1       0         +8.6       0         0      3,121     section Release 1.1
 9ab9068     top       final        +62.2       0         +10.6      0         0      1,794     section Release 1.1
 9ab9068     tile ECO  ECO          +6.3        0         +6.0       n/a       0      4,673     2026-12-23_eco_1.1
+5c03198     tile fix  metal fix    +6.3        0         +6.1       n/a       0      4,684     2026-12-24_metal_fix
+069a3fe     tile fix  metal fix    +6.3        0         +6.1       n/a       0      4,686     2026-12-24_metal_fix
 ==========  ========  ===========  ==========  ========  =========  ========  =====  ========  =============================
 
 RTL freeze
@@ -286,3 +288,39 @@ breakdown after the change is ``2026-12-24_power_1.1.csv``, and the layout
 pictures ``lsh_builder_layout.png``, ``lsh_tile_layout.png``,
 ``lsh_merge_layout.png`` and ``lsh_tile_eco_strip.png`` are this run's
 final pictures, scaled down.
+
+Release 1.2
+===========
+
+Release 1.2 adds the distance cut as a metal-only fix on the changed tile
+of release 1.1 (run record ``2026-12-24_metal_fix.rst``). The frozen and ECO
+layouts are those of release 1.1, and the clean build gave their final DEFs
+byte for byte. The fix's sign-off figures were recorded with ``signoff run
+--record`` on a development build of commit 4cffeee (commit 8480dd9).
+``make signoff`` was then run from a clean checkout of commit 8480dd9 (tag
+``v1.2``), with THREADS=8 on a 15-core machine, and ``make release`` ran
+beside it in the same checkout once the layouts stood; ``make handoff``
+followed. The verdicts are given in the following table, and the excerpt is
+in ``2026-12-24_release_1.2.txt``.
+
+=====================  ============  ==========  ==========  =========  =========  =======
+Configuration          make signoff  --release   Setup (ps)  Hold (ps)  Power      IR drop
+=====================  ============  ==========  ==========  =========  =========  =======
+``lsh_tile``           PASS (29)     PASS        +10.2       +7.4       33.50 mW   0.44%
+``lsh_merge``          PASS (28)     PASS        +10.3       +8.1       2.93 mW    0.20%
+``lsh_builder``        PASS (30)     PASS        +64.3       +10.4      139.13 mW  0.64%
+``lsh_tile_eco``       PASS (30)     PASS        +7.7        +8.1       33.55 mW   0.40%
+``lsh_builder_eco``    PASS (30)     PASS        +64.3       +10.4      139.31 mW  0.64%
+``lsh_tile_metal``     PASS (30)     PASS        +6.2        +7.1       33.57 mW   0.41%
+``lsh_builder_metal``  PASS (30)     PASS        +64.3       +10.4      139.41 mW  0.64%
+=====================  ============  ==========  ==========  =========  =========  =======
+
+``make signoff`` took 141 minutes and ``make release`` 125 beside it, and
+``make handoff`` wrote 27 files for each of the three databases. Every
+project check passed on the three databases: flat timing (func SS setup
++9.8, +11.4 and +8.1 ps, FF hold +8.6 ps in each), scan shift through all
+23 chains, read latency, the four-state runs, the IR sums (0.915/1.075%,
+0.884/1.039% and 0.887/1.043%), the floorplan, scan, spare and SLVT checks,
+the ECO's exception list, both LEF frames and both top layouts. CI passed on
+commit 8480dd9 in 800 s.
+

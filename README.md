@@ -23,23 +23,27 @@ integration notes of the hand-off).
 
 ## Status
 
-Release 1.1 is commit 9ab9068 (tag `v1.1`). It adds clock gating for
-power: each SRAM takes its clock through its own gate, enabled by its chip
-enable, and 56 new gates in each tile, 28 in the merge and 17 in the top clock
-the register groups that load on few cycles (`doc/spec.rst`, section "Gated
-clocks"). With the two configuration gates that the tile had before, the
-builder holds 297 gates. In the specification's power window, the workload
-run's eight back-to-back events, the builder draws 139.13 mW, against
-210.54 mW at release 1.0.1 and the goal of at most 179 mW.
+Release 1.2 is commit 8480dd9 (tag `v1.2`). It adds the distance cut: a
+tile now writes every entry whose distance code has exponent 11 or more
+(codes `8'hB0` to `8'hEF`) as an empty entry, so the graph network gets no
+very long edges (`doc/spec.rst`, section "Distance cut"). The changed tile
+of release 1.1 is treated as built, so the cut is a metal-only fix on it:
+138 spare cells of the strip beside the result banks take on the logic, 244
+nets are routed again on M1 to M4, and no cell and no wire or via from V4 up
+changes. The fix's sources are the second patch set `eco/metal/`, applied
+after the late change's to a copy in `build/metal/src`. Three databases are
+built and handed off: the frozen design, the late change (ECO) and the
+fixed tile (`build/metal`).
 
 `make signoff` from a clean checkout of the release commit rebuilt every
-level to GDS, the late change's ECO on the new tile included, wrote the spare
-inventory of both tiles, and ran the whole sign-off of all five
-configurations and every one of the project's checks on both databases, in
-64 minutes with THREADS=8 on a 15-core machine (run times vary
-with the machine). `make release` and `make handoff` followed in the same
-checkout (excerpt in `runs/2026-12-24_release_1.1.txt`). The figures below
-come from that run.
+level to GDS, the late change and the metal fix, wrote the spare inventory
+of the three tiles, and ran the whole sign-off of all seven configurations
+and every one of the project's checks on the three databases, in
+141 minutes with THREADS=8 on a 15-core machine (run times vary with the
+machine). `make release` ran beside it in the same checkout once the
+layouts stood (125 minutes), and `make handoff` followed, writing 27 files
+for each database. CI passed on the release commit in 800 s (excerpt in
+`runs/2026-12-24_release_1.2.txt`). The figures below come from that run.
 
 | Configuration | `make signoff` | `make release` |
 |---|---|---|
@@ -48,78 +52,93 @@ come from that run.
 | `lsh_builder` | SIGNOFF PASS | SIGNOFF PASS |
 | `lsh_tile_eco` | SIGNOFF PASS | SIGNOFF PASS |
 | `lsh_builder_eco` | SIGNOFF PASS | SIGNOFF PASS |
+| `lsh_tile_metal` | SIGNOFF PASS | SIGNOFF PASS |
+| `lsh_builder_metal` | SIGNOFF PASS | SIGNOFF PASS |
 
-No item is pending (there is no `signoff/pending`). The top's aspect-ratio
-goal gives 2.5009 (2.49 to 2.51) at both tops. The top with the changed tile
-freezes nothing of its own, since the change lies inside the tile, whose
-frame, placement and clock tree the changed tile's configuration freezes;
-`make eco-top-layout-check` checks that the top's layout (its DEF) equals
-the frozen top's byte for byte. Release 1.0.1 is commit e3cf014 (tag
-`v1.0.1`), which stays as it was; it was not rebuilt for release 1.1.
+No item is pending (there is no `signoff/pending`). Both changes lie inside
+the tile, so neither top freezes anything of its own, and each top's layout
+(its DEF) equals the frozen top's byte for byte (`make eco-top-layout-check`,
+`make metal-top-layout-check`). Releases 1.1 (commit 9ab9068, tag `v1.1`)
+and 1.0.1 (commit e3cf014, tag `v1.0.1`) stay as they were; their databases
+are the frozen and ECO databases of this release, rebuilt byte for byte.
 
-Release 1.1 changed the RTL of all three levels for the clock gates, and the
-layout flow: the partition outlines are held at their size at RTL freeze,
-the floorplan fixes each SRAM's gate beside the macro's clock pin, register
-gates move to their registers after global placement, every gate takes the
-LVT cell (the tile's SRAM gates the x4 one), and the final stage swaps cells
-to LVT on the paths that come within 10 ps of missing setup. The late change is the patch set in `eco/`, applied
-by make to a copy in `build/eco/src` and carried to the new tile by the same
-ECO scripts, with one more round of repair after the ECO's route
-(`runs/2026-12-23_eco_1.1.rst`).
+The fix's record is `runs/2026-12-24_metal_fix.rst`: the spares by type
+and place, the nets cut, joined and rerouted, the layers touched, the
+sign-off's `frozen` figures, the timing of the changed paths before and
+after, the spare inventory after and a picture of the strip. The plan was
+reviewed before the work, together with the clock gates of release 1.1
+(`doc/design_review.rst`, findings 19 to 24).
 
 Open items:
 
-- Ten mutants of the sign-off runs survive (two in the tile, two in the
-  merge, six more at the top), above every mutation limit. None changes what
-  the ports show under the interface protocol. In the tile, a read-port
-  valid bit's reset value and a window lane's reset only touch state that is
-  flushed before use. In the merge, one FIFO entry clocked on the falling
-  edge still loads stable data in zero-delay simulation (static timing would
-  reject it), and a term of the event queue is reached only by a third
-  pending event, which the protocol excludes; `make bench` binds a check
-  that no such event occurs, and it never fires. At the top, two reset
-  values are overwritten before use, a second configuration commit loads
-  the core copies one cycle earlier, the tile's own 256th-hit test is
-  redundant with the top's, a sorted bank's write enable stuck at 1 rewrites
-  the same word at the same address, and the output word's clock gate opens
-  on more cycles and reloads the same word. The last two are new in 1.1.
+- Ten mutants survive the sign-off's mutation runs (two in the tile, two in
+  the merge, six at the top), above every mutation limit, as in release
+  1.1. None changes what the ports show under the interface protocol, and
+  the sign-off's testbench sees only the ports and may not bind checks into
+  the design. `make bench` now binds protocol checks (`tb/*_check.sv`), and
+  applied by hand five of the mutants trip them: a read port's valid bit
+  reset to 1, a merge FIFO gate clocked on the falling edge, a sorted bank
+  written outside the sort, the output word's gate opened on more cycles,
+  and a configuration copy loaded before its value held. A sixth, the
+  tile's redundant 256th-hit test, fails the tile's unit testbench. Four
+  survive every bench: a capture request that never closes needs a status
+  capture before a ring reset, which the locked top-level testbench never
+  makes (its check is bound and ready); a window lane's busy bit without
+  its reset takes the reset value of the stage before; the merge's read
+  address reset value reaches no pin; and a term of the merge's event queue
+  is reached only by a third pending event, which the protocol excludes.
+- No scan flop sees the result banks' write data, so the cut's gates are
+  covered by the functional runs and not by the scan test. No tester
+  pattern for them is written, and in capture the read data registers
+  behind the SRAMs can load an undefined macro word, which the test program
+  must mask (review finding 24).
+- After the fix the strip has no free AO22 or NAND2 left. A later
+  metal-only fix that needs a multiplexer there must reach the grid's ten
+  AO22 cells, 40 to 130 um from the word registers.
 - Macro timing and power rest on the SRAMs' typical-only views, derated by
   10%, and on the specification's fixed SRAM power, so those figures are
   estimates.
-- The worst-path and clock-figure scripts use the layout tool's timer, which
-  reads clock arrivals later than the sign-off does; the sign-off's own
-  figures are the ones given below.
+- The clock-figure tables give late arrivals with the 5% derate, and the
+  sign-off's clock latency is the midpoint of early and late. Read as the
+  same figure, the two timers differ only by their extractions, by up to
+  4.3 ps for `clk` and 11.3 ps for `ring_clk` at SS (integration notes,
+  section "Timers").
+- `duplicates` still lists the read-data assertion blocks repeated in four
+  RTL modules and the entry-gate pattern of the top's two FIFOs (the RTL is
+  frozen), and the new protocol checks share their header and reset
+  pattern.
 
 ## Targets and results
 
 Each target of the statement of work is listed with its measured result,
-for the frozen database and, where the late change moves it, for the ECO.
-Every figure comes from the clean `make signoff` run of release 1.1
-(commit 9ab9068): the sign-off reports, the stage reports and the
-project's checks of that run. Power is that of the specification's window,
-the workload run's eight back-to-back events.
+for the frozen database, for the late change (ECO) and for the metal fix
+(Fixed), where they move it. Every figure comes from the clean
+`make signoff` run of release 1.2 (commit 8480dd9): the sign-off reports,
+the stage reports and the project's checks of that run. Power is that of
+the specification's window, the workload run's eight back-to-back events.
 
-| Target | Limit | Frozen | ECO | Source |
-|---|---|---|---|---|
-| core clock, setup at SS with OCV | 892.857 ps (1.12 GHz) | tile +10.2 ps, merge +10.3 ps, top +64.3 ps, flat +9.8 ps | tile +7.7 ps, top +64.3 ps, flat +11.4 ps | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF | 8 ps uncertainty | tile +7.4 ps, merge +8.1 ps, top +10.4 ps, flat +8.6 ps | tile +8.1 ps, top +10.4 ps, flat +8.6 ps | sign-off `slack`; `make flat-timing` |
-| clock gates | gating checks at SS in func, open in shift | 63 gates a tile (5 for the SRAMs), 28 in the merge, 17 in the top, timed by sign-off in both modes; scan shift passes through every chain | same | sign-off `slack`; `make scan-shift`; `checks/floorplan_targets.tcl` |
-| encoder paths into the result banks | met | +193.9 ps | +11.4 ps | ECO stage report |
-| ring clock and scan shift | 20 ns and 10 ns | met in every mode and corner | met | sign-off `slack` |
-| I/O budgets | 400 ps in, 450 ps out, 9 ns ring | constrained as stated | same | sign-off `sdc` |
-| outline | die area goals, 2.5:1 | top 78,936 um2 (at most 78,940), tile 14,086 (14,090), merge 6,020 (6,025); 444.3 x 177.7 um, aspect goal 2.5009 | unchanged, LEF and top DEF byte-identical | sign-off `goals`; `checks/floorplan_targets.tcl` |
-| starting utilization | tile 53%, merge 50% | outlines held at their RTL-freeze size, which these gave | unchanged | `flow/floorplan.tcl` |
-| channels between partitions | at most 12 um | 6.48 to 6.74 um | unchanged | `checks/floorplan_targets.tcl` |
-| pins | frozen order north, ring and scan west | 181 stream pins in order on the north edge, ring and scan pins on the west edge | unchanged | `checks/floorplan_targets.tcl`; sign-off `frozen` |
-| routing layers | partitions M1-M6, top M7, M8/M9 power | held | held | sign-off `routing` |
-| SLVT share | at most 25% | tile 4.8%, merge 6.4%, top 4.0% | tile 4.8% | stage reports of the final layouts |
-| static IR drop per rail | 1% per partition, 2% top, 3% in all | worse rail: tile 0.44%, merge 0.20%, top 0.64%, sum 1.08% | tile 0.40%, sum 1.04% | sign-off `ir`; `checks/ir_sum.py` |
-| power in the window at TT | top at most 179 mW | top 139.13 mW (1.0.1: 210.54); tile 33.50, merge 2.93, top's own 2.18 | tile 33.55 mW, top 139.31 mW | sign-off `power` |
-| result read latency | at most 6 cycles | 4 cycles | 4 cycles | `tb/unit/lsh_read_latency_tb.sv` |
-| throughput | cycles per event - 3072/LANES at most 32 | 1,024 cycles at 3 lanes, overhead 0 | same | testbench `workload` run |
-| scan chains | about 1,500 flops each | 23 chains, 441 to 1,427 flops | same | `make scan-shift` |
-| size | about 125,000 cells, 20 SRAMs | 119,265 function cells at synthesis (tile 24,449, merge 15,027, top 6,442), 20 SRAMs | tile 24,654 | sign-off `size` |
-| spare cells | 1 to 2% of the tile | 416 per tile, 286 in the strip beside the result banks | 18 used by the ECO (all in the strip), 398 free: 268 in the strip, 130 over the logic | `checks/floorplan_targets.tcl`; `make spare-inventory` |
+| Target | Limit | Frozen | ECO | Fixed | Source |
+|---|---|---|---|---|---|
+| core clock, setup at SS with OCV | 892.857 ps (1.12 GHz) | tile +10.2 ps, merge +10.3 ps, top +64.3 ps, flat +9.8 ps | tile +7.7 ps, top +64.3 ps, flat +11.4 ps | tile +6.2 ps, top +64.3 ps, flat +8.1 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF | 8 ps uncertainty | tile +7.4 ps, merge +8.1 ps, top +10.4 ps, flat +8.6 ps | tile +8.1 ps, top +10.4 ps, flat +8.6 ps | tile +7.1 ps, top +10.4 ps, flat +8.6 ps | sign-off `slack`; `make flat-timing` |
+| clock gates | gating checks at SS in func, open in shift | 63 gates a tile (5 for the SRAMs), 28 in the merge, 17 in the top, timed by sign-off in both modes; scan shift passes through every chain | same | same | sign-off `slack`; `make scan-shift`; `checks/floorplan_targets.tcl` |
+| encoder paths into the result banks | met | +193.9 ps | +11.4 ps | unchanged | ECO stage report |
+| write data into the result banks | met | +426.8 ps setup SS, +31.0 ps hold FF | same | +26.0 ps, +50.4 ps | fix stage report (layout timer) |
+| ring clock and scan shift | 20 ns and 10 ns | met in every mode and corner | met | met | sign-off `slack` |
+| I/O budgets | 400 ps in, 450 ps out, 9 ns ring | constrained as stated | same | same | sign-off `sdc` |
+| outline | die area goals, 2.5:1 | top 78,936 um2 (at most 78,940), tile 14,086 (14,090), merge 6,020 (6,025); 444.3 x 177.7 um, aspect goal 2.5009 | unchanged, LEF and top DEF byte-identical | unchanged, LEF frame equal, top DEF byte-identical | sign-off `goals`, `frozen`; `make metal-frame-check` |
+| starting utilization | tile 53%, merge 50% | outlines held at their RTL-freeze size, which these gave | unchanged | unchanged | `flow/floorplan.tcl` |
+| channels between partitions | at most 12 um | 6.48 to 6.74 um | unchanged | unchanged | `checks/floorplan_targets.tcl` |
+| pins | frozen order north, ring and scan west | 181 stream pins in order on the north edge, ring and scan pins on the west edge | unchanged | unchanged | `checks/floorplan_targets.tcl`; sign-off `frozen` |
+| routing layers | partitions M1-M6, top M7, M8/M9 power | held | held | held; the fix's nets on M1 to M4 only, V4 and up unchanged | sign-off `routing`, `frozen` |
+| SLVT share | at most 25% | tile 4.8%, merge 6.4%, top 4.0% | tile 4.8% | tile 4.7% | stage reports of the final layouts |
+| static IR drop per rail | 1% per partition, 2% top, 3% in all | worse rail: tile 0.44%, merge 0.20%, top 0.64%, sum 1.08% | tile 0.40%, sum 1.04% | tile 0.41%, top 0.64%, sum 1.04% | sign-off `ir`; `checks/ir_sum.py` |
+| power in the window at TT | top at most 179 mW | top 139.13 mW (1.0.1: 210.54); tile 33.50, merge 2.93, top's own 2.18 | tile 33.55 mW, top 139.31 mW | tile 33.57 mW, top 139.41 mW | sign-off `power` |
+| result read latency | at most 6 cycles | 4 cycles | 4 cycles | 4 cycles | `tb/unit/lsh_read_latency_tb.sv` |
+| throughput | cycles per event - 3072/LANES at most 32 | 1,024 cycles at 3 lanes, overhead 0 | same | same | testbench `workload` run |
+| scan chains | about 1,500 flops each | 23 chains, 441 to 1,427 flops | same | same | `make scan-shift` |
+| size | about 125,000 cells, 20 SRAMs | 119,265 function cells at synthesis (tile 24,449, merge 15,027, top 6,442), 20 SRAMs | tile 24,654 | tile 24,752 at synthesis of the fixed RTL; the layout adds no cell | sign-off `size` |
+| spare cells | 1 to 2% of the tile | 416 per tile, 286 in the strip beside the result banks | 18 used by the ECO (all in the strip), 398 free: 268 in the strip, 130 over the logic | 138 more used (all in the strip), 260 free: 130 in the strip, 130 over the logic | `checks/floorplan_targets.tcl`; `make spare-inventory` |
 
 The power in the window is given by group in the following table, summed
 over the four tiles, the merge and the top by `checks/power_breakdown.py`
@@ -139,30 +158,36 @@ over the four tiles, the merge and the top by `checks/power_breakdown.py`
 The ECO added 677 cells to each tile (558 encoder gates, 116 input buffers
 and 3 repair buffers), used 18 spares, removed the old encoder's 310 cells,
 resized 5 start cells and moved no other cell (`runs/2026-12-23_eco_1.1.rst`).
+The metal fix then took 138 strip spares, cut 82 nets, joined 84, added 138
+new nets between spares and routed 244 nets again, and added, removed,
+moved or resized no cell (`runs/2026-12-24_metal_fix.rst`). It adds
+0.10 mW to the builder in the window.
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model test,
-the sign-off command's lock, design, bench, coverage and mutant checks on
-each level and its lock, design and bench checks on the two ECO
-configurations, the tile through placement with the integration gate,
-equivalence of the placed tile against the RTL, the early sign-off of every
-level, and the project's own floorplan, scan, SLVT and ECO checks with their
-tests on faulty inputs.
+then, four side by side, the sign-off command's lock, design, bench,
+coverage and mutant checks on each level and its lock, design and bench
+checks on the two ECO and the two fixed configurations, beside the tile
+through placement with the integration gate, equivalence of the placed tile
+against the RTL, the early sign-off of every level, and the project's own
+floorplan, scan, SLVT, ECO and fix checks with their tests on faulty inputs.
 
 | Command | What it does |
 |---|---|
 | `make model-test` | reference model against its second formulation |
-| `make bench` | every run of the top-level testbench, two-state, with the merge queue check bound in |
+| `make bench` | every run of the top-level testbench, two-state, with the merge queue check and the protocol checks bound in |
 | `make bench-4state` | testbench runs in the four-state simulator |
 | `make unit` | unit testbenches (window at 3, 4 and 6 lanes, tile, merge, ring, read latency) |
 | `make synth` / `place` | synthesis and layout of each level through placement |
 | `make eco-src`, `eco-bench` | the late change's patched sources in `build/eco/src` and their testbench runs |
 | `make eco` | the ECO on the routed tile and the top with the changed tile, to GDS and views |
-| `make signoff` | every level to GDS, the ECO, the spare inventory, all five sign-off runs, the project's checks on both databases |
-| `make spare-inventory` | spare cells used and free by cell type and place, in the frozen and the changed tile |
+| `make metal-src`, `metal-model-test`, `metal-bench`, `metal-unit` | the metal fix's doubly patched sources in `build/metal/src`, its model test and testbench runs |
+| `make metal` | the metal-only fix on the changed tile and the top with the fixed tile, to GDS and views |
+| `make signoff` | every level to GDS, the ECO, the fix, the spare inventory, all seven sign-off runs, the project's checks on the three databases |
+| `make spare-inventory` | spare cells used and free by cell type and place, in the frozen, the changed and the fixed tile |
 | `make release` | every configuration against the sign-off's release bars, after `make signoff` |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC per mode of each level and database in `build/handoff/{frozen,eco}/` |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC per mode of each level and database in `build/handoff/{frozen,eco,metal}/` |
 | `make worst-paths`, `clock-figures` | worst paths and clock figures of each level and flat |
 | `make ci` | the checks of continuous integration |
 
@@ -178,12 +203,12 @@ simulation and equivalence tools and their versions are listed in
 |---|---|
 | `rtl/` | Verilog RTL, one module per file, and the window's shared comparator |
 | `sim/` | behavioural models of the SRAM macros and the clock-gate cell |
-| `tb/` | top-level testbench and the merge queue check; `tb/unit/` unit testbenches |
+| `tb/` | top-level testbench, the merge queue check and the protocol checks; `tb/unit/` unit testbenches |
 | `model/` | reference model and the generator of the test cases |
 | `tests/` | test cases (`cases/`) and the inputs of the project's own checks |
 | `constraints/` | SDC per level, for the func and shift modes |
-| `flow/` | layout stages, the spare cells, the ECO stages and hand-off views (OpenROAD commands), and their make rules |
-| `eco/` | the late change's patches and the rules of its source copy |
+| `flow/` | layout stages, the spare cells, the ECO and metal fix stages and hand-off views (OpenROAD commands), and their make rules |
+| `eco/` | the late change's patches, the metal fix's patches (`eco/metal/`) and the rules of their source copies |
 | `checks/` | the project's own floorplan, scan, SLVT, timing, clock and IR checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, design review and integration notes |
