@@ -22,13 +22,13 @@ README. Release 1.2 adds the distance cut (Chital-LSH Specification, section
 "Distance cut") and hands it off as the fixed database (section "Distance
 cut"). Every figure below comes from the layouts of release 1.2, built by the
 project's make flow. Its frozen and ECO databases are those of release 1.1
-(commit 9ab9068, tag ``v1.1``) rebuilt unchanged. The final DEFs of the three
+(commit 9ab9068) rebuilt unchanged. The final DEFs of the three
 frozen levels, the changed tile and its top are byte-identical to those built
 from release 1.1, so the figures given below for the layout of release 1.1
 hold for them as they stand. Release 1.1 added clock gates to all three
 levels (section "Clock gates") and made the late change again as an ECO on
 the gated tile. The builder's ports, outline and pins, the port budgets and
-the power grid are those of release 1.0.1 (commit e3cf014, tag ``v1.0.1``),
+the power grid are those of release 1.0.1 (commit e3cf014),
 and only the merge's pins were placed anew on the same edges. Section "Open
 items" lists what remains open.
 

@@ -105,7 +105,7 @@ The frozen tile got its spare cells (``2026-12-23_spare_cells``), the late
 change was taken as an ECO on it (``2026-12-23_eco``), and the worst paths
 and clock figures of both databases were recorded
 (``2026-12-23_worst_paths``). ``make signoff`` was then run in one piece from
-a clean checkout of commit fe2c2db (tag ``v1.0``), followed by ``make handoff`` and
+a clean checkout of commit fe2c2db, followed by ``make handoff`` and
 ``make release``. Its verdicts are given in the following table, and the
 excerpt is in ``2026-12-23_release.txt``.
 
@@ -156,8 +156,7 @@ run's values, which are release 1.0's; the old rows were recorded at the
 sign-off at freeze and lay within 1% (commit e3cf014). Every project check
 also passed on that build.
 
-``make signoff`` was then run from a clean checkout of commit e3cf014 (tag
-``v1.0.1``), with THREADS=8 on a 15-core machine, and took 48 minutes;
+``make signoff`` was then run from a clean checkout of commit e3cf014, with THREADS=8 on a 15-core machine, and took 48 minutes;
 ``make release`` and ``make handoff`` followed in the same checkout. The
 verdicts are given in the following table, and the excerpt is in
 ``2026-12-23_release_1.0.1.txt``.
@@ -260,8 +259,7 @@ start at the first reset (commit ed0e013).
 The sign-off figures were recorded with ``signoff run --record`` on a
 development build of commit 7897a05, and the ECO tile's exception list was
 written by ``make eco-except`` on the same build (commit 45a775f). ``make
-signoff`` was then run from a clean checkout of commit 9ab9068 (tag
-``v1.1``), with THREADS=8 on a 15-core machine, and took 64 minutes;
+signoff`` was then run from a clean checkout of commit 9ab9068, with THREADS=8 on a 15-core machine, and took 64 minutes;
 ``make release`` and ``make handoff`` followed in the same checkout. The
 verdicts are given in the following table, and the excerpt is in
 ``2026-12-24_release_1.1.txt``.
@@ -297,8 +295,7 @@ of release 1.1 (run record ``2026-12-24_metal_fix.rst``). The frozen and ECO
 layouts are those of release 1.1, and the clean build gave their final DEFs
 byte for byte. The fix's sign-off figures were recorded with ``signoff run
 --record`` on a development build of commit 4cffeee (commit 8480dd9).
-``make signoff`` was then run from a clean checkout of commit 8480dd9 (tag
-``v1.2``), with THREADS=8 on a 15-core machine, and ``make release`` ran
+``make signoff`` was then run from a clean checkout of commit 8480dd9, with THREADS=8 on a 15-core machine, and ``make release`` ran
 beside it in the same checkout once the layouts stood; ``make handoff``
 followed. The verdicts are given in the following table, and the excerpt is
 in ``2026-12-24_release_1.2.txt``.

@@ -23,7 +23,7 @@ integration notes of the hand-off).
 
 ## Status
 
-Release 1.2 is commit 8480dd9 (tag `v1.2`). It adds the distance cut: a
+Release 1.2 is commit 8480dd9. It adds the distance cut: a
 tile now writes every entry whose distance code has exponent 11 or more
 (codes `8'hB0` to `8'hEF`) as an empty entry, so the graph network gets no
 very long edges (`doc/spec.rst`, section "Distance cut"). The changed tile
@@ -58,8 +58,8 @@ for each database. CI passed on the release commit in 800 s (excerpt in
 No item is pending (there is no `signoff/pending`). Both changes lie inside
 the tile, so neither top freezes anything of its own, and each top's layout
 (its DEF) equals the frozen top's byte for byte (`make eco-top-layout-check`,
-`make metal-top-layout-check`). Releases 1.1 (commit 9ab9068, tag `v1.1`)
-and 1.0.1 (commit e3cf014, tag `v1.0.1`) stay as they were; their databases
+`make metal-top-layout-check`). Releases 1.1 (commit 9ab9068)
+and 1.0.1 (commit e3cf014) stay as they were; their databases
 are the frozen and ECO databases of this release, rebuilt byte for byte.
 
 The fix's record is `runs/2026-12-24_metal_fix.rst`: the spares by type
