@@ -16,6 +16,7 @@ include $(wildcard checks/*.mk)
 include $(wildcard eco/*.mk)
 include flow/eco.mk
 include flow/metal.mk
+include flow/l4.mk
 
 VERILATOR ?= verilator
 PYTHON    ?= python3
@@ -38,7 +39,7 @@ help:
 	@echo "make synth       synthesis of every level"
 	@echo "make place       layout through detailed placement"
 	@echo "make signoff     every level to GDS, then the sign-off command"
-	@echo "make handoff     hand-off views of the frozen and ECO databases"
+	@echo "make handoff     hand-off views of the frozen, ECO, fixed and four-lane databases"
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -66,13 +67,14 @@ $(BENCH_DIR)/lsh_builder_tb: $(BENCH_SRC)
 	    --top-module lsh_builder_tb -Mdir $(BENCH_DIR) -o lsh_builder_tb -j 4 \
 	    tb/lsh_builder_tb.sv $(BENCH_CHECKS) $(RTL_FILES) $(wildcard sim/*.v) > $(BENCH_DIR)/build.log 2>&1
 
-# $(call run_bench,BINARY,LOG_DIR,NAME,WORK_DIR) runs every bench run. A run
-# passes on its own BENCH PASS line with no BENCH FAIL.
+# $(call run_bench,BINARY,LOG_DIR,NAME,WORK_DIR[,PLUSARGS]) runs every bench
+# run, with PLUSARGS added to each. A run passes on its own BENCH PASS line
+# with no BENCH FAIL.
 define run_bench
 	@cd $(4) || exit 1; pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
-	    if $(1) $$args +queue_check +period_ns=0.89286 > $(2)/$$run.log 2>&1 \
+	    if $(1) $$args $(5) +queue_check +period_ns=0.89286 > $(2)/$$run.log 2>&1 \
 	       && grep -qx "BENCH PASS" $(2)/$$run.log && ! grep -q "BENCH FAIL" $(2)/$$run.log; then \
 	        pass=$$((pass + 1)); echo "pass  $$run"; \
 	    else \
@@ -167,15 +169,16 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ECO_CONFIGS   := lsh_tile_eco lsh_builder_eco
 METAL_CONFIGS := lsh_tile_metal lsh_builder_metal
+L4_CONFIGS    := lsh_tile_l4 lsh_builder_l4
 ECO_CI_CHECKS ?= lock,design,bench
 
 # Each configuration's run is a target of its own, so that CI can run them
 # side by side, each in its own folder.
 ci_checks = $(if $(filter $(1),$(LEVELS)),$(CI_CHECKS),$(ECO_CI_CHECKS))
-CI_RUNS   := $(addprefix ci-run-,lsh_builder lsh_tile lsh_merge $(ECO_CONFIGS) $(METAL_CONFIGS))
+CI_RUNS   := $(addprefix ci-run-,lsh_builder lsh_tile lsh_merge $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS))
 
 .PHONY: signoff-ci signoff-early $(CI_RUNS)
-$(CI_RUNS): ci-run-%: eco-src metal-src
+$(CI_RUNS): ci-run-%: eco-src metal-src l4-src
 	@mkdir -p $(BUILD)/ci
 	$(SIGNOFF) run signoff/$*.toml --only $(call ci_checks,$*) --out $(BUILD)/ci/$* > $(BUILD)/ci/$*.log 2>&1 \
 	    || { tail -40 $(BUILD)/ci/$*.log; exit 1; }
@@ -202,9 +205,9 @@ CI_JOBS ?= 4
 ci:
 	$(MAKE) model-test
 	mkdir -p $(BUILD)/ci
-	$(MAKE) eco-src metal-src
+	$(MAKE) eco-src metal-src l4-src
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_RUNS) ci-layout
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: $(words $(CI_RUNS)) passed, 0 failed"
 
 ci-layout:
 	$(MAKE) place-lsh_builder
@@ -217,22 +220,23 @@ ci-layout:
 # Full sign-off
 # ----------------------------------------------------------------------------
 # Every level to GDS, the late change on the routed tile and top, the metal
-# fix on the changed tile and its top, the spare inventory of the three
-# tiles, each configuration's whole sign-off run (partitions first, one run
-# at a time) and the project's own checks on the three databases. Runs
-# outside CI.
+# fix on the changed tile and its top, the four-lane tile and its top, the
+# spare inventory of the four tiles, each configuration's whole sign-off run
+# (partitions first, one run at a time) and the project's own checks on the
+# four databases. Runs outside CI.
 .PHONY: signoff signoff-runs project-checks release
 signoff:
 	$(MAKE) gds final-images
-	$(MAKE) eco metal spare-inventory
+	$(MAKE) eco metal l4 spare-inventory
 	$(MAKE) signoff-runs
 	$(MAKE) project-checks
 	$(MAKE) eco-project-checks
 	$(MAKE) metal-project-checks
+	$(MAKE) l4-project-checks
 
 signoff-runs:
 	status=0; \
-	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS); do \
+	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml || status=1; \
 	done; \
 	exit $$status
@@ -245,8 +249,8 @@ project-checks:
 	OPENROAD="$(PNR)" LAYOUT=odb checks/run_checks.sh $(LEVELS) || status=1; \
 	exit $$status
 
-# The same checks on the late change's and the metal fix's databases: the
-# changed or fixed tile in all four places, the patched sources and the
+# The same checks on the late change's, the metal fix's and the four-lane
+# databases: that database's tile in all four places, the patched sources and the
 # configurations' sign-off reports. The merge is the frozen one, reached
 # through its link in the database's folder.
 # $(call database_checks,NAME,DIR,SOURCES,TILE_CONFIG,TOP_CONFIG,OWN_CHECKS)
@@ -286,11 +290,13 @@ $(eval $(call database_checks,eco,$(ECO_DIR),$(ECO_SRC),lsh_tile_eco,lsh_builder
     eco-except-check eco-frame-check eco-top-layout-check))
 $(eval $(call database_checks,metal,$(METAL_DIR),$(METAL_SRC),lsh_tile_metal,lsh_builder_metal,\
     metal-frame-check metal-top-layout-check))
+$(eval $(call database_checks,l4,$(L4_DIR),$(L4_SRC),lsh_tile_l4,lsh_builder_l4,\
+    l4-frame-check l4-floorplan-check l4-top-layout-check))
 
 # Release: every configuration against the release bars, after make signoff.
 release:
 	status=0; \
-	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS); do \
+	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --release --out $(BUILD)/release/$$config || status=1; \
 	done; \
 	exit $$status

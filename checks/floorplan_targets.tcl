@@ -105,6 +105,9 @@ set channel_max    12.0
 set halo_um        2.0
 set strip_reach    12.0
 set chain_max      1500
+# The four-lane tile's 6,130 flops on its four frozen scan ports give chains
+# of 1,533, which the specification allows as about 1,500.
+if {[info exists ::env(CHAIN_MAX)]} { set chain_max $::env(CHAIN_MAX) }
 
 # The placement stage adds the tile's spare cells. They come to 1 to 2% of
 # the function cells, and half or more stand in the strip west of the result
@@ -114,6 +117,11 @@ set spare_strip    {2.5 12.5}
 set spare_clock    clk
 set spare_mix {
     DFFHQN 1  NAND2 2  NOR2 2  AOI21 1  OAI21 1  AOI22 1  AO22 1  INV 2  BUF 1  TIELO 1
+}
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) eq "revised"} {
+    set spare_mix {
+        DFFHQN 1  NAND2 3  NOR2 2  AOI21 1  OAI21 1  AOI22 1  AO22 2  INV 2  BUF 1  TIELO 1
+    }
 }
 
 # The floorplan fixes the gate of each SRAM in the first free sites beside

@@ -1,19 +1,26 @@
 # ============================================================================
 # eco/source.mk
-# Patched source copies of the late change and of the metal-only fix
+# Patched source copies of the late change, the metal-only fix and the
+# four-lane derivative
 # ============================================================================
 # The late change is the patch set eco/*.patch, applied to a copy in
 # $(ECO_DIR)/src. The metal-only fix (the distance cut) is the second patch
 # set eco/metal/*.patch, applied after the first to a copy in
-# $(METAL_DIR)/src. The frozen sources stay as they are.
+# $(METAL_DIR)/src. The four-lane derivative is the third patch set
+# eco/l4/*.patch, applied after both to a copy in $(L4_DIR)/src: the tile's
+# lane count comes to 4 there, and every bench run gets +lanes=4. The frozen
+# sources stay as they are.
 
 ECO_DIR       ?= $(BUILD)/eco
 METAL_DIR     ?= $(BUILD)/metal
+L4_DIR        ?= $(BUILD)/l4
 ECO_SRC       := $(ECO_DIR)/src
 METAL_SRC     := $(METAL_DIR)/src
+L4_SRC        := $(L4_DIR)/src
 ECO_TREES     := rtl tb sim model tests constraints designs
 ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
+L4_PATCHES    := $(METAL_PATCHES) $(sort $(wildcard eco/l4/*.patch))
 # Tracked files and new ones not ignored, as make bench sees the tree
 ECO_INPUTS    := $(wildcard $(shell git ls-files --cached --others --exclude-standard $(ECO_TREES)))
 
@@ -52,12 +59,13 @@ endef
 
 $(eval $(call source_copy,eco,$(ECO_DIR),$(ECO_PATCHES)))
 $(eval $(call source_copy,metal,$(METAL_DIR),$(METAL_PATCHES)))
+$(eval $(call source_copy,l4,$(L4_DIR),$(L4_PATCHES)))
 
 # ----------------------------------------------------------------------------
 # Model, top-level testbench and unit testbenches of a copy
 # ----------------------------------------------------------------------------
-# $(call copy_benches,NAME,DIR) gives NAME-model-test, NAME-bench and
-# NAME-unit. The benches are built and run inside the copy, because the
+# $(call copy_benches,NAME,DIR[,PLUSARGS]) gives NAME-model-test, NAME-bench
+# and NAME-unit, with PLUSARGS on every bench run. The benches are built and run inside the copy, because the
 # testbench reads its cases from tests/cases relative to the working folder.
 ECO_UNITS := lsh_tile lsh_merge lsh_ring lsh_read_latency
 
@@ -80,7 +88,7 @@ $(abspath $(2))/bench_rtl/lsh_builder_tb: $(2)/src/.stamp
 	    tb/lsh_builder_tb.sv $$(BENCH_CHECKS) rtl/*.v sim/*.v > $$(@D)/build.log 2>&1
 
 $(1)-bench: $(abspath $(2))/bench_rtl/lsh_builder_tb
-	$$(call run_bench,$$<,$(abspath $(2))/bench_rtl,$(1)-bench,$(2)/src)
+	$$(call run_bench,$$<,$(abspath $(2))/bench_rtl,$(1)-bench,$(2)/src,$(3))
 
 $(abspath $(2))/unit/window_%/lsh_window_tb: $(2)/src/.stamp
 	mkdir -p $$(@D)
@@ -96,3 +104,4 @@ endef
 
 $(eval $(call copy_benches,eco,$(ECO_DIR)))
 $(eval $(call copy_benches,metal,$(METAL_DIR)))
+$(eval $(call copy_benches,l4,$(L4_DIR),+lanes=4))

@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.mk
-# Hand-off views of the frozen and ECO databases
+# Hand-off views of the frozen, ECO, fixed and four-lane databases
 # ============================================================================
 # Needs the flow's rules and the layout command of the tool include. Each
 # database gets HANDOFF_DIR/DATABASE/LEVEL/{gds,lef,lib,netlist,spef,sdc}.
@@ -10,6 +10,8 @@ ECO_DIR         ?= $(BUILD)/eco
 HANDOFF_ECO_DIR ?= $(ECO_DIR)
 METAL_DIR       ?= $(BUILD)/metal
 HANDOFF_METAL_DIR ?= $(METAL_DIR)
+L4_DIR          ?= $(BUILD)/l4
+HANDOFF_L4_DIR  ?= $(L4_DIR)
 ECO_CONSTRAINTS ?= constraints
 HANDOFF_THREADS ?= 4
 HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
@@ -30,12 +32,16 @@ source_eco_lsh_builder    = $(HANDOFF_ECO_DIR)/lsh_builder
 source_metal_lsh_tile     = $(HANDOFF_METAL_DIR)/lsh_tile
 source_metal_lsh_merge    = $(BUILD)/lsh_merge
 source_metal_lsh_builder  = $(HANDOFF_METAL_DIR)/lsh_builder
+source_l4_lsh_tile        = $(HANDOFF_L4_DIR)/lsh_tile
+source_l4_lsh_merge       = $(BUILD)/lsh_merge
+source_l4_lsh_builder     = $(HANDOFF_L4_DIR)/lsh_builder
 
-HANDOFF_DATABASES := frozen eco metal
+HANDOFF_DATABASES := frozen eco metal l4
 
 constraints_frozen = constraints
 constraints_eco    = $(ECO_CONSTRAINTS)
 constraints_metal  = $(ECO_CONSTRAINTS)
+constraints_l4     = $(ECO_CONSTRAINTS)
 
 # Every view of a level: $(call handoff_files,DATABASE,LEVEL).
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/, gds/$(2).gds lef/$(2).lef netlist/$(2).v \
@@ -132,9 +138,9 @@ endef
 $(foreach d,$(HANDOFF_DATABASES),$(eval $(call handoff_manifest,$(d))))
 
 # ----------------------------------------------------------------------------
-# Outline and pins of the late change and the metal fix
+# Outline and pins of the late change, the metal fix and the derivative
 # ----------------------------------------------------------------------------
-# The ECO keeps the outline and pins of the tile and the top, so each LEF must
+# Each keeps the outline and pins of the tile and the top, so each LEF must
 # equal the frozen one up to its obstructions.
 define handoff_frame
 $(HANDOFF_LOGS)/$(1)/$(2)_frame.diff: $(HANDOFF_DIR)/frozen/$(2)/lef/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/lef/$(2).lef \
@@ -142,12 +148,12 @@ $(HANDOFF_LOGS)/$(1)/$(2)_frame.diff: $(HANDOFF_DIR)/frozen/$(2)/lef/$(2).lef $(
 	@mkdir -p $$(@D)
 	flow/lef_frame_check.sh $$(word 1,$$^) $$(word 2,$$^) $$@.new && mv $$@.new $$@
 endef
-$(foreach d,eco metal,$(foreach l,lsh_tile lsh_builder,$(eval $(call handoff_frame,$(d),$(l)))))
+$(foreach d,eco metal l4,$(foreach l,lsh_tile lsh_builder,$(eval $(call handoff_frame,$(d),$(l)))))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: handoff handoff-frozen handoff-eco handoff-metal
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-l4
 handoff-frozen: $(HANDOFF_DIR)/frozen/manifest.sha256
 
 handoff-eco: $(HANDOFF_DIR)/eco/manifest.sha256 \
@@ -156,5 +162,8 @@ handoff-eco: $(HANDOFF_DIR)/eco/manifest.sha256 \
 handoff-metal: $(HANDOFF_DIR)/metal/manifest.sha256 \
                $(foreach l,lsh_tile lsh_builder,$(HANDOFF_LOGS)/metal/$(l)_frame.diff)
 
-handoff: handoff-frozen handoff-eco handoff-metal
+handoff-l4: $(HANDOFF_DIR)/l4/manifest.sha256 \
+            $(foreach l,lsh_tile lsh_builder,$(HANDOFF_LOGS)/l4/$(l)_frame.diff)
+
+handoff: handoff-frozen handoff-eco handoff-metal handoff-l4
 	@cd $(HANDOFF_DIR) && find $(HANDOFF_DATABASES) -type d | sort

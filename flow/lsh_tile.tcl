@@ -102,8 +102,37 @@ foreach y $result_y {
 # ----------------------------------------------------------------------------
 # Every port goes to the north edge, in one group at the east end. Only M5
 # is used, since its pitch keeps a mirrored copy on the top's tracks.
+# A tile built into a frozen frame (FRAME_DEF) takes every signal pin's
+# layer, shape and place from that layout, so that it drops into the same
+# slot of the top.
 set group_length 30.0
 set group_end    [expr {$die_width - 1.0}]
-set_io_pin_constraint -pin_names [get_ports *] \
-    -region top:[format %.3f [expr {$group_end - $group_length}]]-[format %.3f $group_end]
-place_pins -hor_layers M4 -ver_layers M5
+if {[info exists ::env(FRAME_DEF)]} {
+    set file [open $::env(FRAME_DEF)]
+    set text [read $file]
+    close $file
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> frame_pins]} {
+        error "no PINS section in $::env(FRAME_DEF)"
+    }
+    set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \)}
+    set framed 0
+    foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pin_pattern $frame_pins] {
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -pin_size [list [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+        incr framed
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        foreach bpin [$bterm getBPins] { $bpin setPlacementStatus PLACED }
+    }
+    set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] {get_full_name $port}] {^V(DD|SS)$}]]
+    if {$framed != $signal_ports} {
+        error "$framed pins in the frame, $signal_ports signal ports in the netlist"
+    }
+    puts "Pins taken from the frame: $framed"
+} else {
+    set_io_pin_constraint -pin_names [get_ports *] \
+        -region top:[format %.3f [expr {$group_end - $group_length}]]-[format %.3f $group_end]
+    place_pins -hor_layers M4 -ver_layers M5
+}

@@ -26,6 +26,22 @@ set spare_mix {
     inv   INVx1_ASAP7_75t_R    2
     buf   BUFx2_ASAP7_75t_R    1
 }
+
+# The revised mix, for a tile laid out anew, follows what the metal-only
+# fix took: NAND2 and AO22 ran out in the strip, and no AOI21 was used.
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) eq "revised"} {
+    set spare_mix {
+        flop  DFFHQNx1_ASAP7_75t_R 1
+        nand  NAND2x1_ASAP7_75t_R  3
+        nor   NOR2x1_ASAP7_75t_R   2
+        aoi   AOI21x1_ASAP7_75t_R  1
+        oai   OAI21x1_ASAP7_75t_R  1
+        aoi22 AOI22x1_ASAP7_75t_R  1
+        mux   AO22x1_ASAP7_75t_R   2
+        inv   INVx1_ASAP7_75t_R    2
+        buf   BUFx2_ASAP7_75t_R    1
+    }
+}
 set tie_master  TIELOx1_ASAP7_75t_R
 set clock_net   [[$block findBTerm clk] getNet]
 
