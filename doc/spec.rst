@@ -1080,6 +1080,289 @@ No scan flop sees the banks' write data, so the cut's gates are covered by
 the functional runs and not by the scan test, as the result banks' own
 inputs are.
 
+Four-lane derivative
+====================
+
+The four-lane derivative is a new mask set of the round tile ``lsh_tile``
+with ``LANES`` = 4 and the function of the fixed tile of release 1.2, which
+has the late change and the distance cut in its RTL. It drops into the same
+slot of the same top ``lsh_builder``, so its outline, ports, pins and pin
+order are those of the frozen tile. The merge ``lsh_merge`` is reused as
+built, the top's RTL does not change and the released design stays buildable
+beside it. Figures in this section are for 4 lanes unless another count is
+named.
+
+Sources and sign-off
+--------------------
+
+The sources are a third patch set, ``eco/l4``, applied after the late
+change's (``eco``) and the fix's (``eco/metal``) to a copy in
+``build/l4/src`` by ``make l4-src``. It changes the default of ``LANES`` in
+``lsh_tile`` from 3 to 4 and adds ``+lanes=4`` to every bench run of the
+design files. The top instantiates ``u_tile0`` to ``u_tile3`` without a
+parameter override, so the hardened tile is built with the default. The
+testbench is the locked top-level testbench with the late change's and the
+fix's testbench patches, run with ``+lanes=4`` on every run. The window's
+unit testbench already runs at 4 lanes, and the tile's sets ``LANES`` to 4
+itself.
+
+The sign-off configurations are listed in the following table. Both hold the
+limits of their frozen levels and require ``FIGURE cycles_per_event`` of at
+most 800, the goal of section "Throughput" at 4 lanes. The workload run gives
+768 cycles, an overhead of 0.
+
+==================  ===================  =====================  ===============================
+Configuration       Modes                Clocks                 Frozen against ``lsh_tile``
+==================  ===================  =====================  ===============================
+``lsh_tile_l4``     ``func``, ``shift``  ``clk``                ports, pins, pin order, outline
+``lsh_builder_l4``  ``func``, ``shift``  ``clk``, ``ring_clk``  nothing of its own
+==================  ===================  =====================  ===============================
+
+Schedule
+--------
+
+The search takes 12/``LANES`` = 3 cycles per hit, or 768 cycles per 256-hit
+event. The arrival bank is busy for 256 + 4 + 256 = 516 cycles of each event,
+which leaves 284 cycles of turnaround at 800 cycles per event, and the merge
+read of 256 cycles plus its fill hides behind the search. Only the window
+depends on the lane count. ``LANES`` appears in ``lsh_tile``, which passes it
+on, and in ``lsh_window``, which derives C = 12/``LANES`` cycles per hit and
+12 + ``LANES`` slots from it. The tile control and the event sequencer have
+no parameter and act on done pulses, not on cycle counts, and no other RTL
+file holds the depth 12, the lane count or a search length.
+
+The three rules of section "Phases and banks" act at 4 lanes as follows.
+
+1. Arrival of event e+1 waits until the sort of event e has read the arrival
+   bank. The sort frees the bank two cycles after its last read, and the
+   arrival starts in the next cycle with hits that wait in the input buffer.
+2. Sort of event e+2 starts only after the search of event e has written its
+   last list, which leaves the window 12·C + 9 = 45 cycles after the search
+   of e+1 starts, and the sort starts in the next cycle. This rule binds in
+   steady state. Each event waits 245 cycles between its prefix and its sort,
+   which is the turnaround at 768 cycles per event (768 - 516 = 252, less 7
+   cycles of pipeline stages).
+3. Search of event e+2 starts only after the merge has issued the last read
+   of event e. The merge issues it at cycle 306 of the search of e+1, and the
+   tiles see the bank free at cycle 310, 458 cycles before the search of e+2
+   needs it.
+
+The steady state for back-to-back 256-hit events is given in the following
+table for tile 0, in cycles from the cycle in which the window takes event e.
+It repeats every 768 cycles with e advanced by one, in all four tiles alike.
+
+==========  ===============================================  ==========================
+Cycles      Phase                                            Bank
+==========  ===============================================  ==========================
+0 to 767    search of e, one slot every 3 cycles             sorted e mod 2, read
+0 to 44     last lists of e-1, search done at 45             result (e-1) mod 2
+46 to 306   sort of e+1, arrival bank free at 304            arrival, read, and sorted
+                                                             (e+1) mod 2
+47 to 812   lists of e                                       result e mod 2
+48 to 310   merge read of e-1, launched at 48, reads 51 to   result (e-1) mod 2
+            306, bank free in the tiles at 310
+70 to 325   adjacency words of e-1 at the top's pins
+305 to 563  arrival of e+2 and its counts                    arrival, written
+563 to 569  prefix of e+2
+569 to 813  e+2 waits for rule 2, its sort starts at 814
+==========  ===============================================  ==========================
+
+A stalled adjacency stream stretches the merge read, which issues reads only
+against its 16 credits. The merge read of e starts at cycle 51 of the search
+of e+1, and the search of e+2 needs result bank e mod 2 at cycle 768, so
+about 455 cycles of ``adj_ready`` low cost nothing. Each further cycle holds
+the search of e+2 by one cycle (rule 3), and the schedule goes on from there
+at 768 cycles per event. No hit or word is lost.
+
+An event of N hits is searched in 3N cycles, and events of 255 and 256 hits
+follow each other without a gap. A 1-hit event takes one slot of 3 cycles,
+and its list is written 45 cycles after its issue, but it does not bring the
+next event forward. After a 256-hit event e and a 1-hit event e+1, rule 2
+holds the sort of e+2 and rule 3 the result bank of e until cycle 310 of the
+search of e+1, so the search of e+2 starts 312 cycles after that of e+1.
+
+In the insertion loop of section "Window search schedule" the new hit
+receives 4 candidates per cycle, one per lane, and each predecessor's list
+accepts one candidate per cycle from the lane of its column. A list is loaded
+at X+11 and its first candidate arrives at X+12, a margin of C - 2 = 1 cycle.
+
+Size
+----
+
+The derivative's first synthesis, with the project's synthesis script at the
+slow corner, is given in the following table beside the run record "Lane
+count at the first synthesis" (frozen RTL, no late change) and the synthesis
+of the fixed tile's RTL. Cells and area include the five macros, as in the
+record, and slack is the synthesis estimate with ideal clocks and fan-out
+wires.
+
+====================  =====  ======  =========  ==========  ===========
+Synthesis             LANES  Cells   Registers  Area (um2)  Worst slack
+====================  =====  ======  =========  ==========  ===========
+lane-count record     3      25,480  4,803      6,868       -87.9 ps
+lane-count record     4      27,404  5,101      7,132       -95.4 ps
+fixed tile            3      24,757  5,706      6,967.0     -52.7 ps
+four-lane derivative  4      27,078  6,130      7,315.2     -36.5 ps
+====================  =====  ======  =========  ==========  ===========
+
+Without the macros the derivative has 27,073 function cells, 2,321 more than
+the fixed tile and 12.8% over the estimate of 24,000 in section "Design". The
+difference lies in the window, whose registers rise from 3,722 to 4,146,
+while every other unit keeps its register count. The builder then holds
+4 x 27,073 + 15,027 (merge) + 6,442 (top) = 129,761 function cells at
+synthesis, against about 125,000 planned and 120,477 in release 1.2.
+
+Floorplan and spare cells
+-------------------------
+
+The derivative is laid out anew in the frozen tile's frame, a die of
+91.368 x 154.170 um with 563 rows of 1,652 sites. The five SRAM macros are
+placed by the frozen tile's rules at its places. The 190 signal pins are copied from
+the frozen tile's final DEF with their positions, layer (M5) and order, and
+the floorplan stops if the two differ in their number of signal pins. The
+strip beside the result banks keeps its soft blockages, because it holds the
+spares for later metal-only fixes.
+
+The expected utilization is given in the following table as standard-cell
+area against the core's free area, 13,561 - 3,184 = 10,377 um2, with the
+synthesized area taken without the macros' 3,117.4 um2 of the synthesis
+library. The derivative's placed area is an estimate, scaled by the frozen
+tile's ratio of placed to synthesized area (4,679.9 / 3,817.1 = 1.226).
+
+==========  =================  =====  ============  ===========
+Tile        Synthesized (um2)  Share  Placed (um2)  Share
+==========  =================  =====  ============  ===========
+frozen      3,817.1            36.8%  4,679.9       45.1%
+fixed       3,849.6            37.1%  4,715.4       45.4%
+derivative  4,197.9            40.5%  about 5,150   about 49.6%
+==========  =================  =====  ============  ===========
+
+The tile carries 32 spare groups as before, 20 in the strip (ten beside each
+result bank) and 12 on the 3 by 4 grid, but each group holds 15 cells, 480 in
+all and 1.8% of the function cells. The mix follows the metal-only fix, which
+took 138 spares (22 AO22, 44 NAND2, 32 NOR2, 14 BUFx2, 12 INV, 10 AOI22,
+4 OAI21 and no AOI21) and left the strip with no free AO22 or NAND2. The
+following table gives the group and the counts in the strip region, which
+holds the 20 strip groups and grid groups 30 and 31, against that use.
+
+============  =========  ============  ================  ========
+Cell          Per group  Strip region  Fixed tile, free  Fix took
+                                       before the fix
+============  =========  ============  ================  ========
+``DFFHQNx1``  1          22            22                0
+``NAND2x1``   3          66            44                44
+``NOR2x1``    2          44            43                32
+``AOI21x1``   1          22            22                0
+``OAI21x1``   1          22            22                4
+``AOI22x1``   1          22            22                10
+``AO22x1``    2          44            22                22
+``INVx1``     2          44            27                12
+``BUFx2``     1          22            22                14
+``TIELOx1``   1          22            22                0
+total         15         330           268               138
+============  =========  ============  ================  ========
+
+All 480 are free at tape-out, because the late change and the cut are in the
+RTL. A fix of the same logic would put its 32 multiplexers on AO22 cells and
+leave 12 AO22 and 22 NAND2 free in the strip.
+
+Clock gates
+-----------
+
+The tile's gates are those of section "Gated clocks". Only the window's slot
+gates depend on ``LANES``, two per slot (``u_hit_gate`` and ``u_list_gate``)
+in 12 + ``LANES`` slots, so the derivative has 65 gates against 63 at 3
+lanes, as its synthesis reports. The five SRAM gates and the other 28
+register gates are unchanged, and every gated group keeps its width. A tile
+makes the same SRAM accesses per event at either lane count, so the SRAM
+gates open more often at 800 cycles per event. The following table gives each
+bank's accesses and the share of cycles with an access.
+
+=========  ===========================================  ============  ==========
+Bank       Accesses                                     1,024 cycles  800 cycles
+=========  ===========================================  ============  ==========
+arrival    256 writes and 256 reads, every event        50%           64%
+sorted b   256 writes and 256 reads, every other event  25%           32%
+result b   256 writes and 256 reads, every other event  25%           32%
+=========  ===========================================  ============  ==========
+
+Section "Power" gives about 45% and 23% in the workload window, which the
+same scaling raises to about 58% and 29%.
+
+Timing plan
+-----------
+
+The derivative keeps the frozen tile's constraints in the ``func`` and
+``shift`` modes, with setup at SS with OCV and 27 ps of uncertainty and hold
+at SS and FF. SLVT stays at most 25% of the cells (fixed tile 4.7%), static
+IR drop at most 1% (0.41%), and routing on M1 to M6.
+
+The window grows by one lane. Each lane's predecessor select narrows from 5
+rows to 4, and the new hit's sort stage ranks 4 keys with 6 comparators
+instead of 3 with 3, while its merge stage and each slot's insertion loop are
+the same at every lane count. The lane-count record gave a synthesis slack of
+-95.4 ps at 4 lanes against -87.9 ps at 3, with the RTL and script of that
+time. The derivative's own synthesis gives -36.5 ps (total -4,574 ps),
+against -52.7 ps (total -3,079 ps) for the fixed tile's RTL with the same
+script. Its worst paths run from the new hit's ID register, whose net fans
+out to 118 pins, into the sort stage's register, and from lane 3's row select
+into its difference stage. The fixed tile's worst paths end in the prefix.
+
+Power estimate
+--------------
+
+The estimate is made at 800 cycles per event in the workload window of
+section "Power", where the top must draw at most 179 mW and the fixed top
+``lsh_builder_metal`` draws 139.41 mW (33.57 mW per tile). The parts come
+from the breakdown of release 1.1 by level, group and unit, and the cut adds
+139.41 - 139.13 = 0.28 mW. Arrival, sort, merge read, merge, adjacency output
+and SRAM accesses scale with the events per second, 1024/800 = 1.28. The
+clock tree and leakage run in every cycle, the tree growing with the
+registers (6,130 / 5,706 = 1.074) and the leakage being nearly all the
+macros'. The window is busy in every cycle at both lane counts, but its work
+per 256-hit event is fixed (2,994 distances and as many insertions), so its
+flops and the tile's combinational logic, nearly all of it the window's,
+scale with the events too. The SRAMs' fixed estimate does not depend on
+activity. The following table gives the estimate.
+
+===============================  ========  ===========================  ========
+Part (four tiles unless named)   1.2 (mW)  Scaling                      Estimate
+===============================  ========  ===========================  ========
+SRAMs' fixed estimate            74.00     none                         74.00
+SRAM clock pins                  16.56     1.28                         21.20
+window flops and gates           13.05     1.28                         16.71
+tile combinational               16.22     1.28                         20.76
+other tile flops and gates       3.68      1.28                         4.71
+tile clock tree                  7.83      1.074                        8.41
+tile leakage                     2.68      none                         2.68
+merge                            2.93      1.28, tree and leakage none  3.60
+top's own cells                  2.18      1.28, tree and leakage none  2.61
+distance cut                     0.28      1.28                         0.36
+total                            139.41                                 155.0
+===============================  ========  ===========================  ========
+
+The estimate leaves 24.0 mW (13%) below the goal. A tile draws about 37.2 mW,
+11% more than the fixed tile, and its IR drop is expected near 0.45%. The
+workload run at 4 lanes lasts 6,255 ns against 8,094 ns at 3 lanes, because
+fill and drain do not shrink, which raises the factor to 1.294 and the total
+to 155.8 mW. Counted as running all the time, with only its 11% more
+registers, the window would give 150.2 mW. Scaled with their accesses, the
+SRAMs would add 20.7 mW and leave about 3 mW, so the SRAMs' model decides the
+margin.
+
+Top level
+---------
+
+``lsh_builder_l4`` takes the derivative tile's views four times and the
+merge's views as built, with the frozen top's netlist. The top's own layout
+is kept equal to the frozen top's where its timing allows. Its tree was
+balanced to the frozen tile's insertion delay (264 ps largest and 201 ps
+smallest in the tile's timing view at SS, the tiles' registers clocked 38 ps
+before the top's). The derivative's tree is built anew for 6,130 registers
+instead of 5,706, so a change in its insertion delay is the risk. Flat timing
+across the levels at SS and FF in both modes is the check, and the top's
+layout changes only where that check fails.
+
 Sign-off
 ========
 
