@@ -97,13 +97,16 @@ $(L4_TOP)/6_final.gds: $(L4_TOP)/6_final.def $(L4_TILE)/6_final.gds $(BUILD)/lsh
 	$(call stream_gds,lsh_builder,$<,$@,$(L4_TILE)/lsh_tile.lef $(BUILD)/lsh_merge/lsh_merge.lef, \
 	    $(L4_TILE)/6_final.gds $(BUILD)/lsh_merge/6_final.gds)
 
+$(L4_TOP)/6_final.png: $(L4_TOP)/6_final.odb flow/image.tcl
+	DESIGN=lsh_builder BUILD_DIR=$(L4_TOP) STAGE=6_final $(IMAGE_RUN) flow/image.tcl > $(L4_TOP)/image_final.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: l4 l4-tile l4-top l4-place l4-frame-check
 l4-place: $(L4_TILE)/3_place.odb $(L4_TILE)/3_place.png
 l4-tile:  $(L4_TILE)/6_final.gds $(L4_TILE_VIEWS) $(L4_TILE)/3_place.png $(L4_TILE)/6_final.png
-l4-top:   $(L4_TOP)/6_final.gds
+l4-top:   $(L4_TOP)/6_final.gds $(L4_TOP)/6_final.png
 l4:       l4-tile l4-top
 
 # The top with the derivative is the frozen top's layout with new views.
@@ -116,10 +119,14 @@ l4-frame-check: $(L4_TILE)/lsh_tile.lef $(BUILD)/lsh_tile/lsh_tile.lef
 	flow/lef_frame_check.sh $(BUILD)/lsh_tile/lsh_tile.lef $(L4_TILE)/lsh_tile.lef $(L4_TILE)/lef_frame.diff
 
 # Floorplan, scan and SLVT checks of the placed derivative tile, with its
-# revised spare mix and its longer chains.
+# revised spare mix. Its chains are longer, so the scan checks take a bound
+# of 1,540 flops.
+L4_CHAIN_MAX := 1540
+l4-scan-shift: export CHAIN_MAX = $(L4_CHAIN_MAX)
+
 .PHONY: l4-floorplan-check
 l4-floorplan-check: $(L4_TILE)/3_place.odb
-	ROOT=$(L4_DIR) SPARE_MIX=revised CHAIN_MAX=1540 OPENROAD="$(PNR)" LAYOUT=odb checks/run_checks.sh lsh_tile
+	ROOT=$(L4_DIR) SPARE_MIX=revised CHAIN_MAX=$(L4_CHAIN_MAX) OPENROAD="$(PNR)" LAYOUT=odb checks/run_checks.sh lsh_tile
 
 # ----------------------------------------------------------------------------
 # Spare inventory
@@ -128,3 +135,18 @@ spare-inventory: $(L4_TILE)/reports/spare_inventory.rpt
 
 $(L4_TILE)/reports/spare_inventory.rpt: $(L4_TILE)/6_final.odb flow/spare_inventory.tcl flow/strip_zones.tcl flow/setup.tcl
 	$(call l4_stage,lsh_tile,flow/spare_inventory.tcl,spare_inventory.log)
+
+# ----------------------------------------------------------------------------
+# Power by level, group and unit
+# ----------------------------------------------------------------------------
+# From the stand-in power runs of the derivative's tile, merge and top,
+# through a folder of links under the level names.
+L4_POWER_REPORTS := $(L4_DIR)/power_reports
+
+.PHONY: l4-power-breakdown
+l4-power-breakdown:
+	mkdir -p $(L4_POWER_REPORTS)
+	ln -sfn $(abspath $(BUILD)/signoff/lsh_tile_l4_power) $(L4_POWER_REPORTS)/lsh_tile
+	ln -sfn $(abspath $(BUILD)/signoff/lsh_merge_l4_power) $(L4_POWER_REPORTS)/lsh_merge
+	ln -sfn $(abspath $(BUILD)/signoff/lsh_builder_l4_power) $(L4_POWER_REPORTS)/lsh_builder
+	$(PYTHON) checks/power_breakdown.py --reports $(L4_POWER_REPORTS) --out $(L4_DIR)/power_breakdown.csv

@@ -58,6 +58,7 @@ case_run spare_far    floorplan_targets "spare strip"      DEF=$inputs/tile_spar
 case_run spare_open   floorplan_targets "spare inputs"     DEF=$inputs/tile_spare_open.def
 case_run spare_clock  floorplan_targets "spare inputs"     DEF=$inputs/tile_spare_clock.def
 case_run spare_mix    floorplan_targets "spare mix"        DEF=$inputs/tile_spare_mix.def
+case_run mix_revised  floorplan_targets "spare mix"        DEF=$inputs/tile_good.def SPARE_MIX=revised
 
 # Spare dont_touch, which only a database carries
 rm -f "$logs"/tile_*.odb

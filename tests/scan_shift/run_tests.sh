@@ -49,6 +49,9 @@ case_run() {
 
 # Partition
 case_run tile_good     copy         lsh_tile    pass
+export CHAIN_MAX=1400
+case_run short_bound   copy         lsh_tile    "chain  0 .*FAIL .*longer than 1400"
+unset CHAIN_MAX
 case_run cut           cut          lsh_tile    "chain  2 .*FAIL .*broken after 700 flops"
 case_run bypass        bypass       lsh_tile    "chain  1 .*FAIL .*too short" "FAIL  scan flop .* is on no chain"
 case_run splice        splice       lsh_tile    "chain  0 .*FAIL .*too long" "chain  1 .*FAIL .*too short"
