@@ -300,7 +300,7 @@ $(eval $(call database_checks,eco,$(ECO_DIR),$(ECO_SRC),lsh_tile_eco,lsh_builder
 $(eval $(call database_checks,metal,$(METAL_DIR),$(METAL_SRC),lsh_tile_metal,lsh_builder_metal,\
     metal-frame-check metal-top-layout-check))
 $(eval $(call database_checks,l4,$(L4_DIR),$(L4_SRC),lsh_tile_l4_power,lsh_builder_l4_power,\
-    l4-frame-check l4-floorplan-check l4-top-layout-check))
+    l4-frame-check l4-floorplan-check l4-top-layout-check l4-power-breakdown))
 
 # Release: every configuration against the release bars, after make signoff.
 release:

@@ -106,7 +106,8 @@ set halo_um        2.0
 set strip_reach    12.0
 set chain_max      1500
 # The four-lane tile's 6,130 flops on its four frozen scan ports give chains
-# of 1,533, which the specification allows as about 1,500.
+# of 1,532 and 1,533, which the specification allows as about 1,500:
+# CHAIN_MAX raises the bound to that.
 if {[info exists ::env(CHAIN_MAX)]} { set chain_max $::env(CHAIN_MAX) }
 
 # The placement stage adds the tile's spare cells. They come to 1 to 2% of

@@ -15,8 +15,9 @@ from pathlib import Path
 # ----------------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------------
-# The four-lane tile's chains come to 1,533 on its frozen scan ports, which
-# the specification allows as about 1,500: CHAIN_MAX raises the bound.
+# The four-lane tile's chains come to 1,532 and 1,533 on its frozen scan
+# ports, which the specification allows as about 1,500: CHAIN_MAX raises the
+# bound to that.
 MAX_CHAIN_LENGTH = int(os.environ.get("CHAIN_MAX", "1500"))
 WALK_BITS = 32
 RANDOM_BITS = 256

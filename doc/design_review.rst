@@ -423,3 +423,220 @@ simulation. Hold between gated and free registers is met in both modes, with
 26.5 ps at SS and 6.0 ps at FF in the changed tile and 8.6 ps in the flat
 timing. The review did not run the fixed tile's sign-off, its scan shift check
 or the four-state simulation of the fixed sources.
+
+Four-lane derivative
+====================
+
+The plan of the four-lane derivative (Chital-LSH Specification, section
+"Four-lane derivative", with the sections it rests on) was reviewed by
+concrete cases, as the earlier plans were. The review read the derivative's
+patch set and sources, the tile's stage reports and synthesis log, the
+sign-off reports of ``lsh_tile_l4`` and ``lsh_builder_l4``, the stand-in
+power runs, the flat timing of the top with the derivative, the fixed tile's
+power by instance and the logs of ``make l4-bench`` and ``make l4-unit``. It
+ran a copy of the top-level testbench, kept outside the repository, with
+probes on tile 0, the event sequencer and the merge and with four runs of
+its own: eight back-to-back 256-hit events timed against the schedule
+table, ``adj_ready`` held low for 1 to 2,000 cycles from the merge read of an
+event in that traffic, events of 1, 255 and 256 hits in six orders, and 215
+commits swept over the searches of three events and the arrivals of two of
+them. In the last run every event was checked against the configuration
+loaded before its tile's arrival started. The locked runs were repeated in
+that copy with a count of the cycles in which rule 2 held a sort and rule 3
+a search. The window's unit testbench was run at 3, 4 and 6 lanes with a
+monitor on every slot's list load and insertion, and with three changed
+windows at 4 lanes. One power run of the merge on the four-lane workload was
+made outside the repository. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 25
+     - Power and IR outside the derivative's sign-off. The locked limits name
+       the power workload ``test=workload,seed=1``, and every run of the
+       derivative is named with ``lanes=4``. The ``power`` and ``ir`` checks
+       of ``lsh_tile_l4`` and ``lsh_builder_l4`` therefore end in an error
+       ("power.workload is plusargs, or one of the bench's runs"), and the
+       top's goal of 179 mW measures no ``power_mw``. The IR sum over those
+       two reports fails ("sum VDD not measured"). The plan said only that
+       both configurations hold the limits of their frozen levels.
+     - medium
+     - Section "Four-lane derivative" now says that both checks stay open
+       until the locked limits name the four-lane run, and that the stand-in
+       configurations ``lsh_tile_l4_power``, ``lsh_merge_l4_power`` and
+       ``lsh_builder_l4_power`` measure them under the same limits. The IR
+       sum of ``make l4-ir-sum`` now reads the stand-in reports. Open: the
+       locked limits must name ``test=workload,seed=1,lanes=4``.
+     - The stand-in runs (tile 36.90 mW and 0.54%, top 153.76 mW and
+       0.70%). ``make l4-ir-sum`` on their reports: 1.129% (VDD) and 1.241%
+       (VSS) against 3%, 0 failed.
+   * - 26
+     - Merge power at the frozen rate. The top's stand-in run counted the
+       merge with the 2.934 mW of the merge's own sign-off run, whose window
+       is the frozen workload's (4,905 to 12,999 ns), and gave 153.01 mW.
+       In the derivative's window (4,905 to 11,160 ns) the merge passes the
+       same 2,048 words, and a power run of the merge on the four-lane
+       workload gives 3.687 mW, so the top was 0.75 mW low.
+       ``lsh_builder_l4`` takes its partitions from the same entries, so its
+       power check would count the merge the same way once it runs.
+     - low
+     - The merge's stand-in ``lsh_merge_l4_power`` runs on the four-lane
+       workload (3.687 mW), and the top's stand-in takes that figure, which
+       gives 153.76 mW. Section "Four-lane derivative" says that the top takes
+       every partition's power from a run on the four-lane workload. Open:
+       ``lsh_builder_l4`` must take the merge's power from a four-lane run
+       when the lock changes.
+     - The stand-in runs ``lsh_merge_l4_power`` and ``lsh_builder_l4_power``.
+   * - 27
+     - IR estimate from the tile's total power. The plan expected the
+       tile's drop near 0.45%, the fixed tile's 0.41% scaled with the tile's
+       power (+11%). The stand-in run measures 0.542% (VSS) and 0.520% (VDD),
+       a rise of a third, with the worst point at a clock leaf buffer among
+       the cells (``clkbuf_leaf_64_clk``). The cells' own power rises from
+       15.07 to 18.40 mW (+22%), while the macros' fixed 18.5 mW, half of the
+       tile's power, does not change.
+     - low
+     - Section "Four-lane derivative" gives the measured drops and says that
+       the drop cannot be scaled from the tile's total.
+     - The ``ir`` check of ``lsh_tile_l4_power`` (at most 1%) and
+       ``make l4-ir-sum``.
+   * - 28
+     - Chain bound of the scan checks. 6,130 scan flops on the four frozen
+       scan ports need chains of at least 1,533 flops, and the layout gives
+       1,532 and 1,533 in the tile and in chains 0 to 15 of the top, against
+       "at most about 1,500" in section "Test". The floorplan and scan shift
+       checks take a bound of 1,540 from ``CHAIN_MAX``, set in
+       ``flow/l4.mk``, whose comments say that the specification allows it,
+       but the plan gave no chain figure. The longer chains are forced by the
+       frozen ports and cost 33 shift cycles a load (0.33 us at 100 MHz), so
+       going past 1,500 is sound. The figure 1,540 is not derived, and it
+       passes 7 flops more than balanced stitching can give.
+     - low
+     - Section "Four-lane derivative" now says that a chain of the derivative
+       holds at most 1,533 flops (6,130 / 4, rounded up). ``L4_CHAIN_MAX``
+       is now 1,533, and the comments in ``checks/floorplan_targets.tcl`` and
+       ``checks/scan_shift.py`` give the chains' lengths.
+     - ``make l4-floorplan-check`` (chains of 1,532 and 1,533 flops) and
+       ``make l4-scan-shift`` (all 23 chains of the top pass).
+       ``tests/scan_shift`` case ``short_bound`` shows that the bound is read.
+   * - 29
+     - Sort after a 1-hit event. The plan said that after a 256-hit event e
+       and a 1-hit event e+1 rule 2 holds the sort of e+2 until cycle 310 of
+       the search of e+1. In the review's run the sort of e+2 starts at cycle
+       46, as soon as the search of e has written its last list, and its last
+       arrival bank read is at 302. Only rule 3 holds to 310, and the search
+       of e+2 starts at 312, as the plan says. A test written from the
+       sentence would expect the sort 264 cycles late.
+     - low
+     - Section "Four-lane derivative" gives the sort's cycles (46 to 306) and
+       leaves the hold to rule 3.
+     - None yet. The review's run of 256-, 1- and 256-hit events measured
+       the cycles.
+   * - 30
+     - Column of the arrival bank. Section "Floorplan", subsection "Tile",
+       puts the arrival bank in the column of the sorted banks. The
+       floorplan script, the frozen layout and the derivative place it in the
+       east column under the result banks (``u_arrival.u_bank.u_macro`` at
+       x = 81.324 um, y = 18.336 um, the result banks at x = 73.548 um), and
+       the two sorted banks alone in the west column (x = 1.08 um, mirrored).
+       The derivative keeps the frozen places, so the plan describes a
+       floorplan that neither tile has.
+     - low
+     - Subsection "Tile" now says that the east column holds the result
+       banks at its north end and the arrival bank under them, and the west
+       column the two sorted banks.
+     - None yet. The floorplan check tests the result banks' place and every
+       macro's pin edge, not the arrival bank's column.
+   * - 31
+     - Run record figure. The run record of the derivative says that the
+       top's 153.01 mW is "13.6 mW below the 155.0 mW estimate". It is
+       2.0 mW below the estimate, and 13.6 mW is its rise over the fixed
+       top's 139.41 mW. With the merge at its four-lane power the top draws
+       153.76 mW, 1.2 mW below the estimate.
+     - low
+     - The record now gives the top's figure of 153.76 mW, 1.2 mW below the
+       estimate and 14.4 mW above the fixed top.
+     - None yet (a document).
+
+The following cases held. In eight back-to-back 256-hit events tile 0
+follows the plan's schedule table to the cycle. Counted from the window's
+take of event e, the search of e-1 is done at 45, the sort of e+1 starts at
+46, reads the arrival bank last at 302 and frees it at 304, and the arrival
+of e+2 runs from 305 to 563. The prefix of e+2 ends at 569 and its sort
+starts at 814, 245 cycles later. The lists of e run from 47 to 812, the
+merge reads e-1 from 51 to 306, the tiles see its result bank free at 310,
+the first adjacency word of e-1 leaves the top at 70, and e+1 is taken at
+768. With ``adj_ready`` low for up to 470 cycles from the first read of e
+(the merge's and the top's queues absorb 18 of them) the search of e+2 keeps
+its cycle. A stall of 460 cycles from cycle 100 of the read holds it by 5
+cycles, so about 455 cycles cost nothing in steady flow, and stalls of 1,000
+and 2,000 cycles hold it by 526 and 1,526. The next search follows 767
+cycles later (769 after the hold of 5 cycles). In the locked runs rule 2
+held the sorts of run ``workload`` for 1,247 cycles, 244 for each event in
+steady state, and rule 3 held searches for 3,985 cycles of run ``random``. In run ``workload`` rule 3 also holds each request
+for 4 cycles, between the end of the sort at 306 and the free bank at 310,
+which costs nothing.
+
+A 1-hit event's list leaves the window 45 cycles after its issue. Events of
+255 and 256 hits alternate at 765 and 768 cycles, 1-hit events are taken as
+close as 2 cycles apart and issued 3 cycles apart, and every result bank is
+free in the tiles 4 cycles after the merge's last read, for events of 1,
+255 and 256 hits alike. The 215 commits loaded between cycles 632 and 2,250
+of a four-event burst, during the searches of the first three events and
+across the arrivals of the third and fourth. Each of the 860 events used exactly the
+configuration loaded before its tile's arrival started, from its first hit
+to its last word. At 4 lanes no slot of the window took a list load and an
+insertion in one cycle in three seeds of the unit testbench. Every slot's
+first insertion came one cycle after its list load (two cycles at 3 lanes,
+and in the same cycle 11,021 to 11,565 times a seed at 6 lanes), and each
+lane's row select was one-hot. Without the load bypass the 4-lane window
+passes, with the list load one cycle late the bypass absorbs it, and two
+cycles late the testbench reports 2,931 errors. The bypass is therefore unused at 4 lanes, and
+the margin of one cycle is real.
+
+The synthesis gives 27,078 cells, 6,130 registers, 7,315.2 um2 and -36.5 ps
+(total -4,574 ps), with the worst path from ``u_window.c4_id[5]`` through an
+inverter that drives 118 pins, as the plan says. The final tile has 31,461
+cells and 5,104.8 um2 of standard cells with the spares, 49.2% of the free
+area against the estimated 49.6%, and a utilization of 61.5% against the
+floorplan check's 63% for a placed level (59.3% at placement). The 480 spares
+stand in 32 groups of 15, 330 of them in the strip region, all free, and
+the plan's mix table sums to 330 and its use column to 138. The tile draws
+36.90 mW in the window against the estimated 37.2 mW. By part, for four
+tiles, the SRAM clock pins draw 21.42 mW (estimate 21.20), the window's
+flops and gates 15.76 mW (16.71), the combinational cells 20.48 mW (20.76),
+the other flops and gates 4.25 mW (4.71), the clock tree 8.98 mW (8.41) and
+leakage 2.71 mW (2.68). In the window of 7,006 cycles the arrival bank takes
+4,096 accesses (58.5%) and each other bank 2,048 (29.2%), as the plan says.
+The goal holds on the fixed SRAM estimate with 25.2 mW to spare. Scaled
+with the accesses by the window's factor of 1.294, the macros' 74 mW would
+add 21.8 mW and leave 3.5 mW, so the goal holds on either SRAM model, but
+the margin rests on that model.
+
+All 65 gate enables of the tile are timed. The least setup slack is 139.7 ps
+at SS (``u_table.group[2]``, from the reset register) and the least hold
+slack 86.9 ps at FF (``u_window.u_accumulate_gate``). The SRAM gates keep at
+least 317.9 ps of setup at SS and 98.9 ps of hold at FF, and hold at the
+SRAM address pins is 18.5 ps at FF (17.8 ps in the fixed tile). The tile
+meets hold with 5.6 ps at FF in its stage report and 7.6 ps in its sign-off,
+and setup with 10.0 ps at SS. Flat timing passes at +15.4 ps setup at SS and
++8.6 ps hold at FF, and the derivative's registers are clocked at a mean of
+348.1 ps at SS against 352.3 ps for the frozen tile. The top's layout equals
+the frozen top's byte for byte.
+
+The review did not run ``make l4-bench``, ``make l4-unit``, the sign-off of
+the derivative's configurations or its stand-in runs, and read their logs
+and reports instead. The tile's sign-off report was read before a later run
+replaced it with the same figures. It did not run the derivative's layout
+flow, its spare inventory, the floorplan check at the floorplan stage,
+equivalence, gate-level, four-state or scan shift simulation. The review's
+testbench copy, its changed windows and its merge power run are not in the
+repository, and no locked run repeats its long stalls in 256-hit traffic,
+its orders of event sizes or its check of each event against the
+configuration loaded before its arrival.

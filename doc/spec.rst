@@ -574,8 +574,8 @@ that the pin group of each tile faces the merge. The five macros stand in two
 columns against the west and east edges. Their pin edges face the central
 logic, so the macros of one column are mirrored relative to the other. The
 result banks stand at the north end of the column nearer the pin group,
-because they drive the read port. The arrival bank and the two sorted banks
-form the other column.
+because they drive the read port, and the arrival bank stands under them.
+The two sorted banks form the other column.
 
 The distance encoder and spare cells stand beside the result banks' write pins
 in a region held at low density for the late change. This strip is 10 um
@@ -1118,6 +1118,17 @@ Configuration       Modes                Clocks                 Frozen against `
 ``lsh_builder_l4``  ``func``, ``shift``  ``clk``, ``ring_clk``  nothing of its own
 ==================  ===================  =====================  ===============================
 
+The locked limits name the power workload ``test=workload,seed=1``, while
+every run of the derivative is named with ``lanes=4``. The power and IR
+checks of both configurations therefore find no workload run, and they stay
+open until the limits name the four-lane run. Meanwhile the stand-in
+configurations ``lsh_tile_l4_power``, ``lsh_merge_l4_power`` and
+``lsh_builder_l4_power`` run only these two checks, with the same limits, on
+the four-lane workload. The top takes the power of each partition from its
+run on that workload, the merge's included, because the merge's own sign-off
+run measures the window of the frozen design. The sum of the levels' IR
+drops is taken from the stand-in reports.
+
 Schedule
 --------
 
@@ -1177,9 +1188,11 @@ at 768 cycles per event. No hit or word is lost.
 An event of N hits is searched in 3N cycles, and events of 255 and 256 hits
 follow each other without a gap. A 1-hit event takes one slot of 3 cycles,
 and its list is written 45 cycles after its issue, but it does not bring the
-next event forward. After a 256-hit event e and a 1-hit event e+1, rule 2
-holds the sort of e+2 and rule 3 the result bank of e until cycle 310 of the
-search of e+1, so the search of e+2 starts 312 cycles after that of e+1.
+next event forward. After a 256-hit event e and a 1-hit event e+1, the sort
+of e+2 starts at cycle 46 of the search of e+1, once the search of e has
+written its last list (rule 2), and it ends at cycle 306. Rule 3 keeps result
+bank e mod 2 until cycle 310, so the search of e+2 starts 312 cycles after
+that of e+1.
 
 In the insertion loop of section "Window search schedule" the new hit
 receives 4 candidates per cycle, one per lane, and each predecessor's list
@@ -1266,6 +1279,16 @@ All 480 are free at tape-out, because the late change and the cut are in the
 RTL. A fix of the same logic would put its 32 multiplexers on AO22 cells and
 leave 12 AO22 and 22 NAND2 free in the strip.
 
+Scan chains
+-----------
+
+The tile keeps its four chains on the frozen scan ports, so its 6,130 scan
+flops need chains of at least 6,130 / 4 = 1,532.5 flops. A chain of the
+derivative therefore holds at most 1,533 flops, in place of the figure of
+about 1,500 in section "Test", and the layout gives chains of 1,532 and 1,533.
+Each scan load takes 33 shift cycles more than at 1,500 flops, 0.33 us at
+100 MHz.
+
 Clock gates
 -----------
 
@@ -1342,13 +1365,28 @@ total                            139.41                                 155.0
 ===============================  ========  ===========================  ========
 
 The estimate leaves 24.0 mW (13%) below the goal. A tile draws about 37.2 mW,
-11% more than the fixed tile, and its IR drop is expected near 0.45%. The
-workload run at 4 lanes lasts 6,255 ns against 8,094 ns at 3 lanes, because
-fill and drain do not shrink, which raises the factor to 1.294 and the total
-to 155.8 mW. Counted as running all the time, with only its 11% more
-registers, the window would give 150.2 mW. Scaled with their accesses, the
-SRAMs would add 20.7 mW and leave about 3 mW, so the SRAMs' model decides the
-margin.
+11% more than the fixed tile. The workload run at 4 lanes lasts 6,255 ns
+against 8,094 ns at 3 lanes, because fill and drain do not shrink, which
+raises the factor to 1.294 and the total to 155.8 mW. Counted as running all
+the time, with only its 11% more registers, the window would give 150.2 mW.
+Scaled with their accesses, the SRAMs would add 20.7 mW and leave about 3 mW,
+so the SRAMs' model decides the margin.
+
+The stand-in runs measure the figures of the following table in the workload
+window. The tile's IR drop rises by a third against the fixed tile's 0.41%,
+more than its power, so it cannot be scaled from the tile's total. Its worst
+point lies among the cells, whose own power rises from 15.07 to 18.40 mW,
+while the macros' fixed 18.5 mW stays as it is.
+
+===================  =================================  =========
+Figure               Estimate                           Measured
+===================  =================================  =========
+tile power           37.2 mW                            36.90 mW
+merge power          3.60 mW                            3.69 mW
+top power            155.0 mW, 155.8 mW in the window   153.76 mW
+tile IR drop, worse  none                               0.54%
+top IR drop, worse   none                               0.70%
+===================  =================================  =========
 
 Top level
 ---------

@@ -119,9 +119,9 @@ l4-frame-check: $(L4_TILE)/lsh_tile.lef $(BUILD)/lsh_tile/lsh_tile.lef
 	flow/lef_frame_check.sh $(BUILD)/lsh_tile/lsh_tile.lef $(L4_TILE)/lsh_tile.lef $(L4_TILE)/lef_frame.diff
 
 # Floorplan, scan and SLVT checks of the placed derivative tile, with its
-# revised spare mix. Its chains are longer, so the scan checks take a bound
-# of 1,540 flops.
-L4_CHAIN_MAX := 1540
+# revised spare mix. Its 6,130 flops on four frozen scan ports give chains
+# of at least 1,533, which the scan checks take as their bound.
+L4_CHAIN_MAX := 1533
 l4-scan-shift: export CHAIN_MAX = $(L4_CHAIN_MAX)
 
 .PHONY: l4-floorplan-check
