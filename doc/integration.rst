@@ -8,21 +8,27 @@ Chital-LSH Integration Notes
 The graph builder ``lsh_builder`` is delivered to the chip as a hard macro of
 444.312 x 177.660 um in ASAP7, clocked at 1.12 GHz. It holds four copies of
 the round tile ``lsh_tile`` and one merge ``lsh_merge`` as hardened partitions,
-and each level is handed off with its own views. Three databases are handed
+and each level is handed off with its own views. Four databases are handed
 off. The frozen database is the signed-off design. The ECO database carries the
 late change to the distance code, which changes the tile, gives the top the
 changed tile's views and leaves the merge as it is. The fixed database carries
 the distance cut, made in metal alone on the changed tile, and likewise gives
-the top the fixed tile's views and leaves the merge as it is. Ports, protocols
+the top the fixed tile's views and leaves the merge as it is. The four-lane
+database carries a new mask set of the tile with four search lanes and the
+fixed tile's function, in the same slot, with the merge as built. Ports, protocols
 and registers are those of the Chital-LSH Interface Specification, and budgets
 and floorplan are derived in the Chital-LSH Specification.
 
-These notes are those of release 1.2, at the release commit named in the
-README. Release 1.2 adds the distance cut (Chital-LSH Specification, section
-"Distance cut") and hands it off as the fixed database (section "Distance
-cut"). Every figure below comes from the layouts of release 1.2, built by the
-project's make flow. Its frozen and ECO databases are those of release 1.1
-(commit 9ab9068) rebuilt unchanged. The final DEFs of the three
+These notes are those of release 1.3, at the release commit named in the
+README. Release 1.3 adds the four-lane derivative (Chital-LSH Specification,
+section "Four-lane derivative") and hands it off as the four-lane database
+(section "Four-lane derivative"). Its frozen, ECO and fixed databases are
+those of release 1.2 (commit 8480dd9) rebuilt unchanged, and the figures
+given below for them hold as they stand. Release 1.2 added the distance cut
+(Chital-LSH Specification, section "Distance cut") as the fixed database
+(section "Distance cut"). Every figure below comes from the layouts built by
+the project's make flow. The frozen and ECO databases of release 1.2 are
+those of release 1.1 (commit 9ab9068) rebuilt unchanged. The final DEFs of the three
 frozen levels, the changed tile and its top are byte-identical to those built
 from release 1.1, so the figures given below for the layout of release 1.1
 hold for them as they stand. Release 1.1 added clock gates to all three
@@ -949,6 +955,52 @@ each of ``DFFHQNx1``, ``AOI21x1`` and ``TIELOx1``, 18 ``OAI21x1``, 15
 each tile. The run record "Distance cut as a metal-only fix (release 1.2)"
 gives the inventory by type and the used cells.
 
+Four-lane derivative
+====================
+
+Derivative
+----------
+
+The four-lane derivative is a new mask set of the round tile with
+``LANES`` = 4 and the function of the fixed tile (Chital-LSH Specification,
+section "Four-lane derivative"). It drops into the same slot of the same
+top: outline, ports, pins and pin order are the frozen tile's, and its LEF
+gives them exactly (``make l4-frame-check``). The merge is reused as built,
+and the top's layout (its DEF) is byte-identical to the frozen top's
+(``make l4-top-layout-check``). A 256-hit event takes 768 cycles at the
+pins, against 1,024 with the released tile, and the interface, the
+protocols and the registers do not change.
+
+Four-lane database
+------------------
+
+The derivative's results are in ``build/l4``: the tile's views in
+``build/l4/lsh_tile``, the top's layout, netlist and SPEF in
+``build/l4/lsh_builder``, and ``build/l4/lsh_merge`` links to the frozen
+merge. ``make handoff-l4`` writes the database to ``build/handoff/l4``, with
+the same file names as the other three, and compares both LEFs with the
+frozen ones. The derivative's chains hold 1,532 and 1,533 flops on the same
+four scan ports of each tile. The timing and power of the derivative are
+given in the following table.
+
+==============================  ============================================
+Figure                          Four-lane database
+==============================  ============================================
+tile setup at SS, hold at FF    +10.0 ps, +7.6 ps (sign-off)
+top setup at SS, hold at FF     +64.3 ps, +10.4 ps (sign-off)
+flat setup at SS, hold at FF    +15.4 ps, +8.6 ps (``make l4-flat-timing``)
+tile registers' mean arrival    348.1 ps at SS (frozen tile 352.3 ps)
+power in the window             153.0 mW before the merge's figure at this
+                                rate (stand-in runs)
+worse IR drop                   tile 0.54%, top 0.70% (stand-in runs)
+==============================  ============================================
+
+The sign-off's own power and IR checks of the derivative find no workload
+run under the locked limits, so its power and IR figures come from the
+stand-in configurations ``signoff/lsh_tile_l4_power.toml``,
+``signoff/lsh_merge_l4_power.toml`` and ``signoff/lsh_builder_l4_power.toml``
+(``signoff/pending``).
+
 Timers
 ======
 
@@ -1068,14 +1120,26 @@ level" are midpoints.
 Open items
 ==========
 
-The layouts of release 1.2 give SIGNOFF PASS at all seven sign-off
-configurations, frozen, ECO and fixed, and pass the release bars of all
-seven. Flat timing, scan shift through all 23 chains, read latency, the
-four-state runs, the IR sums, the floorplan, scan, spare and SLVT checks,
-the ECO's exception list, and the LEF frame and top layout checks of both
-changes pass on the three databases. ``make handoff`` wrote the views of
-the three databases to ``build/handoff``. The following items remain
-open.
+The layouts of release 1.3 give SIGNOFF PASS at the seven sign-off
+configurations of the frozen, ECO and fixed databases, and pass the release
+bars of all seven. The two four-lane configurations pass every check but
+their power and IR checks and the top's power goal, which are pending on
+the locked limits (first item below). Flat timing, scan shift through all
+23 chains, read latency, the four-state runs, the IR sums, the floorplan,
+scan, spare and SLVT checks, the ECO's exception list, and the LEF frame
+and top layout checks of the three changes pass on the four databases.
+``make handoff`` wrote the views of the four databases to
+``build/handoff``. The following items remain open.
+
+* The four-lane configurations' limits take the power workload from the
+  tile's and the top's limits, which name the run ``test=workload,seed=1``,
+  while every run of the derivative carries ``+lanes=4``. Their ``power``
+  and ``ir`` checks and the top's power goal therefore find no workload run
+  and are pending until the lock names ``test=workload,seed=1,lanes=4``.
+  The stand-in runs give the figures of section "Four-lane derivative".
+* The derivative's chains hold 1,532 and 1,533 flops, against the
+  specification's "about 1,500", because its 6,130 flops stand on the
+  tile's four frozen scan ports.
 
 * Ten mutants survive the sign-off's mutation runs, two in the tile, two in
   the merge and six more at the top, all above the mutation limits. None

@@ -43,6 +43,10 @@ a4d7ced     top       final        +106.9      0         +14.5      0         0 
 9ab9068     tile ECO  ECO          +6.3        0         +6.0       n/a       0      4,673     2026-12-23_eco_1.1
 5c03198     tile fix  metal fix    +6.3        0         +6.1       n/a       0      4,684     2026-12-24_metal_fix
 069a3fe     tile fix  metal fix    +6.3        0         +6.1       n/a       0      4,686     2026-12-24_metal_fix
+15f7d99     tile l4   synthesis    -36.5       -4,574    n/a        n/a       n/a    n/a       2026-12-24_four_lanes
+15f7d99     tile l4   placement    +32.9       0         n/a        n/a       n/a    4,808     2026-12-24_four_lanes
+15f7d99     tile l4   final        +10.2       0         +5.6       0         0      5,054     2026-12-24_four_lanes
+15f7d99     top l4    views        +62.2       0         +10.6      n/a       0      1,794     2026-12-24_four_lanes
 ==========  ========  ===========  ==========  ========  =========  ========  =====  ========  =============================
 
 RTL freeze

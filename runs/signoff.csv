@@ -39,6 +39,25 @@ lsh_builder_eco,setup_slack_ns,0.064263
 lsh_builder_eco,synth_cells,6442
 lsh_builder_eco,timed_endpoints,12773
 lsh_builder_eco,wire_length_um,106410
+lsh_builder_l4,aspect_ratio,2.50091
+lsh_builder_l4,bench_cycles,12519
+lsh_builder_l4,bench_cycles_per_event,768
+lsh_builder_l4,bench_lanes,4
+lsh_builder_l4,bench_traffic_end_ns,11160
+lsh_builder_l4,bench_traffic_start_ns,4905
+lsh_builder_l4,cell_area_um2,1793.91
+lsh_builder_l4,core_area_um2,77597.7
+lsh_builder_l4,die_area_um2,78936.5
+lsh_builder_l4,event_overhead_cycles,0
+lsh_builder_l4,excepted_endpoints,1042
+lsh_builder_l4,exceptions,10
+lsh_builder_l4,hold_slack_ns,0.010435
+lsh_builder_l4,max_delays_ns,10.8929
+lsh_builder_l4,period_ns,0.892857
+lsh_builder_l4,setup_slack_ns,0.064263
+lsh_builder_l4,synth_cells,6442
+lsh_builder_l4,timed_endpoints,12773
+lsh_builder_l4,wire_length_um,106410
 lsh_builder_metal,aspect_ratio,2.50091
 lsh_builder_metal,bench_cycles,14578
 lsh_builder_metal,bench_cycles_per_event,1024
@@ -110,6 +129,22 @@ lsh_tile_eco,setup_slack_ns,0.00769
 lsh_tile_eco,synth_cells,24654
 lsh_tile_eco,timed_endpoints,23630
 lsh_tile_eco,wire_length_um,213798
+lsh_tile_l4,bench_cycles,12519
+lsh_tile_l4,bench_cycles_per_event,768
+lsh_tile_l4,bench_lanes,4
+lsh_tile_l4,bench_traffic_end_ns,11160
+lsh_tile_l4,bench_traffic_start_ns,4905
+lsh_tile_l4,cell_area_um2,5104.76
+lsh_tile_l4,core_area_um2,13560.5
+lsh_tile_l4,die_area_um2,14086.2
+lsh_tile_l4,excepted_endpoints,8
+lsh_tile_l4,exceptions,4
+lsh_tile_l4,hold_slack_ns,0.007595
+lsh_tile_l4,period_ns,0.892857
+lsh_tile_l4,setup_slack_ns,0.009988
+lsh_tile_l4,synth_cells,27073
+lsh_tile_l4,timed_endpoints,25346
+lsh_tile_l4,wire_length_um,234198
 lsh_tile_metal,bench_cycles,14578
 lsh_tile_metal,bench_cycles_per_event,1024
 lsh_tile_metal,bench_lanes,3
