@@ -990,8 +990,8 @@ tile setup at SS, hold at FF    +10.0 ps, +7.6 ps (sign-off)
 top setup at SS, hold at FF     +64.3 ps, +10.4 ps (sign-off)
 flat setup at SS, hold at FF    +15.4 ps, +8.6 ps (``make l4-flat-timing``)
 tile registers' mean arrival    348.1 ps at SS (frozen tile 352.3 ps)
-power in the window             153.0 mW before the merge's figure at this
-                                rate (stand-in runs)
+power in the window             153.76 mW: tiles 36.90 mW each, merge
+                                3.69 mW, top's own 2.47 mW (stand-in runs)
 worse IR drop                   tile 0.54%, top 0.70% (stand-in runs)
 ==============================  ============================================
 

@@ -325,3 +325,49 @@ project check passed on the three databases: flat timing (func SS setup
 the ECO's exception list, both LEF frames and both top layouts. CI passed on
 commit 8480dd9 in 800 s.
 
+Release 1.3
+===========
+
+Release 1.3 adds the four-lane derivative of the round tile (run record
+``2026-12-24_four_lanes.rst``). The frozen, ECO and fixed layouts are those
+of release 1.2, and the clean build gave their final DEFs byte for byte, as
+it gave the derivative's tile and top those of the development build. The
+derivative's sign-off figures were recorded with ``signoff run --record`` on
+a development build of commit 542713a (commit 99e6273). ``make signoff`` was
+then run from a clean checkout of commit 99e6273, with THREADS=8 on a
+15-core machine, and ``make release`` ran beside it in the same checkout
+once the layouts stood; ``make handoff`` followed. The verdicts are given in
+the following table, and the excerpt is in ``2026-12-24_release_1.3.txt``.
+Power and IR of the two four-lane configurations come from the stand-in
+runs, whose own checks are pending (``signoff/pending``).
+
+=====================  =============  ==========  ==========  =========  ==========  =======
+Configuration          make signoff   --release   Setup (ps)  Hold (ps)  Power       IR drop
+=====================  =============  ==========  ==========  =========  ==========  =======
+``lsh_tile``           PASS (29)      PASS        +10.2       +7.4       33.50 mW    0.44%
+``lsh_merge``          PASS (28)      PASS        +10.3       +8.1       2.93 mW     0.20%
+``lsh_builder``        PASS (30)      PASS        +64.3       +10.4      139.13 mW   0.64%
+``lsh_tile_eco``       PASS (30)      PASS        +7.7        +8.1       33.55 mW    0.40%
+``lsh_builder_eco``    PASS (30)      PASS        +64.3       +10.4      139.31 mW   0.64%
+``lsh_tile_metal``     PASS (30)      PASS        +6.2        +7.1       33.57 mW    0.41%
+``lsh_builder_metal``  PASS (30)      PASS        +64.3       +10.4      139.41 mW   0.64%
+``lsh_tile_l4``        OPEN (28)      FAIL        +10.0       +7.6       36.90 mW *  0.54% *
+``lsh_builder_l4``     OPEN (26)      FAIL        +64.3       +10.4      153.76 mW * 0.70% *
+=====================  =============  ==========  ==========  =========  ==========  =======
+
+Figures marked * come from the stand-in runs of the same ``make signoff``.
+The two four-lane configurations are open on their pending items alone
+(``power``, ``ir``, and at the top ``levels`` and the power goal), and the
+release bars, which allow nothing open, fail them on the same items.
+
+``make signoff`` took 207 minutes and ``make release`` 166 beside it,
+and ``make handoff`` wrote 27 files for each of the four databases. Every
+project check passed on the four databases: flat timing (func SS setup
++9.8, +11.4, +8.1 and +15.4 ps, FF hold +8.6 ps in each), scan shift through
+all 23 chains, read latency, the four-state runs, the IR sums (0.915/1.075%,
+0.884/1.039%, 0.887/1.043% and, from the stand-in runs, 1.129/1.241%), the
+floorplan, scan, spare and SLVT checks of the frozen levels and the
+derivative tile, the ECO's exception list, the three LEF frames and the
+three top layouts, and the derivative's power breakdown. CI passed on commit
+99e6273 in 14 minutes, beside the end of the project checks.
+

@@ -15,35 +15,43 @@ with 20 SRAM macros, as a top with two hardened partition types.
 
 ![Placed top level](runs/lsh_builder_layout.png)
 
+![Four-lane tile](runs/lsh_tile_l4_layout.png)
+
 The specification is in `doc/` (reStructuredText): `spec.rst` (function,
 distance codes, schedule, floorplan, spare cells, clocking, power, budgets,
-late change), `interface.rst` (ports, protocols and registers),
+late change, distance cut, four-lane derivative), `interface.rst` (ports, protocols and registers),
 `design_review.rst` (the review table) and `integration.rst` (the
 integration notes of the hand-off).
 
 ## Status
 
-Release 1.2 is commit 8480dd9. It adds the distance cut: a
-tile now writes every entry whose distance code has exponent 11 or more
-(codes `8'hB0` to `8'hEF`) as an empty entry, so the graph network gets no
-very long edges (`doc/spec.rst`, section "Distance cut"). The changed tile
-of release 1.1 is treated as built, so the cut is a metal-only fix on it:
-138 spare cells of the strip beside the result banks take on the logic, 244
-nets are routed again on M1 to M4, and no cell and no wire or via from V4 up
-changes. The fix's sources are the second patch set `eco/metal/`, applied
-after the late change's to a copy in `build/metal/src`. Three databases are
-built and handed off: the frozen design, the late change (ECO) and the
-fixed tile (`build/metal`).
+Release 1.3 is commit 99e6273. It adds the four-lane derivative: a
+new mask set of the round tile with `LANES` = 4 and the function of the
+fixed tile of release 1.2 (the late change and the distance cut in its
+RTL), dropped into the same slot of the same top (`doc/spec.rst`, section
+"Four-lane derivative"). A 256-hit event now takes 768 cycles at the pins,
+against 1,024 with the released tile. The derivative's sources are the
+third patch set `eco/l4/`, applied after the late change's and the fix's to
+a copy in `build/l4/src`. The tile is laid out anew by the flow's stages in
+the frozen tile's frame, its pins copied from the frozen tile's final DEF,
+with a spare mix revised from the metal fix's change list. The merge is
+reused as built, and the top takes the derivative's views into its frozen
+layout, whose DEF stays byte-identical. Four databases are built and handed
+off: the frozen design, the late change (ECO), the fixed tile
+(`build/metal`) and the four-lane derivative (`build/l4`).
 
 `make signoff` from a clean checkout of the release commit rebuilt every
-level to GDS, the late change and the metal fix, wrote the spare inventory
-of the three tiles, and ran the whole sign-off of all seven configurations
-and every one of the project's checks on the three databases, in
-141 minutes with THREADS=8 on a 15-core machine (run times vary with the
-machine). `make release` ran beside it in the same checkout once the
-layouts stood (125 minutes), and `make handoff` followed, writing 27 files
-for each database. CI passed on the release commit in 800 s (excerpt in
-`runs/2026-12-24_release_1.2.txt`). The figures below come from that run.
+level to GDS, the late change, the metal fix and the four-lane derivative,
+wrote the spare inventory of the four tiles, and ran the whole sign-off of
+all nine configurations, the three stand-in power runs and every one of the
+project's checks on the four databases, in 207 minutes with THREADS=8 on a
+15-core machine (run times vary with the machine). `make release` ran
+beside it in the same checkout once the layouts stood (166 minutes), and
+`make handoff` followed, writing 27 files for each of the four databases
+(excerpt in `runs/2026-12-24_release_1.3.txt`). The figures below come from
+that run. CI (`.ci/run`, now with the four-lane configurations' lock,
+design and bench checks) passed on the release commit in 14 minutes, beside
+the end of the clean run's project checks.
 
 | Configuration | `make signoff` | `make release` |
 |---|---|---|
@@ -54,50 +62,71 @@ for each database. CI passed on the release commit in 800 s (excerpt in
 | `lsh_builder_eco` | SIGNOFF PASS | SIGNOFF PASS |
 | `lsh_tile_metal` | SIGNOFF PASS | SIGNOFF PASS |
 | `lsh_builder_metal` | SIGNOFF PASS | SIGNOFF PASS |
+| `lsh_tile_l4` | SIGNOFF OPEN: 28 passed, `power` and `ir` pending | SIGNOFF FAIL on the same two checks |
+| `lsh_builder_l4` | SIGNOFF OPEN: 26 passed, `power`, `ir`, `levels` and the power goal pending | SIGNOFF FAIL on the same items |
 
-No item is pending (there is no `signoff/pending`). Both changes lie inside
-the tile, so neither top freezes anything of its own, and each top's layout
-(its DEF) equals the frozen top's byte for byte (`make eco-top-layout-check`,
-`make metal-top-layout-check`). Releases 1.1 (commit 9ab9068)
-and 1.0.1 (commit e3cf014) stay as they were; their databases
-are the frozen and ECO databases of this release, rebuilt byte for byte.
+Four rows and one goal are pending (`signoff/pending`), and all of them
+have one cause in the locked limits. The derivative's limits take the power
+workload from the tile's and the top's limits, which name the run
+`test=workload,seed=1`, while every run of the derivative carries
+`+lanes=4` and is named `test=workload,seed=1,lanes=4`. No project file
+may set that key again, so the sign-off's `power` and `ir` checks of
+`lsh_tile_l4` and `lsh_builder_l4`, and the top's power goal, find no
+workload run, and the top's `levels` check is open because the tile's run
+is. This needs a change to the lock. Until then, three stand-in
+configurations (`signoff/lsh_tile_l4_power.toml`, `lsh_merge_l4_power.toml`
+and `lsh_builder_l4_power.toml`) run the sign-off's own power and IR checks
+with the run's real name, and give the derivative's power and IR figures
+below. Every other check of both configurations passes. Releases 1.2
+(commit 8480dd9), 1.1 (commit 9ab9068) and 1.0.1 (commit e3cf014) stay as
+they were; their databases are rebuilt byte for byte.
 
-The fix's record is `runs/2026-12-24_metal_fix.rst`: the spares by type
-and place, the nets cut, joined and rerouted, the layers touched, the
-sign-off's `frozen` figures, the timing of the changed paths before and
-after, the spare inventory after and a picture of the strip. The plan was
-reviewed before the work, together with the clock gates of release 1.1
-(`doc/design_review.rst`, findings 19 to 24).
+The derivative's record is `runs/2026-12-24_four_lanes.rst`: its size
+against the lane-count record, the first placement, the worst paths and the
+final figures. The plan was reviewed before it was kept
+(`doc/design_review.rst`, section "Four-lane derivative").
 
 Open items:
 
-- Ten mutants survive the sign-off's mutation runs (two in the tile, two in
-  the merge, six at the top), above every mutation limit, as in release
-  1.1. None changes what the ports show under the interface protocol, and
-  the sign-off's testbench sees only the ports and may not bind checks into
-  the design. `make bench` now binds protocol checks (`tb/*_check.sv`), and
-  applied by hand five of the mutants trip them: a read port's valid bit
-  reset to 1, a merge FIFO gate clocked on the falling edge, a sorted bank
-  written outside the sort, the output word's gate opened on more cycles,
-  and a configuration copy loaded before its value held. A sixth, the
-  tile's redundant 256th-hit test, fails the tile's unit testbench. Four
-  survive every bench: a capture request that never closes needs a status
-  capture before a ring reset, which the locked top-level testbench never
-  makes (its check is bound and ready); a window lane's busy bit without
-  its reset takes the reset value of the stage before; the merge's read
-  address reset value reaches no pin; and a term of the merge's event queue
-  is reached only by a third pending event, which the protocol excludes.
+- The derivative's power and IR checks, and the top's power goal, are
+  pending on the lock as above. The stand-in runs give 153.76 mW for the
+  top in the window (goal 179 mW) and IR drops of 0.54% in the tile and
+  0.70% at the top.
+- The derivative's 6,130 flops stand on the tile's four frozen scan ports,
+  so its chains hold 1,532 and 1,533 flops against the specification's
+  "about 1,500". The project's scan checks take a bound of 1,533 for the
+  derivative and 1,500 elsewhere.
+- Mutants: the derivative's mutation runs leave two survivors in the tile
+  and five at the top, each one of the release 1.2 survivors below. Ten
+  survive the release 1.2 runs (two in the tile, two in the merge, six at
+  the top), above every mutation limit. None changes what the ports show
+  under the interface protocol, and the sign-off's testbench sees only the
+  ports and may not bind checks into the design. `make bench` binds
+  protocol checks (`tb/*_check.sv`), and applied by hand five of the
+  mutants trip them: a read port's valid bit reset to 1, a merge FIFO gate
+  clocked on the falling edge, a sorted bank written outside the sort, the
+  output word's gate opened on more cycles, and a configuration copy
+  loaded before its value held. A sixth, the tile's redundant 256th-hit
+  test, fails the tile's unit testbench. Four survive every bench: a
+  capture request that never closes needs a status capture before a ring
+  reset, which the locked top-level testbench never makes (its check is
+  bound and ready); a window lane's busy bit without its reset takes the
+  reset value of the stage before; the merge's read address reset value
+  reaches no pin; and a term of the merge's event queue is reached only by
+  a third pending event, which the protocol excludes.
 - No scan flop sees the result banks' write data, so the cut's gates are
   covered by the functional runs and not by the scan test. No tester
   pattern for them is written, and in capture the read data registers
   behind the SRAMs can load an undefined macro word, which the test program
   must mask (review finding 24).
-- After the fix the strip has no free AO22 or NAND2 left. A later
-  metal-only fix that needs a multiplexer there must reach the grid's ten
-  AO22 cells, 40 to 130 um from the word registers.
+- In the fixed tile the strip has no free AO22 or NAND2 left. The
+  derivative's revised mix leaves 44 AO22 and 66 NAND2 free in its strip.
 - Macro timing and power rest on the SRAMs' typical-only views, derated by
   10%, and on the specification's fixed SRAM power, so those figures are
-  estimates.
+  estimates. At the derivative's rate the SRAMs are accessed a quarter more
+  often; if their power followed the accesses, the top would keep only
+  about 3.5 mW below the 179 mW goal (review, section "Four-lane
+  derivative").
 - The clock-figure tables give late arrivals with the 5% derate, and the
   sign-off's clock latency is the midpoint of early and late. Read as the
   same figure, the two timers differ only by their extractions, by up to
@@ -105,55 +134,62 @@ Open items:
   section "Timers").
 - `duplicates` still lists the read-data assertion blocks repeated in four
   RTL modules and the entry-gate pattern of the top's two FIFOs (the RTL is
-  frozen), and the new protocol checks share their header and reset
-  pattern.
+  frozen), the protocol checks' shared header and reset pattern, and the
+  four-lane rules for views, GDS and the top in `flow/l4.mk`, shaped like
+  those of the ECO and the fix.
 
 ## Targets and results
 
 Each target of the statement of work is listed with its measured result,
-for the frozen database, for the late change (ECO) and for the metal fix
-(Fixed), where they move it. Every figure comes from the clean
-`make signoff` run of release 1.2 (commit 8480dd9): the sign-off reports,
-the stage reports and the project's checks of that run. Power is that of
-the specification's window, the workload run's eight back-to-back events.
+for the frozen database, for the late change (ECO), for the metal fix
+(Fixed) and for the four-lane derivative (Four-lane), where they move it.
+Every figure comes from the clean `make signoff` run of release 1.3 (commit
+99e6273): the sign-off reports, the stage reports and the project's
+checks of that run, with the stand-in runs for the derivative's power and
+IR. Power is that of the specification's window, the workload run's eight
+back-to-back events (8,094 ns at 3 lanes, 6,255 ns at 4).
 
-| Target | Limit | Frozen | ECO | Fixed | Source |
-|---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 892.857 ps (1.12 GHz) | tile +10.2 ps, merge +10.3 ps, top +64.3 ps, flat +9.8 ps | tile +7.7 ps, top +64.3 ps, flat +11.4 ps | tile +6.2 ps, top +64.3 ps, flat +8.1 ps | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF | 8 ps uncertainty | tile +7.4 ps, merge +8.1 ps, top +10.4 ps, flat +8.6 ps | tile +8.1 ps, top +10.4 ps, flat +8.6 ps | tile +7.1 ps, top +10.4 ps, flat +8.6 ps | sign-off `slack`; `make flat-timing` |
-| clock gates | gating checks at SS in func, open in shift | 63 gates a tile (5 for the SRAMs), 28 in the merge, 17 in the top, timed by sign-off in both modes; scan shift passes through every chain | same | same | sign-off `slack`; `make scan-shift`; `checks/floorplan_targets.tcl` |
-| encoder paths into the result banks | met | +193.9 ps | +11.4 ps | unchanged | ECO stage report |
-| write data into the result banks | met | +426.8 ps setup SS, +31.0 ps hold FF | same | +26.0 ps, +50.4 ps | fix stage report (layout timer) |
-| ring clock and scan shift | 20 ns and 10 ns | met in every mode and corner | met | met | sign-off `slack` |
-| I/O budgets | 400 ps in, 450 ps out, 9 ns ring | constrained as stated | same | same | sign-off `sdc` |
-| outline | die area goals, 2.5:1 | top 78,936 um2 (at most 78,940), tile 14,086 (14,090), merge 6,020 (6,025); 444.3 x 177.7 um, aspect goal 2.5009 | unchanged, LEF and top DEF byte-identical | unchanged, LEF frame equal, top DEF byte-identical | sign-off `goals`, `frozen`; `make metal-frame-check` |
-| starting utilization | tile 53%, merge 50% | outlines held at their RTL-freeze size, which these gave | unchanged | unchanged | `flow/floorplan.tcl` |
-| channels between partitions | at most 12 um | 6.48 to 6.74 um | unchanged | unchanged | `checks/floorplan_targets.tcl` |
-| pins | frozen order north, ring and scan west | 181 stream pins in order on the north edge, ring and scan pins on the west edge | unchanged | unchanged | `checks/floorplan_targets.tcl`; sign-off `frozen` |
-| routing layers | partitions M1-M6, top M7, M8/M9 power | held | held | held; the fix's nets on M1 to M4 only, V4 and up unchanged | sign-off `routing`, `frozen` |
-| SLVT share | at most 25% | tile 4.8%, merge 6.4%, top 4.0% | tile 4.8% | tile 4.7% | stage reports of the final layouts |
-| static IR drop per rail | 1% per partition, 2% top, 3% in all | worse rail: tile 0.44%, merge 0.20%, top 0.64%, sum 1.08% | tile 0.40%, sum 1.04% | tile 0.41%, top 0.64%, sum 1.04% | sign-off `ir`; `checks/ir_sum.py` |
-| power in the window at TT | top at most 179 mW | top 139.13 mW (1.0.1: 210.54); tile 33.50, merge 2.93, top's own 2.18 | tile 33.55 mW, top 139.31 mW | tile 33.57 mW, top 139.41 mW | sign-off `power` |
-| result read latency | at most 6 cycles | 4 cycles | 4 cycles | 4 cycles | `tb/unit/lsh_read_latency_tb.sv` |
-| throughput | cycles per event - 3072/LANES at most 32 | 1,024 cycles at 3 lanes, overhead 0 | same | same | testbench `workload` run |
-| scan chains | about 1,500 flops each | 23 chains, 441 to 1,427 flops | same | same | `make scan-shift` |
-| size | about 125,000 cells, 20 SRAMs | 119,265 function cells at synthesis (tile 24,449, merge 15,027, top 6,442), 20 SRAMs | tile 24,654 | tile 24,752 at synthesis of the fixed RTL; the layout adds no cell | sign-off `size` |
-| spare cells | 1 to 2% of the tile | 416 per tile, 286 in the strip beside the result banks | 18 used by the ECO (all in the strip), 398 free: 268 in the strip, 130 over the logic | 138 more used (all in the strip), 260 free: 130 in the strip, 130 over the logic | `checks/floorplan_targets.tcl`; `make spare-inventory` |
+| Target | Limit | Frozen | ECO | Fixed | Four-lane | Source |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS with OCV | 892.857 ps (1.12 GHz) | tile +10.2 ps, merge +10.3 ps, top +64.3 ps, flat +9.8 ps | tile +7.7 ps, top +64.3 ps, flat +11.4 ps | tile +6.2 ps, top +64.3 ps, flat +8.1 ps | tile +10.0 ps, top +64.3 ps, flat +15.4 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF | 8 ps uncertainty | tile +7.4 ps, merge +8.1 ps, top +10.4 ps, flat +8.6 ps | tile +8.1 ps, top +10.4 ps, flat +8.6 ps | tile +7.1 ps, top +10.4 ps, flat +8.6 ps | tile +7.6 ps, top +10.4 ps, flat +8.6 ps | sign-off `slack`; `make flat-timing` |
+| clock gates | gating checks at SS in func, open in shift | 63 gates a tile (5 for the SRAMs), 28 in the merge, 17 in the top, timed by sign-off in both modes; scan shift passes through every chain | same | same | 65 gates a tile (5 for the SRAMs), merge and top unchanged; scan shift passes through every chain | sign-off `slack`; `make scan-shift`; `checks/floorplan_targets.tcl` |
+| encoder paths into the result banks | met | +193.9 ps | +11.4 ps | unchanged | synthesized with the tile, within its sign-off slack | ECO stage report |
+| write data into the result banks | met | +426.8 ps setup SS, +31.0 ps hold FF | same | +26.0 ps, +50.4 ps | within the tile's sign-off slack | fix stage report (layout timer) |
+| ring clock and scan shift | 20 ns and 10 ns | met in every mode and corner | met | met | met | sign-off `slack` |
+| I/O budgets | 400 ps in, 450 ps out, 9 ns ring | constrained as stated | same | same | same | sign-off `sdc` |
+| outline | die area goals, 2.5:1 | top 78,936 um2 (at most 78,940), tile 14,086 (14,090), merge 6,020 (6,025); 444.3 x 177.7 um, aspect goal 2.5009 | unchanged, LEF and top DEF byte-identical | unchanged, LEF frame equal, top DEF byte-identical | unchanged; tile LEF frame equal, top DEF byte-identical | sign-off `goals`, `frozen`; `make metal-frame-check` |
+| starting utilization | tile 53%, merge 50% | outlines held at their RTL-freeze size, which these gave | unchanged | unchanged | frozen outline; 61.5% after routing | `flow/floorplan.tcl` |
+| channels between partitions | at most 12 um | 6.48 to 6.74 um | unchanged | unchanged | unchanged | `checks/floorplan_targets.tcl` |
+| pins | frozen order north, ring and scan west | 181 stream pins in order on the north edge, ring and scan pins on the west edge | unchanged | unchanged | tile pins copied from the frozen tile's layout; unchanged | `checks/floorplan_targets.tcl`; sign-off `frozen` |
+| routing layers | partitions M1-M6, top M7, M8/M9 power | held | held | held; the fix's nets on M1 to M4 only, V4 and up unchanged | held | sign-off `routing`, `frozen` |
+| SLVT share | at most 25% | tile 4.8%, merge 6.4%, top 4.0% | tile 4.8% | tile 4.7% | tile 6.6% | stage reports of the final layouts |
+| static IR drop per rail | 1% per partition, 2% top, 3% in all | worse rail: tile 0.44%, merge 0.20%, top 0.64%, sum 1.08% | tile 0.40%, sum 1.04% | tile 0.41%, top 0.64%, sum 1.04% | tile 0.54%, top 0.70%, sum 1.24% (stand-in runs) | sign-off `ir`; `checks/ir_sum.py` |
+| power in the window at TT | top at most 179 mW | top 139.13 mW (1.0.1: 210.54); tile 33.50, merge 2.93, top's own 2.18 | tile 33.55 mW, top 139.31 mW | tile 33.57 mW, top 139.41 mW | top 153.76 mW; tile 36.90, merge 3.69, top's own 2.47 (stand-in runs) | sign-off `power` |
+| result read latency | at most 6 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles | `tb/unit/lsh_read_latency_tb.sv` |
+| throughput | cycles per event - 3072/LANES at most 32 | 1,024 cycles at 3 lanes, overhead 0 | same | same | 768 cycles at 4 lanes, overhead 0 (goal at most 800) | testbench `workload` run |
+| scan chains | about 1,500 flops each | 23 chains, 441 to 1,427 flops | same | same | 23 chains, 441 to 1,533 flops | `make scan-shift` |
+| size | about 125,000 cells, 20 SRAMs | 119,265 function cells at synthesis (tile 24,449, merge 15,027, top 6,442), 20 SRAMs | tile 24,654 | tile 24,752 at synthesis of the fixed RTL; the layout adds no cell | 129,761 function cells at synthesis (tile 27,073) | sign-off `size` |
+| spare cells | 1 to 2% of the tile | 416 per tile, 286 in the strip beside the result banks | 18 used by the ECO (all in the strip), 398 free: 268 in the strip, 130 over the logic | 138 more used (all in the strip), 260 free: 130 in the strip, 130 over the logic | 480 per tile in groups of 15, 330 in the strip, all free | `checks/floorplan_targets.tcl`; `make spare-inventory` |
 
 The power in the window is given by group in the following table, summed
 over the four tiles, the merge and the top by `checks/power_breakdown.py`
-(records `runs/2026-12-23_power_1.0.1.csv` and `runs/2026-12-24_power_1.1.csv`).
+(records `runs/2026-12-23_power_1.0.1.csv`, `runs/2026-12-24_power_1.1.csv`
+and, from the stand-in runs, `runs/2026-12-24_power_l4.csv`). The
+derivative's shorter window raises each tile from 33.57 to 36.90 mW, of
+which 1.22 mW is the SRAMs' clock pins, 1.00 mW combinational logic,
+0.81 mW flops and 0.28 mW clock tree.
 
-| Group | 1.0.1 (mW) | 1.1 (mW) |
-|---|---|---|
-| SRAM clock pins | 60.57 | 16.56 |
-| SRAMs' fixed estimate | 74.00 | 74.00 |
-| flops | 43.11 | 19.04 |
-| clock gates | 0.00 | 0.34 |
-| clock tree | 14.62 | 9.04 |
-| combinational | 15.52 | 17.46 |
-| leakage | 2.72 | 2.71 |
-| total | 210.54 | 139.13 |
+| Group | 1.0.1 (mW) | 1.1 (mW) | 1.3 four-lane (mW) |
+|---|---|---|---|
+| SRAM clock pins | 60.57 | 16.56 | 21.42 |
+| SRAMs' fixed estimate | 74.00 | 74.00 | 74.00 |
+| flops | 43.11 | 19.04 | 22.80 |
+| clock gates | 0.00 | 0.34 | 0.40 |
+| clock tree | 14.62 | 9.04 | 10.32 |
+| combinational | 15.52 | 17.46 | 22.07 |
+| leakage | 2.72 | 2.71 | 2.75 |
+| total | 210.54 | 139.13 | 153.76 |
 
 The ECO added 677 cells to each tile (558 encoder gates, 116 input buffers
 and 3 repair buffers), used 18 spares, removed the old encoder's 310 cells,
@@ -168,7 +204,7 @@ moved or resized no cell (`runs/2026-12-24_metal_fix.rst`). It adds
 The test command is `make ci`, which `.ci/run` calls. It runs the model test,
 then, four side by side, the sign-off command's lock, design, bench,
 coverage and mutant checks on each level and its lock, design and bench
-checks on the two ECO and the two fixed configurations, beside the tile
+checks on the two ECO, the two fixed and the two four-lane configurations, beside the tile
 through placement with the integration gate, equivalence of the placed tile
 against the RTL, the early sign-off of every level, and the project's own
 floorplan, scan, SLVT, ECO and fix checks with their tests on faulty inputs.
@@ -184,10 +220,12 @@ floorplan, scan, SLVT, ECO and fix checks with their tests on faulty inputs.
 | `make eco` | the ECO on the routed tile and the top with the changed tile, to GDS and views |
 | `make metal-src`, `metal-model-test`, `metal-bench`, `metal-unit` | the metal fix's doubly patched sources in `build/metal/src`, its model test and testbench runs |
 | `make metal` | the metal-only fix on the changed tile and the top with the fixed tile, to GDS and views |
-| `make signoff` | every level to GDS, the ECO, the fix, the spare inventory, all seven sign-off runs, the project's checks on the three databases |
-| `make spare-inventory` | spare cells used and free by cell type and place, in the frozen, the changed and the fixed tile |
+| `make l4-src`, `l4-model-test`, `l4-bench`, `l4-unit` | the four-lane derivative's sources in `build/l4/src`, its model test and testbench runs (`+lanes=4`) |
+| `make l4` | the four-lane tile in the frozen frame and the top with its views, to GDS, views and pictures |
+| `make signoff` | every level to GDS, the ECO, the fix, the derivative, the spare inventory, all nine sign-off runs and the three stand-in power runs, the project's checks on the four databases |
+| `make spare-inventory` | spare cells used and free by cell type and place, in the frozen, the changed, the fixed and the four-lane tile |
 | `make release` | every configuration against the sign-off's release bars, after `make signoff` |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC per mode of each level and database in `build/handoff/{frozen,eco,metal}/` |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC per mode of each level and database in `build/handoff/{frozen,eco,metal,l4}/` |
 | `make worst-paths`, `clock-figures` | worst paths and clock figures of each level and flat |
 | `make ci` | the checks of continuous integration |
 
@@ -207,8 +245,8 @@ simulation and equivalence tools and their versions are listed in
 | `model/` | reference model and the generator of the test cases |
 | `tests/` | test cases (`cases/`) and the inputs of the project's own checks |
 | `constraints/` | SDC per level, for the func and shift modes |
-| `flow/` | layout stages, the spare cells, the ECO and metal fix stages and hand-off views (OpenROAD commands), and their make rules |
-| `eco/` | the late change's patches, the metal fix's patches (`eco/metal/`) and the rules of their source copies |
+| `flow/` | layout stages, the spare cells, the ECO and metal fix stages, the four-lane tile's rules and hand-off views (OpenROAD commands), and their make rules |
+| `eco/` | the late change's patches, the metal fix's patches (`eco/metal/`), the four-lane derivative's patch (`eco/l4/`) and the rules of their source copies |
 | `checks/` | the project's own floorplan, scan, SLVT, timing, clock and IR checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, design review and integration notes |
