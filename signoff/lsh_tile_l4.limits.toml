@@ -1,14 +1,55 @@
 # Round tile of the four-lane derivative: limits of the specification
-
-include = "signoff/lsh_tile.limits.toml"
-
+#
 # The derivative runs the search at 4 lanes, for one 256-hit event every
 # 800 cycles at most (3072/4 search cycles and 32 of overhead), with the
 # function of the current tile. It drops into the same slot of the same top:
 # outline, ports, pins and pin order stay those of the frozen tile. Its
 # cells, wires and clock tree are its own.
+#
+# These are the round tile's limits, given here in full rather than
+# included, because every run of the derivative's testbench carries
+# +lanes=4, so its workload run has a name of its own.
+
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Power and IR drop are judged on traffic at the full event rate: the
+# workload run's back-to-back events, from the first hit offered to the
+# last adjacency word taken.
+[power]
+workload = "test=workload,seed=1,lanes=4"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeram7_256x34 = 2.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.89286
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
 [frozen]
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# Outline of the frozen tile: 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14090
 
 [[goal]]
 figure = "bench_cycles_per_event"
