@@ -629,6 +629,36 @@ run_group macros {
         set side [expr {$pin_x > $core_x ? "east" : "west"}]
         report "result banks" [expr {$ok && $results_found == 2}] "$results_found banks, pin group $side" \
             "north end of the column by the pins"
+
+        # The result and arrival banks form the column by the pin group and
+        # the sorted banks the other, each against its core edge. A macro
+        # within its halo of the edge leaves no row beside it, so that
+        # counts as against it. The pin edges are left to the check above.
+        set opposite   [expr {$side eq "east" ? "west" : "east"}]
+        set edge_reach [expr {round($halo_um * $dbu)}]
+        lassign $core cx0 cy0 cx1 cy1
+        set wrong {}
+        set counts {east 0 west 0}
+        foreach inst $macros {
+            set name [$inst getName]
+            switch -glob $name {
+                *result* - *arrival* { set column $side }
+                *sorted*             { set column $opposite }
+                default              { lappend wrong "$name unknown"; continue }
+            }
+            lassign [box [$inst getBBox]] x0 y0 x1 y1
+            set found [expr {($x0 + $x1) / 2.0 > $core_x ? "east" : "west"}]
+            set gap   [expr {$column eq "west" ? $x0 - $cx0 : $cx1 - $x1}]
+            if {$found ne $column} {
+                lappend wrong "$name $found"
+            } elseif {$gap > $edge_reach} {
+                lappend wrong [format "%s %.2f um in" $name [um $gap]]
+            }
+            dict incr counts $found
+        }
+        report "macro columns" [expr {[llength $wrong] == 0}] \
+            [expr {[llength $wrong] ? "off: [lindex $wrong 0]" : "[dict get $counts east] east, [dict get $counts west] west, on their edges"}] \
+            "result, arrival $side, sorted $opposite, against the edge"
     } elseif {$design eq "lsh_merge"} {
         report "macro count" [expr {[llength $macros] == 0}] "[llength $macros] macros" "none"
     } else {
@@ -653,6 +683,23 @@ run_group macros {
         }
         report "tile pin groups" [expr {[llength $wrong] == 0}] \
             [expr {[llength $wrong] ? "away: [lindex $wrong 0]" : "all face u_merge"}] "toward u_merge"
+
+        # Only u_tile2 and u_tile3 are mirrored, about the vertical axis.
+        # Any other turn takes a partition's north pins off the strip or
+        # swaps the merge's west and east read data.
+        set expected {u_tile0 R0 u_tile1 R0 u_merge R0 u_tile2 MY u_tile3 MY}
+        set wrong {}
+        dict for {name orient} $expected {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend wrong "$name missing"
+            } elseif {[$inst getOrient] ne $orient} {
+                lappend wrong "$name [$inst getOrient]"
+            }
+        }
+        report "partition orientation" [expr {[llength $wrong] == 0}] \
+            [expr {[llength $wrong] ? "off: [lindex $wrong 0]" : "u_tile2, u_tile3 MY, others R0"}] \
+            "u_tile2, u_tile3 mirrored (MY), others R0"
     }
 }
 

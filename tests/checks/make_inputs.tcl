@@ -206,6 +206,21 @@ write_input tile_turned
 $sorted setOrient MY
 $sorted setLocation 1080 105840
 
+# The arrival bank in the sorted banks' column, mirrored so that its pins
+# still face the logic. The database refuses to turn a locked macro, so its
+# status is lifted for the move and put back.
+set arrival [macro {u_arrival.u_bank.u_macro}]
+set status  [$arrival getPlacementStatus]
+$arrival setPlacementStatus PLACED
+$arrival setOrient MY
+$arrival setLocation 1080 21840
+$arrival setPlacementStatus $status
+write_input tile_arrival_west
+$arrival setPlacementStatus PLACED
+$arrival setOrient R0
+$arrival setLocation 83214 21840
+$arrival setPlacementStatus $status
+
 set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] plain_flop]
 [$plain findITerm CLK] connect [$block findNet clk]
 $plain setLocation 50000 10800

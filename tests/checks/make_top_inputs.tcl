@@ -153,3 +153,17 @@ proc write_input {name} {
 write_input top_good
 place_pin -pin_name {hit_data[3]} -layer M5 -location {210.0 178.0} -pin_size {0.024 0.2}
 write_input top_order
+
+# ----------------------------------------------------------------------------
+# A tile turned upside down
+# ----------------------------------------------------------------------------
+# Its pins then face south, while along x it still faces the merge.
+place_pin -pin_name {hit_data[3]} -layer M5 -location {196.9 178.0} -pin_size {0.024 0.2}
+set tile0  [$block findInst u_tile0]
+set status [$tile0 getPlacementStatus]
+lassign [$tile0 getLocation] x y
+$tile0 setPlacementStatus PLACED
+$tile0 setOrient MX
+$tile0 setLocation $x $y
+$tile0 setPlacementStatus $status
+write_input top_flipped

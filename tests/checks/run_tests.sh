@@ -46,6 +46,7 @@ case_run wide         floorplan_targets outline           DEF=$inputs/tile_wide.
 case_run halo         floorplan_targets halos             DEF=$inputs/tile_halo.def
 case_run pin_west     floorplan_targets "pins north"      DEF=$inputs/tile_pin_west.def
 case_run turned       floorplan_targets "macro pin edges" DEF=$inputs/tile_turned.def
+case_run arrival_west floorplan_targets "macro columns"   DEF=$inputs/tile_arrival_west.def
 case_run unscanned    floorplan_targets "scan flops"      DEF=$inputs/tile_unscanned.def
 case_run pin_m7       floorplan_targets "pin layers"      DEF=$inputs/tile_pin_m7.def
 case_run router_m7    floorplan_targets "router layers"   DEF=$inputs/tile_good.def FLOW_DIR=$inputs/router_m7
@@ -78,6 +79,7 @@ case_run gate_idle    floorplan_targets "register clock gates" ODB=$logs/tile_ga
 # Top level, with small partition abstracts
 case_run top_good     floorplan_targets pass               DESIGN=lsh_builder BLOCK_DIR=$inputs/blocks DEF=$inputs/top_good.def
 case_run top_order    floorplan_targets "frozen pin order" DESIGN=lsh_builder BLOCK_DIR=$inputs/blocks DEF=$inputs/top_order.def
+case_run top_flipped  floorplan_targets "partition orientation" DESIGN=lsh_builder BLOCK_DIR=$inputs/blocks DEF=$inputs/top_flipped.def
 
 # SLVT share
 case_run slvt_good    slvt_share        pass              NETLIST=$inputs/slvt_good.v
