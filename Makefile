@@ -157,6 +157,7 @@ check-tests: $(BUILD)/lsh_tile/3_place.odb
 	tests/eco/run_tests.sh
 	tests/metal/run_tests.sh
 	tests/power_breakdown/run_tests.sh
+	$(MAKE) l4-schedule schedule-tests
 
 # The databases are read, so that dont_touch is checked too.
 checks: $(foreach l,$(LEVELS),$(BUILD)/$(l)/3_place.odb)
@@ -169,7 +170,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ECO_CONFIGS   := lsh_tile_eco lsh_builder_eco
 METAL_CONFIGS := lsh_tile_metal lsh_builder_metal
-L4_CONFIGS    := lsh_tile_l4 lsh_builder_l4
+L4_CONFIGS    := lsh_tile_l4 lsh_merge_l4 lsh_builder_l4
 ECO_CI_CHECKS ?= lock,design,bench
 
 # Each configuration's run is a target of its own, so that CI can run them
@@ -234,18 +235,10 @@ signoff:
 	$(MAKE) metal-project-checks
 	$(MAKE) l4-project-checks
 
-# The four-lane configurations' power and IR checks find no workload run
-# under their locked limits, so the stand-in configurations run those two
-# checks alone (signoff/pending).
-L4_STANDINS := lsh_tile_l4_power lsh_merge_l4_power lsh_builder_l4_power
-
 signoff-runs:
 	status=0; \
 	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml || status=1; \
-	done; \
-	for config in $(L4_STANDINS); do \
-	    $(SIGNOFF) run signoff/$$config.toml --only power,ir --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	exit $$status
 
@@ -299,13 +292,16 @@ $(eval $(call database_checks,eco,$(ECO_DIR),$(ECO_SRC),lsh_tile_eco,lsh_builder
     eco-except-check eco-frame-check eco-top-layout-check))
 $(eval $(call database_checks,metal,$(METAL_DIR),$(METAL_SRC),lsh_tile_metal,lsh_builder_metal,\
     metal-frame-check metal-top-layout-check))
-$(eval $(call database_checks,l4,$(L4_DIR),$(L4_SRC),lsh_tile_l4_power,lsh_builder_l4_power,\
-    l4-frame-check l4-floorplan-check l4-top-layout-check l4-power-breakdown))
+$(eval $(call database_checks,l4,$(L4_DIR),$(L4_SRC),lsh_tile_l4,lsh_builder_l4,\
+    l4-frame-check l4-floorplan-check l4-top-layout-check l4-power-breakdown l4-schedule))
 
 # Release: every configuration against the release bars, after make signoff.
+# A top's run reads its partitions' sign-off reports.
+RELEASE_CONFIGS ?= $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS)
+
 release:
 	status=0; \
-	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS); do \
+	for config in $(RELEASE_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml --release --out $(BUILD)/release/$$config || status=1; \
 	done; \
 	exit $$status

@@ -139,14 +139,14 @@ $(L4_TILE)/reports/spare_inventory.rpt: $(L4_TILE)/6_final.odb flow/spare_invent
 # ----------------------------------------------------------------------------
 # Power by level, group and unit
 # ----------------------------------------------------------------------------
-# From the stand-in power runs of the derivative's tile, merge and top,
-# through a folder of links under the level names.
+# From the sign-off runs of the derivative's tile, merge and top, through a
+# folder of links under the level names.
 L4_POWER_REPORTS := $(L4_DIR)/power_reports
 
 .PHONY: l4-power-breakdown
 l4-power-breakdown:
 	mkdir -p $(L4_POWER_REPORTS)
-	ln -sfn $(abspath $(BUILD)/signoff/lsh_tile_l4_power) $(L4_POWER_REPORTS)/lsh_tile
-	ln -sfn $(abspath $(BUILD)/signoff/lsh_merge_l4_power) $(L4_POWER_REPORTS)/lsh_merge
-	ln -sfn $(abspath $(BUILD)/signoff/lsh_builder_l4_power) $(L4_POWER_REPORTS)/lsh_builder
+	ln -sfn $(abspath $(BUILD)/signoff/lsh_tile_l4) $(L4_POWER_REPORTS)/lsh_tile
+	ln -sfn $(abspath $(BUILD)/signoff/lsh_merge_l4) $(L4_POWER_REPORTS)/lsh_merge
+	ln -sfn $(abspath $(BUILD)/signoff/lsh_builder_l4) $(L4_POWER_REPORTS)/lsh_builder
 	$(PYTHON) checks/power_breakdown.py --reports $(L4_POWER_REPORTS) --out $(L4_DIR)/power_breakdown.csv

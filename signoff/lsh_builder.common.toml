@@ -50,7 +50,7 @@ reason = "the hold register is written before the acknowledge toggles, and the r
 # Hardened partitions and macros
 # ----------------------------------------------------------------------------
 # The configuration that includes this file names the tile's folder and
-# the sign-off run that the tile passed.
+# the sign-off runs that the tile and the merge passed.
 [[macro]]
 name = "lsh_tile"
 lef  = "$tile_dir/lsh_tile.lef"
@@ -63,6 +63,7 @@ name = "lsh_merge"
 lef  = "build/lsh_merge/lsh_merge.lef"
 gds  = "build/lsh_merge/6_final.gds"
 lib  = { slow = "build/lsh_merge/lsh_merge_SS.lib", typical = "build/lsh_merge/lsh_merge_TT.lib", fast = "build/lsh_merge/lsh_merge_FF.lib" }
+report = "$merge_report"
 
 [[macro]]
 name  = "fakeram_256x64"

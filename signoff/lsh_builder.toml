@@ -6,8 +6,9 @@ include = ["signoff/lsh_builder.limits.toml", "signoff/lsh_builder.power.toml", 
 design  = "designs/lsh_builder.json"
 
 [vars]
-tile_dir    = "build/lsh_tile"
-tile_report = "build/signoff/lsh_tile/report.json"
+tile_dir     = "build/lsh_tile"
+tile_report  = "build/signoff/lsh_tile/report.json"
+merge_report = "build/signoff/lsh_merge/report.json"
 
 [files]
 synth = "build/lsh_builder/1_synth.v"

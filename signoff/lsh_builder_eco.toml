@@ -8,8 +8,9 @@ include = ["signoff/lsh_builder_eco.limits.toml", "signoff/lsh_builder.power.tom
 design  = "build/eco/src/designs/lsh_builder.json"
 
 [vars]
-tile_dir    = "build/eco/lsh_tile"
-tile_report = "build/signoff/lsh_tile_eco/report.json"
+tile_dir     = "build/eco/lsh_tile"
+tile_report  = "build/signoff/lsh_tile_eco/report.json"
+merge_report = "build/signoff/lsh_merge/report.json"
 
 [files]
 synth = "build/lsh_builder/1_synth.v"

@@ -8,8 +8,9 @@ include = ["signoff/lsh_builder_l4.limits.toml", "signoff/lsh_builder.power.toml
 design  = "build/l4/src/designs/lsh_builder.json"
 
 [vars]
-tile_dir    = "build/l4/lsh_tile"
-tile_report = "build/signoff/lsh_tile_l4/report.json"
+tile_dir     = "build/l4/lsh_tile"
+tile_report  = "build/signoff/lsh_tile_l4/report.json"
+merge_report = "build/signoff/lsh_merge_l4/report.json"
 
 [files]
 synth = "build/lsh_builder/1_synth.v"

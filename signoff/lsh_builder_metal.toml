@@ -9,8 +9,9 @@ include = ["signoff/lsh_builder_metal.limits.toml", "signoff/lsh_builder.power.t
 design  = "build/metal/src/designs/lsh_builder.json"
 
 [vars]
-tile_dir    = "build/metal/lsh_tile"
-tile_report = "build/signoff/lsh_tile_metal/report.json"
+tile_dir     = "build/metal/lsh_tile"
+tile_report  = "build/signoff/lsh_tile_metal/report.json"
+merge_report = "build/signoff/lsh_merge/report.json"
 
 [files]
 synth = "build/lsh_builder/1_synth.v"
