@@ -467,15 +467,16 @@ made outside the repository. The findings are given in the following table.
        two reports fails ("sum VDD not measured"). The plan said only that
        both configurations hold the limits of their frozen levels.
      - medium
-     - Section "Four-lane derivative" now says that both checks stay open
-       until the locked limits name the four-lane run, and that the stand-in
-       configurations ``lsh_tile_l4_power``, ``lsh_merge_l4_power`` and
-       ``lsh_builder_l4_power`` measure them under the same limits. The IR
-       sum of ``make l4-ir-sum`` now reads the stand-in reports. Open: the
-       locked limits must name ``test=workload,seed=1,lanes=4``.
-     - The stand-in runs (tile 36.90 mW and 0.54%, top 153.76 mW and
-       0.70%). ``make l4-ir-sum`` on their reports: 1.129% (VDD) and 1.241%
-       (VSS) against 3%, 0 failed.
+     - Closed in release 1.3.1. The locked limits of ``lsh_tile_l4`` and
+       ``lsh_builder_l4`` now give the power workload
+       ``test=workload,seed=1,lanes=4``, and the configurations that measured
+       power and IR outside the sign-off in release 1.3 were removed with
+       their make rules. ``make l4-ir-sum`` and ``make l4-power-breakdown``
+       read the sign-off reports of the three four-lane configurations.
+     - The ``power`` and ``ir`` checks of ``lsh_tile_l4`` and
+       ``lsh_builder_l4`` and the top's goal of 179 mW in the clean
+       ``make signoff`` of release 1.3.1, with ``make l4-ir-sum`` on their
+       reports.
    * - 26
      - Merge power at the frozen rate. The top's stand-in run counted the
        merge with the 2.934 mW of the merge's own sign-off run, whose window
@@ -486,13 +487,15 @@ made outside the repository. The findings are given in the following table.
        ``lsh_builder_l4`` takes its partitions from the same entries, so its
        power check would count the merge the same way once it runs.
      - low
-     - The merge's stand-in ``lsh_merge_l4_power`` runs on the four-lane
-       workload (3.687 mW), and the top's stand-in takes that figure, which
-       gives 153.76 mW. Section "Four-lane derivative" says that the top takes
-       every partition's power from a run on the four-lane workload. Open:
-       ``lsh_builder_l4`` must take the merge's power from a four-lane run
-       when the lock changes.
-     - The stand-in runs ``lsh_merge_l4_power`` and ``lsh_builder_l4_power``.
+     - Closed in release 1.3.1. The new configuration ``lsh_merge_l4``
+       signs the merge off again on the four-lane workload, under the
+       merge's locked limits with that workload, and ``lsh_builder_l4`` takes
+       the merge's power and levels from its report (``merge_report``), as it
+       takes the tile's from ``lsh_tile_l4``. The released tops name the
+       merge's own run in the same way.
+     - The whole sign-off runs ``lsh_merge_l4`` (3.687 mW) and
+       ``lsh_builder_l4`` (its ``power`` and ``levels`` checks) of the clean
+       ``make signoff`` of release 1.3.1.
    * - 27
      - IR estimate from the tile's total power. The plan expected the
        tile's drop near 0.45%, the fixed tile's 0.41% scaled with the tile's
@@ -504,7 +507,7 @@ made outside the repository. The findings are given in the following table.
      - low
      - Section "Four-lane derivative" gives the measured drops and says that
        the drop cannot be scaled from the tile's total.
-     - The ``ir`` check of ``lsh_tile_l4_power`` (at most 1%) and
+     - The ``ir`` check of ``lsh_tile_l4`` (at most 1%) and
        ``make l4-ir-sum``.
    * - 28
      - Chain bound of the scan checks. 6,130 scan flops on the four frozen
@@ -536,8 +539,13 @@ made outside the repository. The findings are given in the following table.
      - low
      - Section "Four-lane derivative" gives the sort's cycles (46 to 306) and
        leaves the hold to rule 3.
-     - None yet. The review's run of 256-, 1- and 256-hit events measured
-       the cycles.
+     - ``make l4-schedule``: the testbench ``tb/unit/lsh_schedule_tb.sv``
+       runs the top in the four-lane copy with events of 256, 256, 256, 256,
+       1 and 256 hits and checks tile 0's cycles against the schedule table
+       and, after the 1-hit event, the sort's start at 46, its last arrival
+       read at 302, its end at 306, the merge read to 306, the bank free at
+       310 and the search at 312. ``make schedule-tests`` shows it failing
+       on a sort started one cycle late (``tests/schedule``).
    * - 30
      - Column of the arrival bank. Section "Floorplan", subsection "Tile",
        puts the arrival bank in the column of the sorted banks. The
@@ -551,8 +559,13 @@ made outside the repository. The findings are given in the following table.
      - Subsection "Tile" now says that the east column holds the result
        banks at its north end and the arrival bank under them, and the west
        column the two sorted banks.
-     - None yet. The floorplan check tests the result banks' place and every
-       macro's pin edge, not the arrival bank's column.
+     - The floorplan check's item "macro columns" places the result and
+       arrival banks in the column by the pin group and the sorted banks in
+       the other, each against its core edge, on every tile database. The
+       test case ``arrival_west`` of ``tests/checks`` shows it failing on the
+       arrival bank moved to the west column. The top's item "partition
+       orientation" (``u_tile2`` and ``u_tile3`` mirrored, the others not)
+       fails on case ``top_flipped``.
    * - 31
      - Run record figure. The run record of the derivative says that the
        top's 153.01 mW is "13.6 mW below the 155.0 mW estimate". It is
@@ -562,7 +575,7 @@ made outside the repository. The findings are given in the following table.
      - low
      - The record now gives the top's figure of 153.76 mW, 1.2 mW below the
        estimate and 14.4 mW above the fixed top.
-     - None yet (a document).
+     - None. A figure of a run record needs no test.
 
 The following cases held. In eight back-to-back 256-hit events tile 0
 follows the plan's schedule table to the cycle. Counted from the window's

@@ -19,10 +19,13 @@ fixed tile's function, in the same slot, with the merge as built. Ports, protoco
 and registers are those of the Chital-LSH Interface Specification, and budgets
 and floorplan are derived in the Chital-LSH Specification.
 
-These notes are those of release 1.3, at the release commit named in the
-README. Release 1.3 adds the four-lane derivative (Chital-LSH Specification,
-section "Four-lane derivative") and hands it off as the four-lane database
-(section "Four-lane derivative"). Its frozen, ECO and fixed databases are
+These notes are those of release 1.3.1, at the release commit named in the
+README. Release 1.3.1 signs the four-lane derivative off under its corrected
+limits, with the merge judged again on the four-lane workload, and changes
+no layout of release 1.3. Release 1.3 added the four-lane derivative
+(Chital-LSH Specification, section "Four-lane derivative") and hands it off
+as the four-lane database (section "Four-lane derivative"). Its frozen, ECO
+and fixed databases are
 those of release 1.2 (commit 8480dd9) rebuilt unchanged, and the figures
 given below for them hold as they stand. Release 1.2 added the distance cut
 (Chital-LSH Specification, section "Distance cut") as the fixed database
@@ -991,15 +994,14 @@ top setup at SS, hold at FF     +64.3 ps, +10.4 ps (sign-off)
 flat setup at SS, hold at FF    +15.4 ps, +8.6 ps (``make l4-flat-timing``)
 tile registers' mean arrival    348.1 ps at SS (frozen tile 352.3 ps)
 power in the window             153.76 mW: tiles 36.90 mW each, merge
-                                3.69 mW, top's own 2.47 mW (stand-in runs)
-worse IR drop                   tile 0.54%, top 0.70% (stand-in runs)
+                                3.69 mW, top's own 2.47 mW (sign-off)
+worse IR drop                   tile 0.54%, top 0.70% (sign-off)
 ==============================  ============================================
 
-The sign-off's own power and IR checks of the derivative find no workload
-run under the locked limits, so its power and IR figures come from the
-stand-in configurations ``signoff/lsh_tile_l4_power.toml``,
-``signoff/lsh_merge_l4_power.toml`` and ``signoff/lsh_builder_l4_power.toml``
-(``signoff/pending``).
+The power and IR figures come from the sign-off runs of ``lsh_tile_l4``,
+``lsh_merge_l4`` and ``lsh_builder_l4`` on the four-lane workload. The top
+counts each partition with the power of its own four-lane run, the merge's
+included, whose window is shorter than in the merge's own sign-off run.
 
 Timers
 ======
@@ -1120,23 +1122,16 @@ level" are midpoints.
 Open items
 ==========
 
-The layouts of release 1.3 give SIGNOFF PASS at the seven sign-off
-configurations of the frozen, ECO and fixed databases, and pass the release
-bars of all seven. The two four-lane configurations pass every check but
-their power and IR checks and the top's power goal, which are pending on
-the locked limits (first item below). Flat timing, scan shift through all
-23 chains, read latency, the four-state runs, the IR sums, the floorplan,
-scan, spare and SLVT checks, the ECO's exception list, and the LEF frame
-and top layout checks of the three changes pass on the four databases.
-``make handoff`` wrote the views of the four databases to
-``build/handoff``. The following items remain open.
+The layouts of release 1.3.1 give SIGNOFF PASS at all ten sign-off
+configurations of the frozen, ECO, fixed and four-lane databases, and pass
+the release bars of all ten, with nothing pending. Flat timing, scan shift
+through all 23 chains, read latency, the four-state runs, the IR sums, the
+floorplan, scan, spare, macro column and SLVT checks, the ECO's exception
+list, the four-lane schedule bench, and the LEF frame and top layout checks
+of the three changes pass on the four databases. ``make handoff`` wrote the
+views of the four databases to ``build/handoff``. The following items
+remain open.
 
-* The four-lane configurations' limits take the power workload from the
-  tile's and the top's limits, which name the run ``test=workload,seed=1``,
-  while every run of the derivative carries ``+lanes=4``. Their ``power``
-  and ``ir`` checks and the top's power goal therefore find no workload run
-  and are pending until the lock names ``test=workload,seed=1,lanes=4``.
-  The stand-in runs give the figures of section "Four-lane derivative".
 * The derivative's chains hold 1,532 and 1,533 flops, against the
   specification's "about 1,500", because its 6,130 flops stand on the
   tile's four frozen scan ports.

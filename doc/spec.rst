@@ -1106,28 +1106,28 @@ fix's testbench patches, run with ``+lanes=4`` on every run. The window's
 unit testbench already runs at 4 lanes, and the tile's sets ``LANES`` to 4
 itself.
 
-The sign-off configurations are listed in the following table. Both hold the
-limits of their frozen levels and require ``FIGURE cycles_per_event`` of at
-most 800, the goal of section "Throughput" at 4 lanes. The workload run gives
-768 cycles, an overhead of 0.
+The sign-off configurations are listed in the following table. Each holds
+the limits of its frozen level, with the power workload named
+``test=workload,seed=1,lanes=4``, and the tile and the top require
+``FIGURE cycles_per_event`` of at most 800, the goal of section "Throughput"
+at 4 lanes. The workload run gives 768 cycles, an overhead of 0.
 
-==================  ===================  =====================  ===============================
-Configuration       Modes                Clocks                 Frozen against ``lsh_tile``
-==================  ===================  =====================  ===============================
+==================  ===================  =====================  ================================
+Configuration       Modes                Clocks                 Frozen
+==================  ===================  =====================  ================================
 ``lsh_tile_l4``     ``func``, ``shift``  ``clk``                ports, pins, pin order, outline
+                                                                of ``lsh_tile``
+``lsh_merge_l4``    ``func``, ``shift``  ``clk``                ports, pins, pin order, outline
+                                                                of ``lsh_merge``
 ``lsh_builder_l4``  ``func``, ``shift``  ``clk``, ``ring_clk``  nothing of its own
-==================  ===================  =====================  ===============================
+==================  ===================  =====================  ================================
 
-The locked limits name the power workload ``test=workload,seed=1``, while
-every run of the derivative is named with ``lanes=4``. The power and IR
-checks of both configurations therefore find no workload run, and they stay
-open until the limits name the four-lane run. Meanwhile the stand-in
-configurations ``lsh_tile_l4_power``, ``lsh_merge_l4_power`` and
-``lsh_builder_l4_power`` run only these two checks, with the same limits, on
-the four-lane workload. The top takes the power of each partition from its
-run on that workload, the merge's included, because the merge's own sign-off
-run measures the window of the frozen design. The sum of the levels' IR
-drops is taken from the stand-in reports.
+The merge is reused as built, and ``lsh_merge_l4`` judges it again on the
+four-lane workload, because at 768 cycles per event it reads the tiles' lists
+more often than in its own sign-off run. The top takes the power and the
+levels of each partition from its run on that workload: the tile's from
+``lsh_tile_l4`` and the merge's from ``lsh_merge_l4``. The sum of the levels'
+IR drops is taken from the reports of ``lsh_tile_l4`` and ``lsh_builder_l4``.
 
 Schedule
 --------
@@ -1372,7 +1372,7 @@ the time, with only its 11% more registers, the window would give 150.2 mW.
 Scaled with their accesses, the SRAMs would add 20.7 mW and leave about 3 mW,
 so the SRAMs' model decides the margin.
 
-The stand-in runs measure the figures of the following table in the workload
+The sign-off runs measure the figures of the following table in the workload
 window. The tile's IR drop rises by a third against the fixed tile's 0.41%,
 more than its power, so it cannot be scaled from the tile's total. Its worst
 point lies among the cells, whose own power rises from 15.07 to 18.40 mW,

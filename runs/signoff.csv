@@ -54,6 +54,7 @@ lsh_builder_l4,exceptions,10
 lsh_builder_l4,hold_slack_ns,0.010435
 lsh_builder_l4,max_delays_ns,10.8929
 lsh_builder_l4,period_ns,0.892857
+lsh_builder_l4,power_mw,153.763
 lsh_builder_l4,setup_slack_ns,0.064263
 lsh_builder_l4,synth_cells,6442
 lsh_builder_l4,timed_endpoints,12773
@@ -95,6 +96,23 @@ lsh_merge,setup_slack_ns,0.010252
 lsh_merge,synth_cells,15027
 lsh_merge,timed_endpoints,20784
 lsh_merge,wire_length_um,107405
+lsh_merge_l4,bench_cycles,12519
+lsh_merge_l4,bench_cycles_per_event,768
+lsh_merge_l4,bench_lanes,4
+lsh_merge_l4,bench_traffic_end_ns,11160
+lsh_merge_l4,bench_traffic_start_ns,4905
+lsh_merge_l4,cell_area_um2,3121.18
+lsh_merge_l4,core_area_um2,5606.43
+lsh_merge_l4,die_area_um2,6020.03
+lsh_merge_l4,excepted_endpoints,8
+lsh_merge_l4,exceptions,4
+lsh_merge_l4,hold_slack_ns,0.00811
+lsh_merge_l4,period_ns,0.892857
+lsh_merge_l4,power_mw,3.68709
+lsh_merge_l4,setup_slack_ns,0.010252
+lsh_merge_l4,synth_cells,15027
+lsh_merge_l4,timed_endpoints,20784
+lsh_merge_l4,wire_length_um,107405
 lsh_tile,bench_cycles,14578
 lsh_tile,bench_cycles_per_event,1024
 lsh_tile,bench_lanes,3
@@ -141,6 +159,7 @@ lsh_tile_l4,excepted_endpoints,8
 lsh_tile_l4,exceptions,4
 lsh_tile_l4,hold_slack_ns,0.007595
 lsh_tile_l4,period_ns,0.892857
+lsh_tile_l4,power_mw,36.9018
 lsh_tile_l4,setup_slack_ns,0.009988
 lsh_tile_l4,synth_cells,27073
 lsh_tile_l4,timed_endpoints,25346

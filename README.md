@@ -204,10 +204,11 @@ moved or resized no cell (`runs/2026-12-24_metal_fix.rst`). It adds
 The test command is `make ci`, which `.ci/run` calls. It runs the model test,
 then, four side by side, the sign-off command's lock, design, bench,
 coverage and mutant checks on each level and its lock, design and bench
-checks on the two ECO, the two fixed and the two four-lane configurations, beside the tile
-through placement with the integration gate, equivalence of the placed tile
-against the RTL, the early sign-off of every level, and the project's own
-floorplan, scan, SLVT, ECO and fix checks with their tests on faulty inputs.
+checks on the two ECO, the two fixed and the three four-lane
+configurations, beside the tile through placement with the integration
+gate, equivalence of the placed tile against the RTL, the early sign-off of
+every level, the four-lane schedule bench, and the project's own floorplan,
+scan, SLVT, ECO and fix checks with their tests on faulty inputs.
 
 | Command | What it does |
 |---|---|
@@ -222,9 +223,10 @@ floorplan, scan, SLVT, ECO and fix checks with their tests on faulty inputs.
 | `make metal` | the metal-only fix on the changed tile and the top with the fixed tile, to GDS and views |
 | `make l4-src`, `l4-model-test`, `l4-bench`, `l4-unit` | the four-lane derivative's sources in `build/l4/src`, its model test and testbench runs (`+lanes=4`) |
 | `make l4` | the four-lane tile in the frozen frame and the top with its views, to GDS, views and pictures |
-| `make signoff` | every level to GDS, the ECO, the fix, the derivative, the spare inventory, all nine sign-off runs and the three stand-in power runs, the project's checks on the four databases |
+| `make l4-schedule`, `schedule-tests` | tile 0's schedule around a 1-hit event at four lanes, and that bench against a sort one cycle late |
+| `make signoff` | every level to GDS, the ECO, the fix, the derivative, the spare inventory, all ten sign-off runs, the project's checks on the four databases |
 | `make spare-inventory` | spare cells used and free by cell type and place, in the frozen, the changed, the fixed and the four-lane tile |
-| `make release` | every configuration against the sign-off's release bars, after `make signoff` |
+| `make release` | every configuration (or those in `RELEASE_CONFIGS`) against the sign-off's release bars, after `make signoff` |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC per mode of each level and database in `build/handoff/{frozen,eco,metal,l4}/` |
 | `make worst-paths`, `clock-figures` | worst paths and clock figures of each level and flat |
 | `make ci` | the checks of continuous integration |
