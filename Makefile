@@ -254,8 +254,9 @@ project-checks:
 # databases: that database's tile in all four places, the patched sources and the
 # configurations' sign-off reports. The merge is the frozen one, reached
 # through its link in the database's folder.
-# $(call database_checks,NAME,DIR,SOURCES,TILE_CONFIG,TOP_CONFIG,OWN_CHECKS),
-# where the two configurations are the runs whose IR drops are summed.
+# $(call database_checks,NAME,DIR,SOURCES,TILE_CONFIG,TOP_CONFIG,OWN_CHECKS[,MERGE_CONFIG]),
+# where the configurations are the runs whose IR drops are summed. The
+# merge's run is lsh_merge unless MERGE_CONFIG names another.
 define database_checks
 $(1)_CHECKS := $(1)-flat-timing $(1)-scan-shift $(1)-read-latency $(1)-bench-4state $(1)-ir-sum $(6)
 
@@ -285,7 +286,8 @@ $(1)-bench-4state: $(3)/.stamp
 
 $(1)-ir-sum:
 	$$(MAKE) --no-print-directory ir-sum \
-	    IR_LEVELS="--level lsh_tile=$$(BUILD)/signoff/$(4) --level lsh_builder=$$(BUILD)/signoff/$(5)"
+	    IR_LEVELS="--level lsh_tile=$$(BUILD)/signoff/$(4) --level lsh_builder=$$(BUILD)/signoff/$(5) \
+	               --level lsh_merge=$$(BUILD)/signoff/$(or $(7),lsh_merge)"
 endef
 
 $(eval $(call database_checks,eco,$(ECO_DIR),$(ECO_SRC),lsh_tile_eco,lsh_builder_eco,\
@@ -293,7 +295,7 @@ $(eval $(call database_checks,eco,$(ECO_DIR),$(ECO_SRC),lsh_tile_eco,lsh_builder
 $(eval $(call database_checks,metal,$(METAL_DIR),$(METAL_SRC),lsh_tile_metal,lsh_builder_metal,\
     metal-frame-check metal-top-layout-check))
 $(eval $(call database_checks,l4,$(L4_DIR),$(L4_SRC),lsh_tile_l4,lsh_builder_l4,\
-    l4-frame-check l4-floorplan-check l4-top-layout-check l4-power-breakdown l4-schedule))
+    l4-frame-check l4-floorplan-check l4-top-layout-check l4-power-breakdown l4-schedule,lsh_merge_l4))
 
 # Release: every configuration against the release bars, after make signoff.
 # A top's run reads its partitions' sign-off reports.
