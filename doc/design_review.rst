@@ -475,7 +475,7 @@ made outside the repository. The findings are given in the following table.
        read the sign-off reports of the three four-lane configurations.
      - The ``power`` and ``ir`` checks of ``lsh_tile_l4`` and
        ``lsh_builder_l4`` and the top's goal of 179 mW in the clean
-       ``make signoff`` of release 1.3.1, with ``make l4-ir-sum`` on their
+       ``make signoff`` of release 1.3.1 (commit 9b4a9d7), with ``make l4-ir-sum`` on their
        reports.
    * - 26
      - Merge power at the frozen rate. The top's stand-in run counted the
@@ -495,7 +495,7 @@ made outside the repository. The findings are given in the following table.
        merge's own run in the same way.
      - The whole sign-off runs ``lsh_merge_l4`` (3.687 mW) and
        ``lsh_builder_l4`` (its ``power`` and ``levels`` checks) of the clean
-       ``make signoff`` of release 1.3.1.
+       ``make signoff`` of release 1.3.1 (commit 9b4a9d7).
    * - 27
      - IR estimate from the tile's total power. The plan expected the
        tile's drop near 0.45%, the fixed tile's 0.41% scaled with the tile's

@@ -1,5 +1,5 @@
-# Four-lane derivative (release 1.3): power in the workload window at 768 cycles per event
-# Run: the stand-in runs lsh_tile_l4_power, lsh_merge_l4_power and lsh_builder_l4_power (--only power,ir) of 'make signoff',
+# Four-lane derivative (release 1.3.1): power in the workload window at 768 cycles per event
+# Run: the sign-off runs lsh_tile_l4, lsh_merge_l4 and lsh_builder_l4 of the clean 'make signoff' of commit 9b4a9d7,
 # summed from their sign-off folders by 'make l4-power-breakdown'.
 # Power in the sign-off's workload window, in mW
 # Written by checks/power_breakdown.py from the sign-off folders' power/instances.tsv.

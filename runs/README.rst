@@ -371,3 +371,52 @@ derivative tile, the ECO's exception list, the three LEF frames and the
 three top layouts, and the derivative's power breakdown. CI passed on commit
 99e6273 in 14 minutes, beside the end of the project checks.
 
+
+Release 1.3.1
+=============
+
+Release 1.3.1 signs the four-lane derivative off under its corrected
+limits, which name the workload run ``test=workload,seed=1,lanes=4``, and
+adds ``lsh_merge_l4``, the merge as built judged again on that workload. No
+layout changes. The new figures (the power of ``lsh_tile_l4`` and
+``lsh_builder_l4`` and every figure of ``lsh_merge_l4``) were recorded with
+``signoff run --record`` on the development build of commit 6e2939d and
+committed in 1658fd2. ``make signoff`` was then run from a clean checkout of
+the release commit 9b4a9d7, with THREADS=8 on a 15-core machine. ``make
+release`` ran beside it for the nine configurations other than
+``lsh_builder_l4`` once the layouts stood, and for ``lsh_builder_l4`` once
+its sign-off run had ended, beside the project checks, because that run
+reads the sign-off reports of ``lsh_tile_l4`` and ``lsh_merge_l4``. ``make handoff`` followed. The
+verdicts are given in the following table, and the excerpt is in
+``2026-12-24_release_1.3.1.txt``.
+
+=====================  =============  ==========  ==========  =========  ==========  =======
+Configuration          make signoff   --release   Setup (ps)  Hold (ps)  Power       IR drop
+=====================  =============  ==========  ==========  =========  ==========  =======
+``lsh_tile``           PASS (29)      PASS        +10.2       +7.4       33.50 mW    0.44%
+``lsh_merge``          PASS (28)      PASS        +10.3       +8.1       2.93 mW     0.20%
+``lsh_builder``        PASS (30)      PASS        +64.3       +10.4      139.13 mW   0.63%
+``lsh_tile_eco``       PASS (30)      PASS        +7.7        +8.1       33.55 mW    0.40%
+``lsh_builder_eco``    PASS (30)      PASS        +64.3       +10.4      139.31 mW   0.64%
+``lsh_tile_metal``     PASS (30)      PASS        +6.2        +7.1       33.57 mW    0.41%
+``lsh_builder_metal``  PASS (30)      PASS        +64.3       +10.4      139.41 mW   0.64%
+``lsh_tile_l4``        PASS (30)      PASS        +10.0       +7.6       36.90 mW    0.54%
+``lsh_merge_l4``       PASS (29)      PASS        +10.3       +8.1       3.69 mW     0.21%
+``lsh_builder_l4``     PASS (30)      PASS        +64.3       +10.4      153.76 mW   0.70%
+=====================  =============  ==========  ==========  =========  ==========  =======
+
+``make signoff`` took 204 minutes, ``make release`` 166 minutes beside it
+for nine configurations and 17 for ``lsh_builder_l4``, and ``make handoff``
+wrote 27 files for each of the four databases in 46 seconds. Nothing is
+pending. Every project check passed on the four databases: flat timing
+(func SS setup +9.8, +11.4, +8.1 and +15.4 ps, FF hold +8.6 ps in each),
+scan shift through all 23 chains, read latency, the four-state runs, the IR
+sums (0.915/1.075%, 0.884/1.039%, 0.887/1.043% and 1.129/1.241%, the last
+from the four-lane sign-off reports), the floorplan, scan, spare, macro
+column and SLVT checks of the frozen levels and the derivative tile, the
+ECO's exception list, the three LEF frames and the three top layouts, the
+derivative's power breakdown and the four-lane schedule bench (17 cycles
+checked). The final DEFs of all nine layouts equal those of the development
+build, and so those of release 1.3, byte for byte. The lsh_builder figure of
+0.63% is the same 0.635% drop as before, given as 0.64% in earlier rows. CI
+passed on commit 9b4a9d7 in 18 minutes, beside the clean run's layouts.

@@ -25,33 +25,38 @@ integration notes of the hand-off).
 
 ## Status
 
-Release 1.3 is commit 99e6273. It adds the four-lane derivative: a
-new mask set of the round tile with `LANES` = 4 and the function of the
-fixed tile of release 1.2 (the late change and the distance cut in its
-RTL), dropped into the same slot of the same top (`doc/spec.rst`, section
-"Four-lane derivative"). A 256-hit event now takes 768 cycles at the pins,
-against 1,024 with the released tile. The derivative's sources are the
-third patch set `eco/l4/`, applied after the late change's and the fix's to
-a copy in `build/l4/src`. The tile is laid out anew by the flow's stages in
-the frozen tile's frame, its pins copied from the frozen tile's final DEF,
-with a spare mix revised from the metal fix's change list. The merge is
-reused as built, and the top takes the derivative's views into its frozen
-layout, whose DEF stays byte-identical. Four databases are built and handed
+Release 1.3.1 is commit 9b4a9d7. It signs off the four-lane derivative of
+release 1.3 under its corrected limits and changes no layout. The
+derivative is a new mask set of the round tile with `LANES` = 4 and the
+function of the fixed tile of release 1.2 (the late change and the distance
+cut in its RTL), dropped into the same slot of the same top (`doc/spec.rst`,
+section "Four-lane derivative"). A 256-hit event takes 768 cycles at the
+pins, against 1,024 with the released tile. Its sources are the third patch
+set `eco/l4/`, applied after the late change's and the fix's to a copy in
+`build/l4/src`. The tile is laid out anew by the flow's stages in the frozen
+tile's frame, and the top takes its views into its frozen layout, whose DEF
+stays byte-identical. The merge is reused as built, and the configuration
+`lsh_merge_l4` signs it off again on the four-lane workload, since at 768
+cycles per event it reads the tiles' lists more often. The top with the
+derivative takes the tile's and the merge's power and levels from the
+`lsh_tile_l4` and `lsh_merge_l4` runs. Four databases are built and handed
 off: the frozen design, the late change (ECO), the fixed tile
 (`build/metal`) and the four-lane derivative (`build/l4`).
 
 `make signoff` from a clean checkout of the release commit rebuilt every
 level to GDS, the late change, the metal fix and the four-lane derivative,
 wrote the spare inventory of the four tiles, and ran the whole sign-off of
-all nine configurations, the three stand-in power runs and every one of the
-project's checks on the four databases, in 207 minutes with THREADS=8 on a
-15-core machine (run times vary with the machine). `make release` ran
-beside it in the same checkout once the layouts stood (166 minutes), and
-`make handoff` followed, writing 27 files for each of the four databases
-(excerpt in `runs/2026-12-24_release_1.3.txt`). The figures below come from
-that run. CI (`.ci/run`, now with the four-lane configurations' lock,
-design and bench checks) passed on the release commit in 14 minutes, beside
-the end of the clean run's project checks.
+all ten configurations and every one of the project's checks on the four
+databases, in 204 minutes with THREADS=8 on a 15-core machine (run
+times vary with the machine). `make release` ran beside it in the same
+checkout once the layouts stood, for every configuration but
+`lsh_builder_l4` (166 minutes), and for `lsh_builder_l4` once its
+sign-off run had ended, beside the project checks (17 minutes), because a
+top's release run reads its partitions' sign-off reports. `make handoff` followed,
+writing 27 files for each of the four databases (excerpt in
+`runs/2026-12-24_release_1.3.1.txt`). The figures below come from that run.
+`signoff/pending` is gone: nothing is pending. CI (`.ci/run`) passed on the
+release commit in 18 minutes, beside the clean run's layouts.
 
 | Configuration | `make signoff` | `make release` |
 |---|---|---|
@@ -62,42 +67,35 @@ the end of the clean run's project checks.
 | `lsh_builder_eco` | SIGNOFF PASS | SIGNOFF PASS |
 | `lsh_tile_metal` | SIGNOFF PASS | SIGNOFF PASS |
 | `lsh_builder_metal` | SIGNOFF PASS | SIGNOFF PASS |
-| `lsh_tile_l4` | SIGNOFF OPEN: 28 passed, `power` and `ir` pending | SIGNOFF FAIL on the same two checks |
-| `lsh_builder_l4` | SIGNOFF OPEN: 26 passed, `power`, `ir`, `levels` and the power goal pending | SIGNOFF FAIL on the same items |
+| `lsh_tile_l4` | SIGNOFF PASS | SIGNOFF PASS |
+| `lsh_merge_l4` | SIGNOFF PASS | SIGNOFF PASS |
+| `lsh_builder_l4` | SIGNOFF PASS | SIGNOFF PASS |
 
-Four rows and one goal are pending (`signoff/pending`), and all of them
-have one cause in the locked limits. The derivative's limits take the power
-workload from the tile's and the top's limits, which name the run
-`test=workload,seed=1`, while every run of the derivative carries
-`+lanes=4` and is named `test=workload,seed=1,lanes=4`. No project file
-may set that key again, so the sign-off's `power` and `ir` checks of
-`lsh_tile_l4` and `lsh_builder_l4`, and the top's power goal, find no
-workload run, and the top's `levels` check is open because the tile's run
-is. This needs a change to the lock. Until then, three stand-in
-configurations (`signoff/lsh_tile_l4_power.toml`, `lsh_merge_l4_power.toml`
-and `lsh_builder_l4_power.toml`) run the sign-off's own power and IR checks
-with the run's real name, and give the derivative's power and IR figures
-below. Every other check of both configurations passes. Releases 1.2
-(commit 8480dd9), 1.1 (commit 9ab9068) and 1.0.1 (commit e3cf014) stay as
-they were; their databases are rebuilt byte for byte.
+The merge's four-lane limits freeze its ports, pins, pin order and outline.
+The sign-off refuses a frozen start that is the final layout itself, and the
+merge's final layout is the frozen merge's own DEF, so `lsh_merge_l4` takes
+its start from the merge's floorplan, which set its outline and pins.
+Releases 1.3 (commit 99e6273), 1.2 (commit 8480dd9), 1.1 (commit 9ab9068)
+and 1.0.1 (commit e3cf014) stay as they were; their databases are rebuilt
+byte for byte.
 
 The derivative's record is `runs/2026-12-24_four_lanes.rst`: its size
 against the lane-count record, the first placement, the worst paths and the
-final figures. The plan was reviewed before it was kept
-(`doc/design_review.rst`, section "Four-lane derivative").
+final figures. Its plan was reviewed before it was kept
+(`doc/design_review.rst`, section "Four-lane derivative"), and the review's
+findings 29 and 30 now have tests: `make l4-schedule` checks tile 0's
+cycles around a 1-hit event at four lanes, and the floorplan check places
+every macro of the tile in its column against its edge.
 
 Open items:
 
-- The derivative's power and IR checks, and the top's power goal, are
-  pending on the lock as above. The stand-in runs give 153.76 mW for the
-  top in the window (goal 179 mW) and IR drops of 0.54% in the tile and
-  0.70% at the top.
 - The derivative's 6,130 flops stand on the tile's four frozen scan ports,
   so its chains hold 1,532 and 1,533 flops against the specification's
   "about 1,500". The project's scan checks take a bound of 1,533 for the
   derivative and 1,500 elsewhere.
-- Mutants: the derivative's mutation runs leave two survivors in the tile
-  and five at the top, each one of the release 1.2 survivors below. Ten
+- Mutants: the derivative's mutation runs leave two survivors in the tile,
+  two in the merge (`lsh_merge_l4`) and five at the top, each one of the
+  release 1.2 survivors below. Ten
   survive the release 1.2 runs (two in the tile, two in the merge, six at
   the top), above every mutation limit. None changes what the ports show
   under the interface protocol, and the sign-off's testbench sees only the
@@ -136,17 +134,21 @@ Open items:
   RTL modules and the entry-gate pattern of the top's two FIFOs (the RTL is
   frozen), the protocol checks' shared header and reset pattern, and the
   four-lane rules for views, GDS and the top in `flow/l4.mk`, shaped like
-  those of the ECO and the fix.
+  those of the ECO and the fix, and the top's clocks and instance in the
+  schedule, read latency and ring unit testbenches.
+- The floorplan check's "macro columns" item finds a macro's side and its
+  distance to the core edge, but not which way its pins face in its column;
+  "macro pin edges" asks only that they face the core's centre, so an east
+  macro turned to face north or south would pass both.
 
 ## Targets and results
 
 Each target of the statement of work is listed with its measured result,
 for the frozen database, for the late change (ECO), for the metal fix
 (Fixed) and for the four-lane derivative (Four-lane), where they move it.
-Every figure comes from the clean `make signoff` run of release 1.3 (commit
-99e6273): the sign-off reports, the stage reports and the project's
-checks of that run, with the stand-in runs for the derivative's power and
-IR. Power is that of the specification's window, the workload run's eight
+Every figure comes from the clean `make signoff` run of release 1.3.1
+(commit 9b4a9d7): the sign-off reports, the stage reports and the project's
+checks of that run. Power is that of the specification's window, the workload run's eight
 back-to-back events (8,094 ns at 3 lanes, 6,255 ns at 4).
 
 | Target | Limit | Frozen | ECO | Fixed | Four-lane | Source |
@@ -164,8 +166,8 @@ back-to-back events (8,094 ns at 3 lanes, 6,255 ns at 4).
 | pins | frozen order north, ring and scan west | 181 stream pins in order on the north edge, ring and scan pins on the west edge | unchanged | unchanged | tile pins copied from the frozen tile's layout; unchanged | `checks/floorplan_targets.tcl`; sign-off `frozen` |
 | routing layers | partitions M1-M6, top M7, M8/M9 power | held | held | held; the fix's nets on M1 to M4 only, V4 and up unchanged | held | sign-off `routing`, `frozen` |
 | SLVT share | at most 25% | tile 4.8%, merge 6.4%, top 4.0% | tile 4.8% | tile 4.7% | tile 6.6% | stage reports of the final layouts |
-| static IR drop per rail | 1% per partition, 2% top, 3% in all | worse rail: tile 0.44%, merge 0.20%, top 0.64%, sum 1.08% | tile 0.40%, sum 1.04% | tile 0.41%, top 0.64%, sum 1.04% | tile 0.54%, top 0.70%, sum 1.24% (stand-in runs) | sign-off `ir`; `checks/ir_sum.py` |
-| power in the window at TT | top at most 179 mW | top 139.13 mW (1.0.1: 210.54); tile 33.50, merge 2.93, top's own 2.18 | tile 33.55 mW, top 139.31 mW | tile 33.57 mW, top 139.41 mW | top 153.76 mW; tile 36.90, merge 3.69, top's own 2.47 (stand-in runs) | sign-off `power` |
+| static IR drop per rail | 1% per partition, 2% top, 3% in all | worse rail: tile 0.44%, merge 0.20%, top 0.64%, sum 1.08% | tile 0.40%, sum 1.04% | tile 0.41%, top 0.64%, sum 1.04% | tile 0.54%, merge 0.21%, top 0.70%, sum 1.13% (VDD) and 1.24% (VSS) | sign-off `ir`; `checks/ir_sum.py` |
+| power in the window at TT | top at most 179 mW | top 139.13 mW (1.0.1: 210.54); tile 33.50, merge 2.93, top's own 2.18 | tile 33.55 mW, top 139.31 mW | tile 33.57 mW, top 139.41 mW | top 153.76 mW (goal 179 mW); tile 36.90, merge 3.69 (`lsh_merge_l4`, against 2.93 at 1,024 cycles), top's own 2.47 | sign-off `power` |
 | result read latency | at most 6 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles | `tb/unit/lsh_read_latency_tb.sv` |
 | throughput | cycles per event - 3072/LANES at most 32 | 1,024 cycles at 3 lanes, overhead 0 | same | same | 768 cycles at 4 lanes, overhead 0 (goal at most 800) | testbench `workload` run |
 | scan chains | about 1,500 flops each | 23 chains, 441 to 1,427 flops | same | same | 23 chains, 441 to 1,533 flops | `make scan-shift` |
@@ -175,12 +177,12 @@ back-to-back events (8,094 ns at 3 lanes, 6,255 ns at 4).
 The power in the window is given by group in the following table, summed
 over the four tiles, the merge and the top by `checks/power_breakdown.py`
 (records `runs/2026-12-23_power_1.0.1.csv`, `runs/2026-12-24_power_1.1.csv`
-and, from the stand-in runs, `runs/2026-12-24_power_l4.csv`). The
+and, from the four-lane sign-off runs, `runs/2026-12-24_power_l4.csv`). The
 derivative's shorter window raises each tile from 33.57 to 36.90 mW, of
 which 1.22 mW is the SRAMs' clock pins, 1.00 mW combinational logic,
 0.81 mW flops and 0.28 mW clock tree.
 
-| Group | 1.0.1 (mW) | 1.1 (mW) | 1.3 four-lane (mW) |
+| Group | 1.0.1 (mW) | 1.1 (mW) | 1.3.1 four-lane (mW) |
 |---|---|---|---|
 | SRAM clock pins | 60.57 | 16.56 | 21.42 |
 | SRAMs' fixed estimate | 74.00 | 74.00 | 74.00 |
