@@ -592,21 +592,21 @@ run_group macros {
         set expected {fakeram7_256x34 fakeram_256x64 fakeram_256x64 fakeram_256x64 fakeram_256x64}
         report "macro count" [expr {$masters eq $expected}] "[llength $macros] macros" "4 fakeram_256x64, 1 fakeram7_256x34"
 
-        # The pin edge of every macro looks toward the core centre.
+        # An east column macro faces its pins west, a west column macro east.
+        # A north or south pin edge fails wherever the macro stands.
         set wrong {}
         foreach inst $macros {
-            lassign [center [box [$inst getBBox]]] x y
+            set x [lindex [center [box [$inst getBBox]]] 0]
             switch [signal_pin_edge $inst] {
-                west    { set ok [expr {$core_x < $x}] }
-                east    { set ok [expr {$core_x > $x}] }
-                south   { set ok [expr {$core_y < $y}] }
-                north   { set ok [expr {$core_y > $y}] }
+                west    { set ok [expr {$x > $core_x}] }
+                east    { set ok [expr {$x < $core_x}] }
                 default { set ok 0 }
             }
             if {!$ok} { lappend wrong "[$inst getName] [$inst getOrient]" }
         }
         report "macro pin edges" [expr {[llength $wrong] == 0}] \
-            [expr {[llength $wrong] ? "away: [lindex $wrong 0]" : "all face the core centre"}] "toward the core centre"
+            [expr {[llength $wrong] ? "away: [lindex $wrong 0]" : "all face the other column"}] \
+            "east column west, west column east"
 
         # Result banks at the north end of the column nearer the pin group.
         set pin_x 0.0

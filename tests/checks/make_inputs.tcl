@@ -216,6 +216,15 @@ $arrival setOrient MY
 $arrival setLocation 1080 21840
 $arrival setPlacementStatus $status
 write_input tile_arrival_west
+
+# The arrival bank back in the east column, turned a quarter so that its pins
+# face north. It lies against the east edge below the result banks, with its
+# centre in the core's south half.
+$arrival setPlacementStatus PLACED
+$arrival setOrient R270
+$arrival setLocation 50178 21840
+$arrival setPlacementStatus $status
+write_input tile_east_north
 $arrival setPlacementStatus PLACED
 $arrival setOrient R0
 $arrival setLocation 83214 21840

@@ -46,6 +46,7 @@ case_run wide         floorplan_targets outline           DEF=$inputs/tile_wide.
 case_run halo         floorplan_targets halos             DEF=$inputs/tile_halo.def
 case_run pin_west     floorplan_targets "pins north"      DEF=$inputs/tile_pin_west.def
 case_run turned       floorplan_targets "macro pin edges" DEF=$inputs/tile_turned.def
+case_run east_north   floorplan_targets "macro pin edges" DEF=$inputs/tile_east_north.def
 case_run arrival_west floorplan_targets "macro columns"   DEF=$inputs/tile_arrival_west.def
 case_run unscanned    floorplan_targets "scan flops"      DEF=$inputs/tile_unscanned.def
 case_run pin_m7       floorplan_targets "pin layers"      DEF=$inputs/tile_pin_m7.def
