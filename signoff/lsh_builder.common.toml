@@ -1,15 +1,7 @@
 # ============================================================================
 # lsh_builder.common.toml
-# Graph builder settings shared by the frozen and ECO runs
+# Graph builder settings shared by every top run
 # ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/lsh_builder.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/lsh_builder.sdc"]
-
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
@@ -49,7 +41,7 @@ reason = "the hold register is written before the acknowledge toggles, and the r
 # ----------------------------------------------------------------------------
 # Hardened partitions and macros
 # ----------------------------------------------------------------------------
-# The configuration that includes this file names the tile's folder and
+# The configuration that includes this file names the partitions' folders and
 # the sign-off runs that the tile and the merge passed.
 [[macro]]
 name = "lsh_tile"
@@ -60,9 +52,9 @@ report = "$tile_report"
 
 [[macro]]
 name = "lsh_merge"
-lef  = "build/lsh_merge/lsh_merge.lef"
-gds  = "build/lsh_merge/6_final.gds"
-lib  = { slow = "build/lsh_merge/lsh_merge_SS.lib", typical = "build/lsh_merge/lsh_merge_TT.lib", fast = "build/lsh_merge/lsh_merge_FF.lib" }
+lef  = "$merge_dir/lsh_merge.lef"
+gds  = "$merge_dir/6_final.gds"
+lib  = { slow = "$merge_dir/lsh_merge_SS.lib", typical = "$merge_dir/lsh_merge_TT.lib", fast = "$merge_dir/lsh_merge_FF.lib" }
 report = "$merge_report"
 
 [[macro]]

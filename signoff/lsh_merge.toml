@@ -2,7 +2,7 @@
 # lsh_merge.toml
 # Sign-off configuration of the merge partition
 # ============================================================================
-include = ["signoff/lsh_merge.limits.toml", "signoff/lsh_merge.common.toml"]
+include = ["signoff/lsh_merge.limits.toml", "signoff/lsh_merge.common.toml", "signoff/lsh_merge.modes.toml"]
 design  = "designs/lsh_merge.json"
 
 [files]

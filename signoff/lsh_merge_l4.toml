@@ -5,7 +5,7 @@
 # The merge is reused as built. It is run again on the derivative's design
 # file, whose testbench runs carry +lanes=4, so that its power is that of
 # the four-lane workload.
-include = ["signoff/lsh_merge_l4.limits.toml", "signoff/lsh_merge.common.toml"]
+include = ["signoff/lsh_merge_l4.limits.toml", "signoff/lsh_merge.common.toml", "signoff/lsh_merge.modes.toml"]
 design  = "build/l4/src/designs/lsh_merge.json"
 
 # The final layout is the frozen merge's own, and the sign-off refuses a

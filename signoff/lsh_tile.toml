@@ -2,7 +2,7 @@
 # lsh_tile.toml
 # Sign-off configuration of the round tile
 # ============================================================================
-include = ["signoff/lsh_tile.limits.toml", "signoff/lsh_tile.common.toml"]
+include = ["signoff/lsh_tile.limits.toml", "signoff/lsh_tile.common.toml", "signoff/lsh_tile.modes.toml"]
 design  = "designs/lsh_tile.json"
 
 [files]

@@ -4,7 +4,7 @@
 # ============================================================================
 # The patched sources and their design file are made by make eco-src in
 # build/eco/src; the changed tile by make eco-tile.
-include = ["signoff/lsh_tile_eco.limits.toml", "signoff/lsh_tile.common.toml", "signoff/lsh_tile_eco.frozen.toml"]
+include = ["signoff/lsh_tile_eco.limits.toml", "signoff/lsh_tile.common.toml", "signoff/lsh_tile.modes.toml", "signoff/lsh_tile_eco.frozen.toml"]
 design  = "build/eco/src/designs/lsh_tile.json"
 
 [files]

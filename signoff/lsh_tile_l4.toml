@@ -4,7 +4,7 @@
 # ============================================================================
 # The derivative's sources and design file are made by make l4-src in
 # build/l4/src; the tile by make l4-tile.
-include = ["signoff/lsh_tile_l4.limits.toml", "signoff/lsh_tile.common.toml"]
+include = ["signoff/lsh_tile_l4.limits.toml", "signoff/lsh_tile.common.toml", "signoff/lsh_tile.modes.toml"]
 design  = "build/l4/src/designs/lsh_tile.json"
 
 [frozen]

@@ -4,7 +4,7 @@
 # ============================================================================
 # The doubly patched sources and their design file are made by make
 # metal-src in build/metal/src; the fixed tile by make metal-tile.
-include = ["signoff/lsh_tile_metal.limits.toml", "signoff/lsh_tile.common.toml"]
+include = ["signoff/lsh_tile_metal.limits.toml", "signoff/lsh_tile.common.toml", "signoff/lsh_tile.modes.toml"]
 design  = "build/metal/src/designs/lsh_tile.json"
 
 [frozen]
