@@ -17,6 +17,7 @@ include $(wildcard eco/*.mk)
 include flow/eco.mk
 include flow/metal.mk
 include flow/l4.mk
+include flow/g1200.mk
 
 VERILATOR ?= verilator
 PYTHON    ?= python3
@@ -171,15 +172,17 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ECO_CONFIGS   := lsh_tile_eco lsh_builder_eco
 METAL_CONFIGS := lsh_tile_metal lsh_builder_metal
 L4_CONFIGS    := lsh_tile_l4 lsh_merge_l4 lsh_builder_l4
+G1200_CONFIGS := lsh_tile_1200 lsh_merge_1200 lsh_builder_1200
 ECO_CI_CHECKS ?= lock,design,bench
 
 # Each configuration's run is a target of its own, so that CI can run them
 # side by side, each in its own folder.
 ci_checks = $(if $(filter $(1),$(LEVELS)),$(CI_CHECKS),$(ECO_CI_CHECKS))
-CI_RUNS   := $(addprefix ci-run-,lsh_builder lsh_tile lsh_merge $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS))
+CI_RUNS   := $(addprefix ci-run-,lsh_builder lsh_tile lsh_merge $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS) \
+                 $(G1200_CONFIGS))
 
 .PHONY: signoff-ci signoff-early $(CI_RUNS)
-$(CI_RUNS): ci-run-%: eco-src metal-src l4-src
+$(CI_RUNS): ci-run-%: eco-src metal-src l4-src g1200-src
 	@mkdir -p $(BUILD)/ci
 	$(SIGNOFF) run signoff/$*.toml --only $(call ci_checks,$*) --out $(BUILD)/ci/$* > $(BUILD)/ci/$*.log 2>&1 \
 	    || { tail -40 $(BUILD)/ci/$*.log; exit 1; }
@@ -206,7 +209,7 @@ CI_JOBS ?= 4
 ci:
 	$(MAKE) model-test
 	mkdir -p $(BUILD)/ci
-	$(MAKE) eco-src metal-src l4-src
+	$(MAKE) eco-src metal-src l4-src g1200-src
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_RUNS) ci-layout
 	@echo "ci: $(words $(CI_RUNS)) passed, 0 failed"
 
@@ -228,16 +231,17 @@ ci-layout:
 .PHONY: signoff signoff-runs project-checks release
 signoff:
 	$(MAKE) gds final-images
-	$(MAKE) eco metal l4 spare-inventory
+	$(MAKE) eco metal l4 g1200 spare-inventory
 	$(MAKE) signoff-runs
 	$(MAKE) project-checks
 	$(MAKE) eco-project-checks
 	$(MAKE) metal-project-checks
 	$(MAKE) l4-project-checks
+	$(MAKE) g1200-project-checks
 
 signoff-runs:
 	status=0; \
-	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS); do \
+	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS) $(G1200_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml || status=1; \
 	done; \
 	exit $$status
@@ -250,10 +254,12 @@ project-checks:
 	OPENROAD="$(PNR)" LAYOUT=odb checks/run_checks.sh $(LEVELS) || status=1; \
 	exit $$status
 
-# The same checks on the late change's, the metal fix's and the four-lane
-# databases: that database's tile in all four places, the patched sources and the
-# configurations' sign-off reports. The merge is the frozen one, reached
-# through its link in the database's folder.
+# The same checks on the late change's, the metal fix's, the four-lane and
+# the 1.2 GHz databases: that database's tile in all four places, its merge
+# (the frozen one through a link, or the grade's own), the patched sources
+# and the configurations' sign-off reports. NAME_FLAT_SDC and
+# NAME_SIM_PLUSARGS, where set, give the database's own top constraints and
+# four-state run arguments.
 # $(call database_checks,NAME,DIR,SOURCES,TILE_CONFIG,TOP_CONFIG,OWN_CHECKS[,MERGE_CONFIG]),
 # where the configurations are the runs whose IR drops are summed. The
 # merge's run is lsh_merge unless MERGE_CONFIG names another.
@@ -270,7 +276,7 @@ $(1)-project-checks:
 
 $(1)-flat-timing:
 	$$(MAKE) --no-print-directory flat-timing TILE_DIR=$(2)/lsh_tile MERGE_DIR=$(2)/lsh_merge \
-	    TOP_DIR=$(2)/lsh_builder FLAT_DIR=$(2)/flat_timing
+	    TOP_DIR=$(2)/lsh_builder FLAT_DIR=$(2)/flat_timing $$(if $$($(1)_FLAT_SDC),FLAT_SDC=$$($(1)_FLAT_SDC))
 
 $(1)-scan-shift:
 	$$(MAKE) --no-print-directory scan-shift SCAN_NETLISTS=$(2) SCAN_DIR=$(2)/scan_shift
@@ -282,7 +288,7 @@ $(1)-read-latency: $(3)/.stamp
 $(1)-bench-4state: $(3)/.stamp
 	$$(MAKE) --no-print-directory bench-4state RTL_FILES="$$(patsubst rtl/%,$(3)/rtl/%,$$(RTL_FILES))" \
 	    SIM_DIR=$(2)/bench_4state SIM_BENCH=$(3)/tb/lsh_builder_tb.sv SIM_INC=$(3)/tb \
-	    SIM_PLUSARGS=+case_dir=$(3)/tests/cases/
+	    SIM_PLUSARGS="+case_dir=$(3)/tests/cases/ $$($(1)_SIM_PLUSARGS)"
 
 $(1)-ir-sum:
 	$$(MAKE) --no-print-directory ir-sum \
@@ -296,10 +302,14 @@ $(eval $(call database_checks,metal,$(METAL_DIR),$(METAL_SRC),lsh_tile_metal,lsh
     metal-frame-check metal-top-layout-check))
 $(eval $(call database_checks,l4,$(L4_DIR),$(L4_SRC),lsh_tile_l4,lsh_builder_l4,\
     l4-frame-check l4-floorplan-check l4-top-layout-check l4-power-breakdown l4-schedule,lsh_merge_l4))
+g1200_FLAT_SDC     := $(G1200_SRC)/constraints/lsh_builder.sdc
+g1200_SIM_PLUSARGS := +period_ns=0.83333
+$(eval $(call database_checks,g1200,$(G1200_DIR),$(G1200_SRC),lsh_tile_1200,lsh_builder_1200,\
+    g1200-frame-check g1200-floorplan-check g1200-top-layout-check g1200-power-breakdown g1200-schedule,lsh_merge_1200))
 
 # Release: every configuration against the release bars, after make signoff.
 # A top's run reads its partitions' sign-off reports.
-RELEASE_CONFIGS ?= $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS)
+RELEASE_CONFIGS ?= $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS) $(G1200_CONFIGS)
 
 release:
 	status=0; \

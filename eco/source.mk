@@ -1,26 +1,32 @@
 # ============================================================================
 # eco/source.mk
-# Patched source copies of the late change, the metal-only fix and the
-# four-lane derivative
+# Patched source copies of the late change, the metal-only fix, the
+# four-lane derivative and its 1.2 GHz grade
 # ============================================================================
 # The late change is the patch set eco/*.patch, applied to a copy in
 # $(ECO_DIR)/src. The metal-only fix (the distance cut) is the second patch
 # set eco/metal/*.patch, applied after the first to a copy in
 # $(METAL_DIR)/src. The four-lane derivative is the third patch set
 # eco/l4/*.patch, applied after both to a copy in $(L4_DIR)/src: the tile's
-# lane count comes to 4 there, and every bench run gets +lanes=4. The frozen
-# sources stay as they are.
+# lane count comes to 4 there, and every bench run gets +lanes=4. The
+# 1.2 GHz grade is the fourth patch set eco/g1200/*.patch, applied after the
+# other three to a copy in $(G1200_DIR)/src: the first clock's period in the
+# design files and the constraints at 0.83333 ns. The frozen sources stay as
+# they are.
 
 ECO_DIR       ?= $(BUILD)/eco
 METAL_DIR     ?= $(BUILD)/metal
 L4_DIR        ?= $(BUILD)/l4
+G1200_DIR     ?= $(BUILD)/g1200
 ECO_SRC       := $(ECO_DIR)/src
 METAL_SRC     := $(METAL_DIR)/src
 L4_SRC        := $(L4_DIR)/src
+G1200_SRC     := $(G1200_DIR)/src
 ECO_TREES     := rtl tb sim model tests constraints designs
 ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
 L4_PATCHES    := $(METAL_PATCHES) $(sort $(wildcard eco/l4/*.patch))
+G1200_PATCHES := $(L4_PATCHES) $(sort $(wildcard eco/g1200/*.patch))
 # Tracked files and new ones not ignored, as make bench sees the tree
 ECO_INPUTS    := $(wildcard $(shell git ls-files --cached --others --exclude-standard $(ECO_TREES)))
 
@@ -60,6 +66,7 @@ endef
 $(eval $(call source_copy,eco,$(ECO_DIR),$(ECO_PATCHES)))
 $(eval $(call source_copy,metal,$(METAL_DIR),$(METAL_PATCHES)))
 $(eval $(call source_copy,l4,$(L4_DIR),$(L4_PATCHES)))
+$(eval $(call source_copy,g1200,$(G1200_DIR),$(G1200_PATCHES)))
 
 # ----------------------------------------------------------------------------
 # Model, top-level testbench and unit testbenches of a copy
@@ -105,3 +112,4 @@ endef
 $(eval $(call copy_benches,eco,$(ECO_DIR)))
 $(eval $(call copy_benches,metal,$(METAL_DIR)))
 $(eval $(call copy_benches,l4,$(L4_DIR),+lanes=4))
+$(eval $(call copy_benches,g1200,$(G1200_DIR),+lanes=4 +period_ns=0.83333))

@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.mk
-# Hand-off views of the frozen, ECO, fixed and four-lane databases
+# Hand-off views of the frozen, ECO, fixed, four-lane and 1.2 GHz databases
 # ============================================================================
 # Needs the flow's rules and the layout command of the tool include. Each
 # database gets HANDOFF_DIR/DATABASE/LEVEL/{gds,lef,lib,netlist,spef,sdc}.
@@ -12,6 +12,8 @@ METAL_DIR       ?= $(BUILD)/metal
 HANDOFF_METAL_DIR ?= $(METAL_DIR)
 L4_DIR          ?= $(BUILD)/l4
 HANDOFF_L4_DIR  ?= $(L4_DIR)
+G1200_DIR       ?= $(BUILD)/g1200
+HANDOFF_G1200_DIR ?= $(G1200_DIR)
 ECO_CONSTRAINTS ?= constraints
 HANDOFF_THREADS ?= 4
 HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
@@ -35,13 +37,17 @@ source_metal_lsh_builder  = $(HANDOFF_METAL_DIR)/lsh_builder
 source_l4_lsh_tile        = $(HANDOFF_L4_DIR)/lsh_tile
 source_l4_lsh_merge       = $(BUILD)/lsh_merge
 source_l4_lsh_builder     = $(HANDOFF_L4_DIR)/lsh_builder
+source_g1200_lsh_tile     = $(HANDOFF_G1200_DIR)/lsh_tile
+source_g1200_lsh_merge    = $(HANDOFF_G1200_DIR)/lsh_merge
+source_g1200_lsh_builder  = $(HANDOFF_G1200_DIR)/lsh_builder
 
-HANDOFF_DATABASES := frozen eco metal l4
+HANDOFF_DATABASES := frozen eco metal l4 g1200
 
 constraints_frozen = constraints
 constraints_eco    = $(ECO_CONSTRAINTS)
 constraints_metal  = $(ECO_CONSTRAINTS)
 constraints_l4     = $(ECO_CONSTRAINTS)
+constraints_g1200  = $(HANDOFF_G1200_DIR)/src/constraints
 
 # Every view of a level: $(call handoff_files,DATABASE,LEVEL).
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/, gds/$(2).gds lef/$(2).lef netlist/$(2).v \
@@ -138,10 +144,12 @@ endef
 $(foreach d,$(HANDOFF_DATABASES),$(eval $(call handoff_manifest,$(d))))
 
 # ----------------------------------------------------------------------------
-# Outline and pins of the late change, the metal fix and the derivative
+# Outline and pins of the late change, the metal fix, the derivative and
+# the grade
 # ----------------------------------------------------------------------------
-# Each keeps the outline and pins of the tile and the top, so each LEF must
-# equal the frozen one up to its obstructions.
+# Each keeps the outline and pins of the tile and the top, and the grade
+# those of the merge too, so each LEF must equal the frozen one up to its
+# obstructions.
 define handoff_frame
 $(HANDOFF_LOGS)/$(1)/$(2)_frame.diff: $(HANDOFF_DIR)/frozen/$(2)/lef/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/lef/$(2).lef \
         flow/lef_frame_check.sh
@@ -149,11 +157,12 @@ $(HANDOFF_LOGS)/$(1)/$(2)_frame.diff: $(HANDOFF_DIR)/frozen/$(2)/lef/$(2).lef $(
 	flow/lef_frame_check.sh $$(word 1,$$^) $$(word 2,$$^) $$@.new && mv $$@.new $$@
 endef
 $(foreach d,eco metal l4,$(foreach l,lsh_tile lsh_builder,$(eval $(call handoff_frame,$(d),$(l)))))
+$(foreach l,$(LEVELS),$(eval $(call handoff_frame,g1200,$(l))))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-l4
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-l4 handoff-g1200
 handoff-frozen: $(HANDOFF_DIR)/frozen/manifest.sha256
 
 handoff-eco: $(HANDOFF_DIR)/eco/manifest.sha256 \
@@ -165,5 +174,8 @@ handoff-metal: $(HANDOFF_DIR)/metal/manifest.sha256 \
 handoff-l4: $(HANDOFF_DIR)/l4/manifest.sha256 \
             $(foreach l,lsh_tile lsh_builder,$(HANDOFF_LOGS)/l4/$(l)_frame.diff)
 
-handoff: handoff-frozen handoff-eco handoff-metal handoff-l4
+handoff-g1200: $(HANDOFF_DIR)/g1200/manifest.sha256 \
+               $(foreach l,$(LEVELS),$(HANDOFF_LOGS)/g1200/$(l)_frame.diff)
+
+handoff: handoff-frozen handoff-eco handoff-metal handoff-l4 handoff-g1200
 	@cd $(HANDOFF_DIR) && find $(HANDOFF_DATABASES) -type d | sort

@@ -25,7 +25,14 @@ module lsh_schedule_tb;
   logic rst_n      = 1'b0;
   logic ring_rst_n = 1'b0;
 
-  always #0.5 clk = ~clk;
+  // The clock runs at +period_ns, 1 ns unless given. The checks count cycles.
+  realtime half_period = 0.5;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) half_period = period_ns / 2.0;
+  end
+
+  always #(half_period) clk = ~clk;
   always #10.0 ring_clk = ~ring_clk;
 
   logic         hit_valid = 1'b0;
