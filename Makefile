@@ -40,7 +40,7 @@ help:
 	@echo "make synth       synthesis of every level"
 	@echo "make place       layout through detailed placement"
 	@echo "make signoff     every level to GDS, then the sign-off command"
-	@echo "make handoff     hand-off views of the frozen, ECO, fixed and four-lane databases"
+	@echo "make handoff     hand-off views of the frozen, ECO, fixed, four-lane and 1.2 GHz databases"
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -225,9 +225,10 @@ ci-layout:
 # ----------------------------------------------------------------------------
 # Every level to GDS, the late change on the routed tile and top, the metal
 # fix on the changed tile and its top, the four-lane tile and its top, the
-# spare inventory of the four tiles, each configuration's whole sign-off run
-# (partitions first, one run at a time) and the project's own checks on the
-# four databases. Runs outside CI.
+# 1.2 GHz grade's tile, merge and top, the spare inventory of the four
+# tiles, each configuration's whole sign-off run (partitions first, one run
+# at a time) and the project's own checks on the five databases. Runs
+# outside CI.
 .PHONY: signoff signoff-runs project-checks release
 signoff:
 	$(MAKE) gds final-images
@@ -239,9 +240,13 @@ signoff:
 	$(MAKE) l4-project-checks
 	$(MAKE) g1200-project-checks
 
+# Every partition's run comes before the tops, which read their reports.
+ALL_CONFIGS := $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS) $(G1200_CONFIGS)
+TOP_CONFIGS := $(filter lsh_builder%,$(ALL_CONFIGS))
+
 signoff-runs:
 	status=0; \
-	for config in $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS) $(G1200_CONFIGS); do \
+	for config in $(filter-out $(TOP_CONFIGS),$(ALL_CONFIGS)) $(TOP_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml || status=1; \
 	done; \
 	exit $$status
@@ -309,7 +314,7 @@ $(eval $(call database_checks,g1200,$(G1200_DIR),$(G1200_SRC),lsh_tile_1200,lsh_
 
 # Release: every configuration against the release bars, after make signoff.
 # A top's run reads its partitions' sign-off reports.
-RELEASE_CONFIGS ?= $(LEVELS) $(ECO_CONFIGS) $(METAL_CONFIGS) $(L4_CONFIGS) $(G1200_CONFIGS)
+RELEASE_CONFIGS ?= $(ALL_CONFIGS)
 
 release:
 	status=0; \

@@ -149,9 +149,11 @@ g1200-frame-check: $(foreach p,$(PARTITIONS),$(G1200_DIR)/$(p)/$(p).lef $(BUILD)
 # The tile keeps the four-lane tile's flop count, spare mix and chain bound.
 g1200-scan-shift: export CHAIN_MAX = $(L4_CHAIN_MAX)
 
+# The merge keeps its own chain bound.
 g1200-floorplan-check: $(foreach p,$(PARTITIONS),$(G1200_DIR)/$(p)/3_place.odb)
 	ROOT=$(G1200_DIR) SPARE_MIX=revised CHAIN_MAX=$(L4_CHAIN_MAX) OPENROAD="$(PNR)" LAYOUT=odb \
-	    checks/run_checks.sh $(PARTITIONS)
+	    checks/run_checks.sh lsh_tile
+	ROOT=$(G1200_DIR) OPENROAD="$(PNR)" LAYOUT=odb checks/run_checks.sh lsh_merge
 
 # Power by level, group and unit from the grade's three sign-off runs
 G1200_POWER_REPORTS := $(G1200_DIR)/power_reports
@@ -162,3 +164,27 @@ g1200-power-breakdown:
 	ln -sfn $(abspath $(BUILD)/signoff/lsh_merge_1200) $(G1200_POWER_REPORTS)/lsh_merge
 	ln -sfn $(abspath $(BUILD)/signoff/lsh_builder_1200) $(G1200_POWER_REPORTS)/lsh_builder
 	$(PYTHON) checks/power_breakdown.py --reports $(G1200_POWER_REPORTS) --out $(G1200_DIR)/power_breakdown.csv
+
+# SLVT share, leakage and utilization of each partition at each stage
+G1200_STAGES := 3_place 4_cts 5_route 6_final
+
+define g1200_stage_figures
+$(G1200_DIR)/$(1)/reports/stage_figures.rpt: $(foreach s,$(G1200_STAGES),$(G1200_DIR)/$(1)/$(s).odb) flow/stage_figures.tcl
+	rm -f $$@
+	for stage in $(G1200_STAGES); do \
+	    cd $(G1200_RUN) && DESIGN=$(1) BUILD_DIR=$(G1200_ABS)/$(1) STAGE=$$$$stage THREADS=$(THREADS) \
+	        $(PNR_RUN) flow/stage_figures.tcl > $(G1200_ABS)/$(1)/stage_figures_$$$$stage.log 2>&1 || exit 1; \
+	done
+	cat $$@
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call g1200_stage_figures,$(p))))
+
+.PHONY: g1200-stage-figures
+g1200-stage-figures: $(foreach p,$(PARTITIONS),$(G1200_DIR)/$(p)/reports/stage_figures.rpt)
+
+# Spare inventory of the grade's tile
+spare-inventory: $(G1200_TILE)/reports/spare_inventory.rpt
+
+$(G1200_TILE)/reports/spare_inventory.rpt: $(G1200_TILE)/6_final.odb flow/spare_inventory.tcl flow/strip_zones.tcl \
+                                           $(G1200_COMMON)
+	$(call g1200_stage,lsh_tile,flow/spare_inventory.tcl,spare_inventory.log)
