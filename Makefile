@@ -158,6 +158,7 @@ check-tests: $(BUILD)/lsh_tile/3_place.odb
 	tests/eco/run_tests.sh
 	tests/metal/run_tests.sh
 	tests/power_breakdown/run_tests.sh
+	PNR="$(PNR)" tests/stage_figures/run_tests.sh
 	$(MAKE) l4-schedule schedule-tests
 
 # The databases are read, so that dont_touch is checked too.
@@ -217,7 +218,7 @@ ci-layout:
 	$(MAKE) place-lsh_builder
 	$(MAKE) gate
 	$(MAKE) equiv-lsh_tile
-	$(MAKE) signoff-early
+	$(MAKE) signoff-early g1200-early
 	$(MAKE) checks check-tests
 
 # ----------------------------------------------------------------------------
@@ -310,7 +311,8 @@ $(eval $(call database_checks,l4,$(L4_DIR),$(L4_SRC),lsh_tile_l4,lsh_builder_l4,
 g1200_FLAT_SDC     := $(G1200_SRC)/constraints/lsh_builder.sdc
 g1200_SIM_PLUSARGS := +period_ns=0.83333
 $(eval $(call database_checks,g1200,$(G1200_DIR),$(G1200_SRC),lsh_tile_1200,lsh_builder_1200,\
-    g1200-frame-check g1200-floorplan-check g1200-top-layout-check g1200-power-breakdown g1200-schedule,lsh_merge_1200))
+    g1200-frame-check g1200-floorplan-check g1200-stage-figures g1200-top-layout-check g1200-power-breakdown \
+    g1200-schedule,lsh_merge_1200))
 
 # Release: every configuration against the release bars, after make signoff.
 # A top's run reads its partitions' sign-off reports.

@@ -37,13 +37,12 @@ class Missing(Exception):
     pass
 
 
-def macro_estimates():
+def macro_estimates(path):
     """The fixed power of each macro, from the tile's limits."""
-    path = ROOT / "signoff" / "lsh_tile.limits.toml"
     try:
         table = tomllib.loads(path.read_text())["power"]["macro_mw"]
     except (OSError, ValueError, KeyError) as error:
-        raise Missing(f"no [power] macro_mw in {path.relative_to(ROOT)} ({error})") from None
+        raise Missing(f"no [power] macro_mw in {path} ({error})") from None
     return {name: float(value) for name, value in table.items()}
 
 
@@ -158,9 +157,11 @@ def main():
     parser.add_argument("--reports", required=True, type=Path,
                         help="folder that holds lsh_tile/, lsh_merge/ and lsh_builder/ sign-off folders")
     parser.add_argument("--out", type=Path, help="file to write; default standard output")
+    parser.add_argument("--limits", type=Path, default=ROOT / "signoff" / "lsh_tile.limits.toml",
+                        help="the tile's limits, which give the SRAMs' fixed power")
     args = parser.parse_args()
     try:
-        estimates = macro_estimates()
+        estimates = macro_estimates(args.limits)
         levels = {name: read_level(args.reports, name, estimates) for name in LEVELS}
         agree(levels)
     except Missing as error:

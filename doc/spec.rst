@@ -1401,6 +1401,189 @@ instead of 5,706, so a change in its insertion delay is the risk. Flat timing
 across the levels at SS and FF in both modes is the check, and the top's
 layout changes only where that check fails.
 
+1.2 GHz grade
+=============
+
+The 1.2 GHz grade is the four-lane derivative of section "Four-lane
+derivative" closed with ``clk`` at 1.2 GHz, 30 times the bunch-crossing
+clock. Its function is the derivative's (``LANES`` = 4, the late change and
+the distance cut), so a 256-hit event still takes 768 cycles, now 640 ns.
+The SDC's period is 833.33 ps, since the specification's limit of
+0.83333 ns is the longest period allowed and 1/1.2 GHz lies 3 fs above it.
+Every other target holds as in section "Timing budgets": SS at 0.63 V and
+100 C with OCV, hold also at FF, 27 ps of setup and 8 ps of hold
+uncertainty, ``ring_clk`` at 50 MHz, scan shift at 100 MHz, the I/O budgets
+in nanoseconds, SLVT at most 25% of the cells at each level, the layers,
+the IR drop shares and a result read latency of at most 6 cycles.
+
+Sources and sign-off
+--------------------
+
+The sources are a fourth patch set, ``eco/g1200``, applied after the
+derivative's to a copy in ``build/g1200/src`` by ``make g1200-src``. It
+changes no RTL. It sets the first clock's ``period_ns`` and ``target_ns`` of
+the three design files to 0.83333 and the functional period of the three
+SDC files to 833.33 ps, and moves the partitions' port budgets to 610 ps
+outside (section "Port budgets" below). The top's bound on the resets'
+wire to their synchronizers follows the period (``$core_period``). The testbench's run list is the
+derivative's, since the sign-off adds ``+period_ns`` itself, so the workload
+run keeps the name ``test=workload,seed=1,lanes=4``. The released sources
+and constraints are unchanged.
+
+The grade drops into the same slot. Tile, merge and top keep the outline,
+ports, pins and pin order of their frozen levels, so the top's floorplan,
+the partitions' placement in it, the channels and the power grid stay. The
+tile and the merge are synthesized and laid out anew in their frozen frames,
+each with its own cells, wires and clock tree, and each takes its signal
+pins from its frozen final DEF. The top keeps the frozen top's layout with
+the grade's partition views, as long as the checks of this section pass on
+it. Every synthesis and layout stage of the grade runs in
+``build/g1200/run``, whose ``constraints`` folder is the copy's.
+
+The sign-off configurations are listed in the following table. The top
+takes the power and the levels of its partitions from their 1.2 GHz runs.
+
+====================  ===================  =====================  ===============================
+Configuration         Modes                Clocks                 Frozen
+====================  ===================  =====================  ===============================
+``lsh_tile_1200``     ``func``, ``shift``  ``clk``                ports, pins, pin order, outline
+                                                                  of ``lsh_tile``
+``lsh_merge_1200``    ``func``, ``shift``  ``clk``                ports, pins, pin order, outline
+                                                                  of ``lsh_merge``
+``lsh_builder_1200``  ``func``, ``shift``  ``clk``, ``ring_clk``  ports, pins, pin order, outline
+                                                                  of ``lsh_builder``
+====================  ===================  =====================  ===============================
+
+Port budgets
+------------
+
+At 892.857 ps the partitions' worst paths were port paths held to 670 ps
+outside: a port buffer and one or two hold buffers between the pin and its
+register, which neither sizing nor a Vt swap removes. The grade therefore
+gives the budgets in picoseconds and keeps the inside share. Every
+partition port is registered at its pin, keeps 223 ps inside and leaves
+833.33 - 223 = 610 ps outside, in the SDC (``set external 610.0``) and in
+the sign-off's port budgets (``input_ns`` and ``output_ns`` of 0.610). One
+set serves all four tile contexts and the merge. The top's wires between
+the partitions take the 60.5 ps by which their share shrinks, since every crossing
+kept at least +151.0 ps in flat timing at 892.857 ps. Flat timing across the levels
+is the check of that assumption. The partitions' timing views are
+written in ``func`` mode, where ``scan_in`` is false, so the top's own
+timing does not see the partitions' scan inputs in ``shift`` mode; flat
+timing in ``shift`` mode at SS and FF is their check.
+
+Placed timing
+-------------
+
+The first placement of each level at 833.33 ps came from the four-lane RTL
+as it stands, synthesized for the new period, with scan flops, clock gates,
+OCV and uncertainty in place. The following table gives the worst setup
+slack by class at SS, first for the derivative's final layouts timed at the
+new period (the tile of ``build/l4`` and the frozen merge, with the grade's
+constraints), then for the grade's placement and its final layout. The top
+is the frozen top's layout with the grade's views, so only its final figure
+is given.
+
+========================================  ==========  ==========  ==========
+Class                                     Derivative  Grade,      Grade,
+                                          at 833 ps   placed      final
+========================================  ==========  ==========  ==========
+tile, bucket counters into prefix         -44.1 ps    +71.7 ps    +22.1 ps
+tile, prefix group into prefix            -39.3 ps    +45.0 ps    +26.4 ps
+tile, prefix into bucket counters         -24.0 ps    +62.2 ps    +54.5 ps
+tile, window entries (insertion loop)     -18.4 ps    +75.1 ps    +77.8 ps
+tile, window sorted group                 -6.5 ps     +74.4 ps    +53.8 ps
+tile, window lanes                        +33.6 ps    +59.0 ps    +55.8 ps
+tile, input ports                         +10.7 ps    +118.7 ps   +10.0 ps
+tile, output ports                        +27.1 ps    +37.0 ps    +27.1 ps
+merge, sort network                       +2.1 ps     +17.6 ps    +42.0 ps
+merge, input ports                        +10.5 ps    +119.0 ps   +12.6 ps
+merge, output ports                       +17.5 ps    +15.6 ps    +31.5 ps
+top, ``adj_ready`` into output stage      none        none        +2.6 ps
+flat, worst                               -44.1 ps    none        +22.1 ps
+========================================  ==========  ==========  ==========
+
+The derivative's tile fails at the new period in the prefix sum and the
+window: the bucket counters and the prefix group register into the partial
+sums (-44.1 ps, with 461.5 ps of total negative slack in the tile and
+1,846.5 ps flat), the partial sums back into the counters (-24.0 ps), the
+one-cycle insertion loop of the window entries (-18.4 ps) and the window's
+sorted group (-6.5 ps). The cause is the synthesis target: the derivative
+was mapped for 892.857 ps, and its adders and comparators carry no more
+speed than that period asked for. Synthesized for 833.33 ps, the same RTL
+gives 27,150 cells (72 more) and 7,318.2 um2 (+2.9 um2). The synthesis
+estimate is met by 1 ps on the insertion loop (``u_window.accumulated``
+into ``u_window.slot[14].u_entry.list``), and the placed tile keeps +45.0 ps
+in the prefix and +75.1 ps in that loop. The merge's sort network, which
+the plan held to be wire-bound, keeps +17.6 ps at placement. The port paths
+after the clock tree are a port buffer and hold buffers behind the 610 ps
+budget, as expected. The top's worst path runs from ``adj_ready``, behind
+its fixed 400 ps input delay, through two hold buffers and the output
+stage's count adder into ``u_adj_output.count``, as the plan foresaw.
+
+Flat timing counts the top's port budgets from the mean clock arrival of
+all registers, the tiles' included, which are clocked about 44 ps before
+the top's. It therefore reads the ``adj_ready`` path 32.4 ps better
+(+35.0 ps) than the top's own timing, and only the top's sign-off judges
+it. Across the partitions flat timing keeps +79.1 ps (top to ``u_tile3``)
+at the new period, against +151.0 ps in the derivative at 892.857 ps: the
+wires between the levels lose the 60.5 ps by which the inside share grows,
+and 12.4 ps more because the grade's merge registers are clocked 57 ps
+after the tiles', against 39 ps before.
+
+No class fails at placement, so the grade needs no RTL change. The prefix
+sum keeps its four cycles and no register is added, so the schedule, the
+read latency of 4 cycles and the throughput of 768 cycles per event stay
+those of section "Four-lane derivative", and the merge's credit loop keeps
+its 16 credits. The planned fifth prefix cycle and register stations were
+not needed. After routing, the flow's final stage swaps cells on paths
+below +10 ps to LVT on the routed database, which keeps every footprint and
+pin: 72 cells in the tile and none in the merge.
+
+Power estimate
+--------------
+
+The estimate scales the four-lane sign-off breakdown of release 1.3.1
+(153.76 mW at 892.857 ps) with the clock. The SRAM estimates of section
+"Power" hold at 1.12 GHz, so the grade's limits scale them to 4.29 mW per
+256x64 macro and 2.68 mW per 256x34 macro. Every other dynamic part, the
+macros' clock pins included, scales with the frequency, 1.2/1.12 = 1.0714,
+since the cycles per event do not change. Leakage does not scale. The
+following table gives the estimate.
+
+==================================  ========  =========
+Part                                1.3.1     Estimate
+==================================  ========  =========
+SRAM estimate (four tiles)          74.00     79.36
+tile dynamic (four tiles)           70.89     75.95
+tile leakage (four tiles)           2.72      2.72
+merge                               3.69      3.95
+top's own cells                     2.47      2.64
+total                               153.76    164.62
+==================================  ========  =========
+
+The estimate leaves 14.4 mW below the goal of 179 mW for the closure's
+swaps and sizing. A tile draws about 39.5 mW.
+
+Area and scan
+-------------
+
+The frames are frozen, and the floorplan check holds a placed level to its
+starting utilization plus 10 points: 63.0% in the tile and 60.0% in the
+merge. The grade holds every later stage to the same limits and to 25%
+SLVT (``make g1200-stage-figures``, which records the utilization, the SLVT
+share and the standard cells' leakage at SS at each stage), since the
+clock tree and the repairs add several points after the check. The flow's
+repairs at placement, after the clock tree and after routing choose
+between sizing, buffering and Vt swaps path by path; a stage of Vt swaps
+alone, which costs no area, comes last, on the routed database.
+
+The tile keeps the derivative's 6,130 flops, so its chains on the four
+frozen scan ports stay at 1,532 and 1,533 flops, the bound of section
+"Four-lane derivative". A register added to the tile would need a new
+chain bound first; registers that the grade needs go into the top (two
+chains of about 1,160 flops) or the merge (four chains of 1,277).
+
 Sign-off
 ========
 

@@ -130,6 +130,17 @@ g1200-top:   $(G1200_TOP)/6_final.gds $(G1200_TOP)/6_final.png
 g1200:       g1200-tile g1200-merge g1200-top
 
 # ----------------------------------------------------------------------------
+# Early sign-off of the placed partitions
+# ----------------------------------------------------------------------------
+.PHONY: g1200-early
+g1200-early: $(G1200_TILE)/3_place.def $(G1200_MERGE)/3_place.def
+	@mkdir -p $(BUILD)/ci
+	for level in $(PARTITIONS); do \
+	    $(SIGNOFF) run signoff/$${level}_1200.toml --early $(G1200_DIR)/$$level/3_place.def \
+	        --out $(BUILD)/ci/$${level}_1200.early || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
 # Checks of the grade's database
 # ----------------------------------------------------------------------------
 # The top is the frozen top's layout with the grade's views.
@@ -163,17 +174,24 @@ g1200-power-breakdown:
 	ln -sfn $(abspath $(BUILD)/signoff/lsh_tile_1200) $(G1200_POWER_REPORTS)/lsh_tile
 	ln -sfn $(abspath $(BUILD)/signoff/lsh_merge_1200) $(G1200_POWER_REPORTS)/lsh_merge
 	ln -sfn $(abspath $(BUILD)/signoff/lsh_builder_1200) $(G1200_POWER_REPORTS)/lsh_builder
-	$(PYTHON) checks/power_breakdown.py --reports $(G1200_POWER_REPORTS) --out $(G1200_DIR)/power_breakdown.csv
+	$(PYTHON) checks/power_breakdown.py --reports $(G1200_POWER_REPORTS) --out $(G1200_DIR)/power_breakdown.csv \
+	    --limits signoff/lsh_tile_1200.limits.toml
 
-# SLVT share, leakage and utilization of each partition at each stage
+# SLVT share, leakage and utilization of each partition at each stage, each
+# stage held to the placed level's utilization limit of the floorplan check
+# and to the SLVT share of the specification.
 G1200_STAGES := 3_place 4_cts 5_route 6_final
+utilization_max_lsh_tile  := 63.0
+utilization_max_lsh_merge := 60.0
 
 define g1200_stage_figures
 $(G1200_DIR)/$(1)/reports/stage_figures.rpt: $(foreach s,$(G1200_STAGES),$(G1200_DIR)/$(1)/$(s).odb) flow/stage_figures.tcl
 	rm -f $$@
 	for stage in $(G1200_STAGES); do \
 	    cd $(G1200_RUN) && DESIGN=$(1) BUILD_DIR=$(G1200_ABS)/$(1) STAGE=$$$$stage THREADS=$(THREADS) \
-	        $(PNR_RUN) flow/stage_figures.tcl > $(G1200_ABS)/$(1)/stage_figures_$$$$stage.log 2>&1 || exit 1; \
+	        UTILIZATION_MAX=$(utilization_max_$(1)) SLVT_MAX=25.0 \
+	        $(PNR_RUN) flow/stage_figures.tcl > $(G1200_ABS)/$(1)/stage_figures_$$$$stage.log 2>&1 \
+	        || { tail -3 $(G1200_ABS)/$(1)/stage_figures_$$$$stage.log; rm -f $$@; exit 1; }; \
 	done
 	cat $$@
 endef

@@ -6,6 +6,8 @@
 # and the SLVT share leave out taps, fillers and decaps. Leakage is that of
 # every standard cell at the session's corner, decaps included, from the
 # kit's views; the macros' own leakage does not move and is left out.
+# UTILIZATION_MAX and SLVT_MAX, where set, stop the stage's session above
+# them.
 source flow/setup.tcl
 
 set stage $::env(STAGE)
@@ -40,8 +42,23 @@ foreach key {utilization_pct setup_wns_ps} {
     if {![dict exists $figures $key]} { error "no $key in the $stage summary" }
 }
 
-set out [open $build/reports/stage_figures.rpt a]
-puts $out [format "%-12s %6d cells  slvt %5.2f%%  leakage %7.1f uW  utilization %5.1f%%  setup %6.1f ps" \
-    $stage $cells [expr {100.0 * $slvt / $cells}] [expr {$leakage * 1e6}] \
-    [dict get $figures utilization_pct] [dict get $figures setup_wns_ps]]
+set share       [expr {100.0 * $slvt / $cells}]
+set utilization [dict get $figures utilization_pct]
+set line [format "%-12s %6d cells  slvt %5.2f%%  leakage %7.1f uW  utilization %5.1f%%  setup %6.1f ps" \
+    $stage $cells $share [expr {$leakage * 1e6}] $utilization [dict get $figures setup_wns_ps]]
+set report $build/reports/stage_figures.rpt
+if {[info exists ::env(FIGURES_OUT)]} { set report $::env(FIGURES_OUT) }
+set out [open $report a]
+puts $out $line
 close $out
+puts $line
+
+# Limits, where given, hold at every stage.
+set missed {}
+if {[info exists ::env(UTILIZATION_MAX)] && $utilization > $::env(UTILIZATION_MAX)} {
+    lappend missed "utilization $utilization% above $::env(UTILIZATION_MAX)%"
+}
+if {[info exists ::env(SLVT_MAX)] && $share > $::env(SLVT_MAX)} {
+    lappend missed [format "SLVT %.2f%% above %s%%" $share $::env(SLVT_MAX)]
+}
+if {[llength $missed]} { error "$stage: [join $missed {, }]" }

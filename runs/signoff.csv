@@ -19,6 +19,26 @@ lsh_builder,setup_slack_ns,0.064263
 lsh_builder,synth_cells,6442
 lsh_builder,timed_endpoints,12773
 lsh_builder,wire_length_um,106410
+lsh_builder_1200,aspect_ratio,2.50091
+lsh_builder_1200,bench_cycles,12910
+lsh_builder_1200,bench_cycles_per_event,768
+lsh_builder_1200,bench_lanes,4
+lsh_builder_1200,bench_traffic_end_ns,10742
+lsh_builder_1200,bench_traffic_start_ns,4904
+lsh_builder_1200,cell_area_um2,1793.91
+lsh_builder_1200,core_area_um2,77597.7
+lsh_builder_1200,die_area_um2,78936.5
+lsh_builder_1200,event_overhead_cycles,0
+lsh_builder_1200,excepted_endpoints,1042
+lsh_builder_1200,exceptions,10
+lsh_builder_1200,hold_slack_ns,0.010435
+lsh_builder_1200,max_delays_ns,10.8333
+lsh_builder_1200,period_ns,0.83333
+lsh_builder_1200,power_mw,164.59
+lsh_builder_1200,setup_slack_ns,0.004736
+lsh_builder_1200,synth_cells,6442
+lsh_builder_1200,timed_endpoints,12773
+lsh_builder_1200,wire_length_um,106410
 lsh_builder_eco,aspect_ratio,2.50091
 lsh_builder_eco,bench_cycles,14578
 lsh_builder_eco,bench_cycles_per_event,1024
@@ -96,6 +116,23 @@ lsh_merge,setup_slack_ns,0.010252
 lsh_merge,synth_cells,15027
 lsh_merge,timed_endpoints,20784
 lsh_merge,wire_length_um,107405
+lsh_merge_1200,bench_cycles,12910
+lsh_merge_1200,bench_cycles_per_event,768
+lsh_merge_1200,bench_lanes,4
+lsh_merge_1200,bench_traffic_end_ns,10742
+lsh_merge_1200,bench_traffic_start_ns,4904
+lsh_merge_1200,cell_area_um2,3225.08
+lsh_merge_1200,core_area_um2,5606.43
+lsh_merge_1200,die_area_um2,6020.03
+lsh_merge_1200,excepted_endpoints,8
+lsh_merge_1200,exceptions,4
+lsh_merge_1200,hold_slack_ns,0.007063
+lsh_merge_1200,period_ns,0.83333
+lsh_merge_1200,power_mw,4.06678
+lsh_merge_1200,setup_slack_ns,0.01139
+lsh_merge_1200,synth_cells,15148
+lsh_merge_1200,timed_endpoints,20784
+lsh_merge_1200,wire_length_um,111164
 lsh_merge_l4,bench_cycles,12519
 lsh_merge_l4,bench_cycles_per_event,768
 lsh_merge_l4,bench_lanes,4
@@ -130,6 +167,23 @@ lsh_tile,setup_slack_ns,0.010195
 lsh_tile,synth_cells,24449
 lsh_tile,timed_endpoints,23630
 lsh_tile,wire_length_um,207067
+lsh_tile_1200,bench_cycles,12910
+lsh_tile_1200,bench_cycles_per_event,768
+lsh_tile_1200,bench_lanes,4
+lsh_tile_1200,bench_traffic_end_ns,10742
+lsh_tile_1200,bench_traffic_start_ns,4904
+lsh_tile_1200,cell_area_um2,5127.71
+lsh_tile_1200,core_area_um2,13560.5
+lsh_tile_1200,die_area_um2,14086.2
+lsh_tile_1200,excepted_endpoints,8
+lsh_tile_1200,exceptions,4
+lsh_tile_1200,hold_slack_ns,0.010704
+lsh_tile_1200,period_ns,0.83333
+lsh_tile_1200,power_mw,39.4709
+lsh_tile_1200,setup_slack_ns,0.009604
+lsh_tile_1200,synth_cells,27145
+lsh_tile_1200,timed_endpoints,25346
+lsh_tile_1200,wire_length_um,227266
 lsh_tile_eco,bench_cycles,14578
 lsh_tile_eco,bench_cycles_per_event,1024
 lsh_tile_eco,bench_lanes,3

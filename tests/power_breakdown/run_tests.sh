@@ -10,6 +10,7 @@ work=build/power_breakdown_tests
 rm -rf "$work"
 mkdir -p "$work"
 failures=0
+LIMITS=
 
 # level CASE LEVEL POWER_MW MACRO_POWER_MW writes one sign-off folder. The
 # instance lines come on standard input, their fields separated by spaces
@@ -87,12 +88,14 @@ total,116.94
 case_run() {
     log=$work/$1.log
     out=$work/$1.csv
-    "$PYTHON" checks/power_breakdown.py --reports "$work/$1" --out "$out" > "$log" 2>&1
+    "$PYTHON" checks/power_breakdown.py --reports "$work/$1" --out "$out" $LIMITS > "$log" 2>&1
     status=$?
     missing=
     if [ "$2" = pass ]; then
         [ -s "$out" ] && missing=$(printf '%s\n' "$totals" | grep -vxF -f "$out")
         [ $status -eq 0 ] && [ -s "$out" ] && [ -z "$missing" ]
+    elif [ "${2#line }" != "$2" ]; then
+        [ $status -eq 0 ] && grep -qxF "${2#line }" "$out"
     else
         [ $status -eq 1 ] && [ ! -e "$out" ] && grep -q "^power_breakdown: " "$log" && grep -qF "$2" "$log"
     fi
@@ -137,6 +140,20 @@ tile  | level top_off lsh_tile    27.85  0
 merge | level top_off lsh_merge   3.6    0
 top   | level top_off lsh_builder 118.0  115.0
 case_run top_off "lsh_builder: instances sum to 1.940 mW, sign-off gives 3.000 mW"
+
+# SRAM estimates of another limits file: 4 x 4.29 + 2.68 = 19.84 mW a tile.
+# Read from the frozen tile's limits they leave the tile 1.34 mW short.
+mkdir -p "$work/limits"
+printf '[power]\nmacro_mw.fakeram_256x64 = 4.29\nmacro_mw.fakeram7_256x34 = 2.68\n' > "$work/limits/tile.limits.toml"
+for name in other_limits frozen_limits; do
+    tile  | level $name lsh_tile    29.19  0
+    merge | level $name lsh_merge   3.6    0
+    top   | level $name lsh_builder 122.30 120.36
+done
+LIMITS="--limits $work/limits/tile.limits.toml"
+case_run other_limits "line lsh_tile,4,macro fixed estimate,19.840"
+LIMITS=
+case_run frozen_limits "lsh_tile: instances sum to 27.850 mW, sign-off gives 29.190 mW"
 
 echo "power_breakdown tests: $failures failed"
 exit $((failures > 0))
