@@ -653,3 +653,182 @@ testbench copy, its changed windows and its merge power run are not in the
 repository, and no locked run repeats its long stalls in 256-hit traffic,
 its orders of event sizes or its check of each event against the
 configuration loaded before its arrival.
+
+1.2 GHz grade
+=============
+
+The plan of the 1.2 GHz grade (architecture, section 13, with its locked
+limits) was reviewed before design work on it began, by a reviewer who had
+no part in it and hunted failures against the budgets and at mode changes.
+Its findings 9 to 13 are listed first in the following table, with the run
+that covers each in the grade. The grade's own plan (Chital-LSH
+Specification, section "1.2 GHz grade") was then reviewed by reading, before
+it was kept, by a reviewer who had no part in it. That review read the
+section, the statement of work, the architecture plan, the three locked
+limits and the grade's configurations, patch set, constraints, flow rules and
+scripts, every report of the grade's development build and the sign-off
+reports of ``lsh_tile_1200`` and ``lsh_merge_1200``. It ran timing sessions
+of its own (flat with the grade's constraints, and each class of the
+derivative's tile and the frozen merge at the new period), the LEF frame
+check of both partitions, and the power breakdown's functions on the two
+sign-off folders. Its findings are 32 to 39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 9
+     - Partition port paths cannot close at the old split. At 892.857 ps the
+       tile's and the merge's worst paths are port paths held to 670 ps
+       outside (+10.0 and +10.3 ps), a port buffer and one or two hold
+       buffers. The 25% rule at 833.33 ps leaves them near -4.5 ps and the
+       670 ps of release 1.3.1 near -49.5 ps.
+     - high
+     - Port budgets in picoseconds: 223 ps inside and 610 ps outside, in
+       the grade's SDC and sign-off port budgets, one set for all four tile
+       contexts and the merge. The top's wires take the difference.
+     - Sign-off runs ``lsh_tile_1200`` (+9.6 ps setup at SS, the input
+       ports) and ``lsh_merge_1200`` (+11.4 ps), and ``make
+       g1200-flat-timing`` (+22.1 ps, crossings +79.1 ps).
+   * - 10
+     - The top's and flat's worst paths in the wrong place. The top's worst
+       path is ``adj_ready`` into the output stage behind the fixed 400 ps
+       input delay, about +5 ps at the new period, which no register station
+       helps. Flat's worst paths lie inside the tiles, about -44 ps.
+       Stations taken from the read latency's reserve would make the
+       merge's 15-cycle credit loop longer than its 16 credits.
+     - high
+     - The risks name these paths. Stations only for a crossing that fails
+       flat, with the credits grown to the loop. None was needed.
+     - Sign-off run ``lsh_builder_1200`` (+4.7 ps, the ``adj_ready`` path),
+       ``make g1200-flat-timing`` (worst paths in the tiles' prefix sum),
+       and the workload run's 768 cycles per event.
+   * - 11
+     - The power goal was too kind. The grade's tile limits kept 4.0 and
+       2.5 mW per SRAM whatever the clock.
+     - high
+     - The grade's limits scale them to 4.29 and 2.68 mW (+5.4 mW at the
+       top). The README keeps saying that the SRAM figures are estimates.
+     - Sign-off run ``lsh_builder_1200``: 164.59 mW against 179 mW.
+   * - 12
+     - No area reserve in the frozen frames. The four-lane tile stands at
+       61.5% against 63%, the merge at 55.7% against 60%.
+     - medium
+     - Vt swaps before sizing, utilization recorded at each step.
+     - ``make g1200-floorplan-check`` (placed: tile 59.4%, merge 52.0%) and
+       ``make g1200-stage-figures`` (final: tile 61.7%, merge 58.3%, each
+       stage held to the same limits).
+   * - 13
+     - Added tile registers break the scan bound. The tile's 6,130 flops
+       already make chains of 1,533; one 18-bit stage per lane gives 1,551.
+     - medium
+     - New registers in the top or the merge, tile paths closed by retiming
+       or logic that keeps the flop count. The grade added none.
+     - ``make g1200-floorplan-check`` (chains of 1,532 and 1,533 flops) and
+       ``make g1200-scan-shift``.
+   * - 32
+     - Flat timing cannot judge the top's I/O budgets. The ``adj_ready``
+       path has +2.6 ps in the top's own timing, where its input delay
+       counts from the top registers' mean arrival of 389.3 ps. Flat timing
+       counts it from the mean of all registers (331.9 ps), the tiles'
+       included, and reads +35.0 ps. The plan called flat timing the check
+       of this path, and the top's sign-off had not yet run.
+     - medium
+     - The specification names the top's sign-off as the check of the
+       top's port paths and says how flat timing counts them. Counting the
+       top's budgets from its own registers in flat timing is listed as
+       open in the README.
+     - Sign-off run ``lsh_builder_1200``: ``slack`` passes at +4.7 ps.
+   * - 33
+     - The power breakdown takes the SRAM estimates from the frozen tile's
+       limits (4.0 and 2.5 mW). On the grade's tile run it stops: "lsh_tile:
+       instances sum to 38.131 mW, sign-off gives 39.471 mW".
+     - medium
+     - ``checks/power_breakdown.py`` takes the tile's limits file
+       (``--limits``), and ``make g1200-power-breakdown`` names the grade's.
+     - ``make g1200-power-breakdown``; ``tests/power_breakdown`` cases
+       ``other_limits`` (passes with the limits file) and
+       ``frozen_limits`` (fails without it).
+   * - 34
+     - Utilization and the SLVT share are checked only at placement. The
+       merge gains 6.3 points after the check, 4.9 at the clock tree, so a
+       final merge at 60.1% would pass. The plan said that Vt swaps come
+       first, while the flow's repairs size, buffer and swap path by path
+       at every stage and the swap-only stage comes last.
+     - medium
+     - ``make g1200-stage-figures`` holds every stage to the placed level's
+       limits and to 25% SLVT. The specification says in which order the
+       flow repairs.
+     - ``make g1200-stage-figures``; ``tests/stage_figures`` cases
+       ``crowded`` and ``slvt`` fail on limits below the frozen tile's.
+   * - 35
+     - The placed-timing text misreported the derivative at 833 ps. Besides
+       the prefix sum, its tile fails from the prefix into the bucket
+       counters (-24.0 ps), in the window entries' insertion loop
+       (-18.4 ps) and in the window's sorted group (-6.5 ps). The port
+       paths were timed (tile inputs +10.7 ps, outputs +27.1 ps), and the
+       synthesis estimate's 1 ps margin is on the insertion loop.
+     - medium
+     - The table gives every class, the port figures and the estimate's
+       path.
+     - The class timing sessions of the review and of the record; the
+       grade's sign-off runs.
+   * - 36
+     - Figures: the derivative's flat crossing was +151.0 ps, not +152;
+       the inside share grows by 60.5 ps, not 59.5; the grade's crossing
+       keeps +79.1 ps, 12.4 ps less than the share alone would give,
+       because the merge's registers are clocked 57 ps after the tiles'
+       (39 ps before); the area grew by 2.9 um2; the last column holds the
+       final layouts; no setup miss was left after routing.
+     - low
+     - Corrected in the specification.
+     - None. A figure of the plan needs no test.
+   * - 37
+     - The partitions' timing views carry no timing on ``scan_in``, since
+       they are written in ``func`` mode, where it is false. The top's own
+       ``shift`` timing therefore never sees the 20 partition scan inputs.
+     - low
+     - The specification names flat timing in ``shift`` mode at SS and FF
+       as their check.
+     - ``make g1200-flat-timing`` ``shift_FF`` (+7.0 ps hold, across
+       +26.7 ps).
+   * - 38
+     - CI never times the grade: the early sign-off runs only over the
+       frozen levels, and the grade's CI runs are lock, design and bench.
+     - low
+     - ``make g1200-early`` runs the early sign-off of ``lsh_tile_1200`` and
+       ``lsh_merge_1200`` on their placements, in CI.
+     - CI (``make ci``, ``ci-layout``).
+   * - 39
+     - The patch's description left out the top's reset bound, now
+       ``$core_period`` (833.33 ps) in place of the literal 892.857.
+     - low
+     - The specification names it.
+     - Sign-off run ``lsh_builder_1200`` (``sdc``, ``slack``; the worst
+       reset path keeps +210.0 ps).
+
+The following held. The 610 ps budgets stand in the three SDC files and
+both partitions' sign-off port budgets, with 4 ns in ``shift`` mode and
+4 ns on the top's scan ports in ``func`` mode. The ring clock at 20 ns, the
+shift clock at 10 ns and the clock-crossing bounds at 833.33 ps keep at
+least +153.6 ps. The grade's RTL and testbench copies equal the
+derivative's, the runs give 768 cycles per event, and the power window
+covers the same 7,005.6 cycles at both periods. The power estimate's sums
+are right: the tile draws 39.47 mW against 39.5 estimated and the merge
+4.07 mW against 3.95, its new clock tree taking 0.84 mW against 0.70
+scaled. The tile's chains hold 1,532 and 1,533 flops and the merge's
+1,277. Both partitions' pin frames equal the frozen ones, and the top's
+layout equals the frozen top's byte for byte. Hold at FF is positive and
+thin everywhere (tile +10.7 ps, merge +7.1 ps, top +10.4 ps, flat
++7.0 ps).
+
+The review did not see the top's sign-off run, its IR drop or the summed
+drop, which came after it, and ran none of the grade's scan shift, read
+latency, four-state or schedule benches. It did not time the grade's
+placement beyond the classes in its reports, or hold at TT, and did not
+read the hand-off rules.

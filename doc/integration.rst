@@ -9,18 +9,23 @@ The graph builder ``lsh_builder`` is delivered to the chip as a hard macro of
 444.312 x 177.660 um in ASAP7, clocked at 1.12 GHz. It holds four copies of
 the round tile ``lsh_tile`` and one merge ``lsh_merge`` as hardened partitions,
 and each level is handed off with its own views. Four databases are handed
-off. The frozen database is the signed-off design. The ECO database carries the
+off, and a fifth for the 1.2 GHz grade. The frozen database is the signed-off design. The ECO database carries the
 late change to the distance code, which changes the tile, gives the top the
 changed tile's views and leaves the merge as it is. The fixed database carries
 the distance cut, made in metal alone on the changed tile, and likewise gives
 the top the fixed tile's views and leaves the merge as it is. The four-lane
 database carries a new mask set of the tile with four search lanes and the
-fixed tile's function, in the same slot, with the merge as built. Ports, protocols
+fixed tile's function, in the same slot, with the merge as built. The
+1.2 GHz database carries the same function closed at 1.2 GHz, with its own
+tile and merge in their frozen frames and the frozen top's layout. Ports, protocols
 and registers are those of the Chital-LSH Interface Specification, and budgets
 and floorplan are derived in the Chital-LSH Specification.
 
-These notes are those of release 1.3.1, at the release commit named in the
-README. Release 1.3.1 signs the four-lane derivative off under its corrected
+These notes are those of release 1.4, at the release commit named in the
+README. Release 1.4 adds the 1.2 GHz grade (Chital-LSH Specification, section
+"1.2 GHz grade") as the 1.2 GHz database (section "1.2 GHz grade"), and its
+other four databases are those of release 1.3.1 (commit 9b4a9d7) rebuilt
+unchanged. Release 1.3.1 signs the four-lane derivative off under its corrected
 limits, with the merge judged again on the four-lane workload, and changes
 no layout of release 1.3. Release 1.3 added the four-lane derivative
 (Chital-LSH Specification, section "Four-lane derivative") and hands it off
@@ -1002,6 +1007,52 @@ The power and IR figures come from the sign-off runs of ``lsh_tile_l4``,
 ``lsh_merge_l4`` and ``lsh_builder_l4`` on the four-lane workload. The top
 counts each partition with the power of its own four-lane run, the merge's
 included, whose window is shorter than in the merge's own sign-off run.
+
+1.2 GHz grade
+=============
+
+Grade
+-----
+
+The 1.2 GHz grade runs the four-lane derivative's function with ``clk`` at
+833.33 ps, 30 times the bunch-crossing clock; ``ring_clk``, scan shift and
+the I/O budgets in nanoseconds do not change. The tile and the merge are
+synthesized for the new period and laid out anew in their frozen frames, and
+both LEFs give the frozen outlines and pins exactly
+(``make g1200-frame-check``). The top's layout (its DEF) is byte-identical to
+the frozen top's (``make g1200-top-layout-check``). A 256-hit event takes 768
+cycles, 640 ns, and the interface, the protocols and the registers do not
+change. The partitions' views are written with 223 ps inside each port and
+610 ps outside.
+
+1.2 GHz database
+----------------
+
+The grade's results are in ``build/g1200``: the tile's and the merge's
+layouts and views in ``build/g1200/lsh_tile`` and ``build/g1200/lsh_merge``,
+the top's layout, netlist and SPEF in ``build/g1200/lsh_builder``, and the
+grade's constraints in ``build/g1200/src/constraints``. ``make handoff-g1200``
+writes the database to ``build/handoff/g1200``, with the same file names as
+the other four and the SDC of the grade, and compares the LEFs of all three
+levels with the frozen ones. The timing and power of the grade are given in
+the following table.
+
+==============================  ============================================
+Figure                          1.2 GHz database
+==============================  ============================================
+tile setup at SS, hold at FF    +9.6 ps, +10.7 ps (sign-off)
+merge setup at SS, hold at FF   +11.4 ps, +7.1 ps (sign-off)
+top setup at SS, hold at FF     +4.7 ps, +10.4 ps (sign-off)
+flat setup at SS, hold at FF    +22.1 ps, +7.0 ps (``make g1200-flat-timing``)
+power in the window             164.59 mW: tiles 39.47 mW each, merge
+                                4.07 mW, top's own 2.64 mW (sign-off)
+worse IR drop                   tile 0.43%, merge 0.16%, top 0.75%
+                                (sign-off)
+==============================  ============================================
+
+The top's least setup slack is on ``adj_ready`` into the output stage,
+behind its 400 ps input delay. The grade's merge registers are clocked about
+57 ps after the tiles' at SS, against about 39 ps in the derivative.
 
 Timers
 ======

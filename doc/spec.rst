@@ -1563,7 +1563,22 @@ total                               153.76    164.62
 ==================================  ========  =========
 
 The estimate leaves 14.4 mW below the goal of 179 mW for the closure's
-swaps and sizing. A tile draws about 39.5 mW.
+swaps and sizing. A tile draws about 39.5 mW. The sign-off runs measure the
+figures of the following table in the workload window, which lasts 5,838 ns
+at the new period.
+
+===================  ==========  =========
+Figure               Estimate    Measured
+===================  ==========  =========
+tile power           39.5 mW     39.47 mW
+merge power          3.95 mW     4.07 mW
+top power            164.62 mW   164.59 mW
+tile IR drop, worse  none        0.43%
+top IR drop, worse   none        0.75%
+===================  ==========  =========
+
+The merge's own clock tree, built anew for the grade, draws 0.84 mW against
+the 0.70 mW of the derivative's tree scaled with the clock.
 
 Area and scan
 -------------

@@ -10,44 +10,49 @@ ideal clocks. Figures are the flow's own reports (``build/LEVEL/reports``)
 unless the sign-off command is named. Area is standard-cell area without
 macros.
 
-==========  ========  ===========  ==========  ========  =========  ========  =====  ========  =============================
-Commit      Level     Stage        WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area um2  Record
-==========  ========  ===========  ==========  ========  =========  ========  =====  ========  =============================
-b5f2596     tile      synthesis    -87.9       -16,677   n/a        n/a       n/a    n/a       2026-12-22_lane_count
-edbb3e9     tile      placement    +41.6       0         n/a        n/a       n/a    4,574     2026-12-22_first_placement
-edbb3e9     merge     placement    +16.6       0         n/a        n/a       n/a    3,288     2026-12-22_first_placement
-edbb3e9     top       placement    +84.2       0         n/a        n/a       n/a    1,747     2026-12-22_first_placement
-8b9719b     tile      placement    +39.6       0         n/a        n/a       n/a    4,568     2026-12-22_first_placement
-8b9719b     merge     placement    +12.3       0         n/a        n/a       n/a    3,288     2026-12-22_first_placement
-8b9719b     top       placement    +168.8      0         n/a        n/a       n/a    1,747     2026-12-22_first_placement
-69e3f46     tile      final        +9.5        0         +5.1       0         5      4,697     2026-12-23_first_full_pass
-69e3f46     merge     final        +28.5       0         +9.9       0         0      3,387     2026-12-23_first_full_pass
-69e3f46     top       final        -1.1        -1.1      +10.0      0         0      1,956     2026-12-23_first_full_pass
-6f3de25     tile      final        +7.4        0         +3.6       0         0      4,661     2026-12-23_first_full_pass
-6f3de25     merge     final        +28.5       0         +9.9       0         0      3,387     2026-12-23_first_full_pass
-6f3de25     top       final        +40.3       0         +12.7      0         0      1,973     2026-12-23_first_full_pass
-3a61116     top       final        +102.9      0         +14.1      0         0      1,979     2026-12-23_top_grid
-a4d7ced     tile      final        +12.3       0         +1.0       0         0      4,671     2026-12-23_spare_cells
-a4d7ced     top       final        +106.9      0         +14.5      0         0      1,997     2026-12-23_spare_cells
-823cb8e     tile ECO  ECO          +9.7        0         +2.5       n/a       0      4,706     2026-12-23_eco
-823cb8e     top ECO   ECO          +106.9      0         +14.5      n/a       0      1,997     2026-12-23_eco
-12dbcce     tile      final        -4.8        -5.2      +6.2       0         0      n/a       section Release 1.1
-253bb0a     tile      final        +5.2        0         +5.9       0         0      4,676     section Release 1.1
-317401c     tile      final        +10.0       0         +7.9       0         0      4,642     section Release 1.1
-317401c     merge     final        +10.1       0         +8.6       0         0      3,121     section Release 1.1
-317401c     top       final        +34.0       0         +9.6       0         0      1,823     section Release 1.1
-317401c     tile ECO  ECO          +8.1        0         +6.7       n/a       0      4,679     2026-12-23_eco_1.1
-9ab9068     tile      final        +9.8        0         +5.7       0         0      4,637     section Release 1.1
-9ab9068     merge     final        +10.1       0         +8.6       0         0      3,121     section Release 1.1
-9ab9068     top       final        +62.2       0         +10.6      0         0      1,794     section Release 1.1
-9ab9068     tile ECO  ECO          +6.3        0         +6.0       n/a       0      4,673     2026-12-23_eco_1.1
-5c03198     tile fix  metal fix    +6.3        0         +6.1       n/a       0      4,684     2026-12-24_metal_fix
-069a3fe     tile fix  metal fix    +6.3        0         +6.1       n/a       0      4,686     2026-12-24_metal_fix
-15f7d99     tile l4   synthesis    -36.5       -4,574    n/a        n/a       n/a    n/a       2026-12-24_four_lanes
-15f7d99     tile l4   placement    +32.9       0         n/a        n/a       n/a    4,808     2026-12-24_four_lanes
-15f7d99     tile l4   final        +10.2       0         +5.6       0         0      5,054     2026-12-24_four_lanes
-15f7d99     top l4    views        +62.2       0         +10.6      n/a       0      1,794     2026-12-24_four_lanes
-==========  ========  ===========  ==========  ========  =========  ========  =====  ========  =============================
+==========  =========  ===========  ==========  ========  =========  ========  =====  ========  =============================
+Commit      Level      Stage        WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC    Area um2  Record
+==========  =========  ===========  ==========  ========  =========  ========  =====  ========  =============================
+b5f2596     tile       synthesis    -87.9       -16,677   n/a        n/a       n/a    n/a       2026-12-22_lane_count
+edbb3e9     tile       placement    +41.6       0         n/a        n/a       n/a    4,574     2026-12-22_first_placement
+edbb3e9     merge      placement    +16.6       0         n/a        n/a       n/a    3,288     2026-12-22_first_placement
+edbb3e9     top        placement    +84.2       0         n/a        n/a       n/a    1,747     2026-12-22_first_placement
+8b9719b     tile       placement    +39.6       0         n/a        n/a       n/a    4,568     2026-12-22_first_placement
+8b9719b     merge      placement    +12.3       0         n/a        n/a       n/a    3,288     2026-12-22_first_placement
+8b9719b     top        placement    +168.8      0         n/a        n/a       n/a    1,747     2026-12-22_first_placement
+69e3f46     tile       final        +9.5        0         +5.1       0         5      4,697     2026-12-23_first_full_pass
+69e3f46     merge      final        +28.5       0         +9.9       0         0      3,387     2026-12-23_first_full_pass
+69e3f46     top        final        -1.1        -1.1      +10.0      0         0      1,956     2026-12-23_first_full_pass
+6f3de25     tile       final        +7.4        0         +3.6       0         0      4,661     2026-12-23_first_full_pass
+6f3de25     merge      final        +28.5       0         +9.9       0         0      3,387     2026-12-23_first_full_pass
+6f3de25     top        final        +40.3       0         +12.7      0         0      1,973     2026-12-23_first_full_pass
+3a61116     top        final        +102.9      0         +14.1      0         0      1,979     2026-12-23_top_grid
+a4d7ced     tile       final        +12.3       0         +1.0       0         0      4,671     2026-12-23_spare_cells
+a4d7ced     top        final        +106.9      0         +14.5      0         0      1,997     2026-12-23_spare_cells
+823cb8e     tile ECO   ECO          +9.7        0         +2.5       n/a       0      4,706     2026-12-23_eco
+823cb8e     top ECO    ECO          +106.9      0         +14.5      n/a       0      1,997     2026-12-23_eco
+12dbcce     tile       final        -4.8        -5.2      +6.2       0         0      n/a       section Release 1.1
+253bb0a     tile       final        +5.2        0         +5.9       0         0      4,676     section Release 1.1
+317401c     tile       final        +10.0       0         +7.9       0         0      4,642     section Release 1.1
+317401c     merge      final        +10.1       0         +8.6       0         0      3,121     section Release 1.1
+317401c     top        final        +34.0       0         +9.6       0         0      1,823     section Release 1.1
+317401c     tile ECO   ECO          +8.1        0         +6.7       n/a       0      4,679     2026-12-23_eco_1.1
+9ab9068     tile       final        +9.8        0         +5.7       0         0      4,637     section Release 1.1
+9ab9068     merge      final        +10.1       0         +8.6       0         0      3,121     section Release 1.1
+9ab9068     top        final        +62.2       0         +10.6      0         0      1,794     section Release 1.1
+9ab9068     tile ECO   ECO          +6.3        0         +6.0       n/a       0      4,673     2026-12-23_eco_1.1
+5c03198     tile fix   metal fix    +6.3        0         +6.1       n/a       0      4,684     2026-12-24_metal_fix
+069a3fe     tile fix   metal fix    +6.3        0         +6.1       n/a       0      4,686     2026-12-24_metal_fix
+15f7d99     tile l4    synthesis    -36.5       -4,574    n/a        n/a       n/a    n/a       2026-12-24_four_lanes
+15f7d99     tile l4    placement    +32.9       0         n/a        n/a       n/a    4,808     2026-12-24_four_lanes
+15f7d99     tile l4    final        +10.2       0         +5.6       0         0      5,054     2026-12-24_four_lanes
+15f7d99     top l4     views        +62.2       0         +10.6      n/a       0      1,794     2026-12-24_four_lanes
+9765716     tile 1.2   placement    +37.0       0         n/a        n/a       n/a    4,820     2026-12-25_1200
+9765716     tile 1.2   final        +10.0       0         +11.0      0         0      5,077     2026-12-25_1200
+9765716     merge 1.2  placement    +15.6       0         n/a        n/a       n/a    2,913     2026-12-25_1200
+9765716     merge 1.2  final        +12.6       0         +7.0       0         0      3,225     2026-12-25_1200
+9765716     top 1.2    views        +2.6        0         +10.6      n/a       0      1,794     2026-12-25_1200
+==========  =========  ===========  ==========  ========  =========  ========  =====  ========  =============================
 
 RTL freeze
 ==========
@@ -352,7 +357,7 @@ Configuration          make signoff   --release   Setup (ps)  Hold (ps)  Power  
 ``lsh_tile_metal``     PASS (30)      PASS        +6.2        +7.1       33.57 mW    0.41%
 ``lsh_builder_metal``  PASS (30)      PASS        +64.3       +10.4      139.41 mW   0.64%
 ``lsh_tile_l4``        OPEN (28)      FAIL        +10.0       +7.6       36.90 mW *  0.54% *
-``lsh_builder_l4``     OPEN (26)      FAIL        +64.3       +10.4      153.76 mW * 0.70% *
+``lsh_builder_l4``     OPEN (26)      FAIL        +64.3       +10.4      153.76 mW*  0.70% *
 =====================  =============  ==========  ==========  =========  ==========  =======
 
 Figures marked * come from the stand-in runs of the same ``make signoff``.
@@ -420,3 +425,52 @@ checked). The final DEFs of all nine layouts equal those of the development
 build, and so those of release 1.3, byte for byte. The lsh_builder figure of
 0.63% is the same 0.635% drop as before, given as 0.64% in earlier rows. CI
 passed on commit 9b4a9d7 in 18 minutes, beside the clean run's layouts.
+
+Release 1.4
+===========
+
+Release 1.4 adds the 1.2 GHz grade of the four-lane derivative: the tile
+and the merge synthesized for 833.33 ps and laid out anew in their frozen
+frames, and the frozen top with their views (``2026-12-25_1200.rst``). The
+grade's figures were recorded with ``signoff run --record`` on the
+development build and committed in 9765716, the release commit. ``make
+signoff`` was then run from a clean checkout of 9765716, with THREADS=8 on
+a 15-core machine, its sign-off runs taking every partition before the
+tops. ``make release`` ran beside it once the layouts stood, one
+configuration at a time in the same order, each top once its partitions'
+sign-off runs had ended. ``make handoff`` followed. The verdicts are given
+in the following table, and the excerpt is in ``2026-12-25_release_1.4.txt``.
+
+======================  ==============  ===========  ===========  ==========  ===========  ========
+Configuration           make signoff    --release    Setup (ps)   Hold (ps)   Power        IR drop
+======================  ==============  ===========  ===========  ==========  ===========  ========
+``lsh_tile``            PASS (29)       PASS         +10.2        +7.4        33.50 mW     0.44%
+``lsh_merge``           PASS (28)       PASS         +10.3        +8.1        2.93 mW      0.20%
+``lsh_builder``         PASS (30)       PASS         +64.3        +10.4       139.13 mW    0.63%
+``lsh_tile_eco``        PASS (30)       PASS         +7.7         +8.1        33.55 mW     0.40%
+``lsh_builder_eco``     PASS (30)       PASS         +64.3        +10.4       139.31 mW    0.64%
+``lsh_tile_metal``      PASS (30)       PASS         +6.2         +7.1        33.57 mW     0.41%
+``lsh_builder_metal``   PASS (30)       PASS         +64.3        +10.4       139.41 mW    0.64%
+``lsh_tile_l4``         PASS (30)       PASS         +10.0        +7.6        36.90 mW     0.54%
+``lsh_merge_l4``        PASS (29)       PASS         +10.3        +8.1        3.69 mW      0.21%
+``lsh_builder_l4``      PASS (30)       PASS         +64.3        +10.4       153.76 mW    0.70%
+``lsh_tile_1200``       PASS (30)       PASS         +9.6         +10.7       39.47 mW     0.43%
+``lsh_merge_1200``      PASS (29)       PASS         +11.4        +7.1        4.07 mW      0.16%
+``lsh_builder_1200``    PASS (31)       PASS         +4.7         +10.4       164.59 mW    0.75%
+======================  ==============  ===========  ===========  ==========  ===========  ========
+
+``make signoff`` took 255 minutes, ``make release`` 226 minutes beside it,
+and ``make handoff`` wrote 27 files for each of the five databases in 49
+seconds. Nothing is pending. Every project check passed on the five
+databases: flat timing (func SS setup +9.8, +11.4, +8.1, +15.4 and
++22.1 ps, FF hold +8.6 ps in the first four and +7.0 ps in the grade), scan
+shift through all 23 chains, read latency, the four-state runs, the IR sums
+(0.915/1.075%, 0.884/1.039%, 0.887/1.043%, 1.129/1.241% and 1.079/1.177%),
+the floorplan, scan, spare, macro column and SLVT checks of the frozen
+levels, the derivative tile and the grade's tile and merge, the grade's
+stage figures against their limits, the ECO's exception list, the LEF
+frames, the four top layouts, both power breakdowns and the schedule bench
+at both periods. The final DEFs of all twelve layouts equal those of the
+development build byte for byte, and the nine of the released databases
+equal those of release 1.3.1. CI passed on commit 9765716 in 20 minutes,
+beside the clean run's first sign-off runs.
