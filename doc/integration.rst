@@ -480,9 +480,10 @@ read      1               0                from the 7th edge. Status bit 0 appea
                                            ``ring_out`` after 192 shifts.
 ========  ==============  ===============  ==================================================
 
-A commit applies at the latest to the first event whose first hit is offered
-2 ``ring_clk`` cycles or more after the commit edge, and never within an event.
-A host that wants to keep R feeds ``ring_out`` back to ``ring_in`` for 236
+The resets that power-up needs, the events that a commit reaches and the
+rules for a stopped ``ring_clk`` are given in the Chital-LSH Interface
+Specification, sections "Resets and defaults", "Commit" and "Controls". A
+host that wants to keep R feeds ``ring_out`` back to ``ring_in`` for 236
 shifts. The core reset ``rst_n`` must be low for at least 16 ``clk`` cycles,
 and ``hit_ready`` rises within 16 ``clk`` cycles after it rises. Both resets
 may be asserted together.

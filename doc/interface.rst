@@ -89,7 +89,8 @@ order of their hits. A protocol-error event still produces N words with own IDs
 Each entry of a word is {code, ID}, with the distance code of the Chital-LSH
 Specification, section "Distance code". The frozen design sends the saturating
 linear code, and the design after the late change sends the exponent and
-mantissa code (real codes ``8'h00`` to ``8'hEF``). An empty entry is
+mantissa code (real codes ``8'h00`` to ``8'hEF``, and ``8'h00`` to ``8'hAF``
+with the distance cut from release 1.2). An empty entry is
 {``8'hFF``, own ID} in both. A real entry can also carry ``8'hFF`` in the
 linear code, so the graph engine must recognize empty entries by their ID.
 
@@ -146,6 +147,11 @@ first and reads the old R[0] first. After k shifts ``ring_out`` shows the old
 R[k]. To load a configuration the host shifts all 236 bits and then commits.
 Shifting changes only R, and the configuration in use changes only at a commit.
 
+``ring_clk`` may stop between host operations. Rules given in ``ring_clk``
+edges or cycles count rising edges, except that the 2 ``ring_clk`` cycles of
+the commit rules in section "Commit" are 40 ns. A commit completes on the core
+side without further ``ring_clk`` edges.
+
 Commit
 ------
 
@@ -163,11 +169,15 @@ take it in the same cycle. A commit that lands while events are in flight
 therefore takes effect from some event on and never inside one. Seen at the
 ports, each event matches one configuration entirely (a committed one or the
 defaults), and once an event has used a configuration no later event uses an
-older one. A commit applies at the
-latest to the first event whose first hit is offered 2 ``ring_clk`` cycles or
-more after the commit edge. Note that an event whose hits were all accepted
-before a commit can still use it, because the hits may wait in the input
-stages while the tiles finish the previous sort.
+older one.
+
+A commit applies at the latest to the first event whose first hit is offered
+(``hit_valid`` high) 2 ``ring_clk`` cycles or more after the commit edge. With
+the builder idle (every earlier event delivered), an event whose first hit is
+transferred 2 ``clk`` cycles or more before the commit edge uses the older
+configuration. Note that an event whose hits were all accepted before a commit
+can still use it, because the hits may wait in the input stages while the
+tiles finish the previous sort.
 
 Status capture
 --------------
@@ -205,6 +215,11 @@ reset only.
 
 Resets and defaults
 ===================
+
+Both resets must be applied after power-up. Until the ring reset, the ring
+bits, the update register, the commit toggle, the core-side copies and the
+capture handshake are unknown, and so are the configuration of the first
+events and the first capture.
 
 The resets, their minimum lengths and their reach are given in the Chital-LSH
 Specification, section "Resets". The minimum is 16 ``clk`` cycles for
@@ -254,8 +269,8 @@ the chains are stitched in the layout.
 Round tile
 ----------
 
-The ports of ``lsh_tile`` (parameter ``LANES``, default 4) are listed in the
-following table.
+The ports of ``lsh_tile`` (parameter ``LANES``, default 3, and 4 in the
+four-lane derivative) are listed in the following table.
 
 =====================  ===  =====  ============================================
 Port                   Dir  Width  Meaning
@@ -354,7 +369,9 @@ At the tile's own ports, ``rd_data`` holds in cycle 3 the word of bank
 
 The word is the hit's list in the result-bank format, four entries of {code,
 ID} coded as in the adjacency word. The tile writes the linear code in the
-frozen design and the exponent and mantissa code after the late change.
+frozen design and the exponent and mantissa code after the late change. From
+release 1.2 it writes the entries that the distance cut removes as empty
+entries.
 
 Sequencing
 ----------

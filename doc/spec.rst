@@ -226,8 +226,9 @@ merge read  result bank e mod 2 of all    adjacency stream            256
             four tiles
 ==========  ============================  ==========================  ==========
 
-The search and the merge read each add a few cycles of pipeline fill. Three
-rules order the phases.
+With the builder idle and ``adj_ready`` high, the last word of an N-hit event
+is transferred at most (2 + 12/``LANES``) x N + 100 ``clk`` cycles after its
+last hit, at 3 and 4 lanes. Three rules order the phases.
 
 1. The arrival bank has one port, so arrival of event e+1 waits until the sort
    of event e has read it. The tile holds ``bc_ready`` low meanwhile, and
@@ -467,11 +468,11 @@ same reserve as the core reset. At the functional clocks the 4 ``ring_clk`` cycl
 Recovery
 --------
 
-After ``rst_n`` rises the partitions leave reset 6 cycles later, and their
-``bc_ready`` passes the tile's port register, the top's copy and the
-``hit_ready`` register in 3 more. ``hit_ready`` therefore rises within 16 clk
-cycles once the design is idle, and the first hit may be offered in the first
-cycle in which ``hit_ready`` is high.
+``hit_ready`` rises as the partitions leave reset, 6 cycles after ``rst_n``
+rises, and hits taken then leave the top's input stage only once the
+broadcast's copy of the tiles' ``bc_ready`` is high. ``hit_ready`` therefore
+rises within 16 clk cycles once the design is idle, and the first hit may be
+offered in the first cycle in which ``hit_ready`` is high.
 
 After ``ring_rst_n`` rises the ring ignores ``ring_shift`` and ``ring_update``
 on the first 3 rising ``ring_clk`` edges, which load the two synchronizer
