@@ -146,6 +146,10 @@ Open items:
   same figure, the two timers differ only by their extractions, by up to
   4.3 ps for `clk` and 11.3 ps for `ring_clk` at SS (integration notes,
   section "Timers").
+- The specification's limits of a compact derivative (the four-lane
+  design in a slot 10% smaller) stand in
+  `signoff/lsh_{tile,merge,builder}_compact.limits.toml`. No configuration
+  uses them yet: that derivative is neither laid out nor signed off.
 - `duplicates` still lists the read-data assertion blocks repeated in four
   RTL modules and the entry-gate pattern of the top's two FIFOs (the RTL is
   frozen), the protocol checks' shared header and reset pattern, and the
